@@ -1,0 +1,110 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started.
+Each finding below was shown with a concrete failing case, and the
+specification already carries the fix. The last two rows were taken in
+without a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With D = 20, the first ray of pass p + 1 activates the next triangle
+       in tile 2 at the cycle in which ray 12 of pass p merges there. Rays 12
+       to 31 of every pass then take the next segment's triangle index and
+       valid bit, and the late rays get the wrong shared edge.
+     - high
+     - Only the vertex switches at the pass-start ray. The triangle index,
+       its valid bit and the shared-edge select travel down the pipeline with
+       each ray.
+     - ``+test=strips``, with the late rays of a pass hitting every tile's
+       triangle and strips that end mid-segment
+   * - 2
+     - A return hop with one register per tile launches and captures on the
+       same register of identical tiles, against the spine. At FF the hold
+       margin is 0 to 13 ps before 4 to 22 ps of spine skew, and no cell may
+       go into the hop.
+     - high
+     - Every hop, the returns included, runs out-edge register, port buffer,
+       pin, port buffer, in-edge register. The running hit closes its loop at
+       both ends of the row in 4N = 32 cycles, so ``TILE_COUNT`` is fixed at
+       8 and the latency becomes 4N + 5 + D, with D at most 23.
+     - flat timing script (hold at FF on every hop), and
+       ``+test=workload`` (``bench_batch_cycles``)
+   * - 3
+     - An unbuffered tile port or a bare clock feedthrough fails the
+       electrical check, and a buffer per tile on the clock spine adds 15 to
+       40 ps per tile, more than 100 ps over 8 tiles.
+     - high
+     - One buffer on every tile port. The clock spines are top nets on
+       0.5 um M6 in a corridor that each tile keeps free, and each tile has
+       one clock pin there.
+     - tile sign-off (electrical), and the insertion delay and skew script
+   * - 4
+     - A record with an empty or rejected topology gives no segment, so its
+       batch runs no pass and never drains, and ``ray_ready`` stays low for
+       good once the second slot fills.
+     - high
+     - Every batch runs at least one pass. A cluster with no valid triangle
+       gets one segment of invalid triangles and its rays miss.
+     - ``+test=errors``, with each bad record followed by a normal cluster
+   * - 5
+     - The ``cfg_clk`` flip-flops form a ninth chain with no scan ports, so it
+       can be neither loaded nor observed.
+     - medium
+     - ``scan_in[8:0]`` and ``scan_out[8:0]``, bit 8 for the ``cfg_clk``
+       chain.
+     - scan shift simulation through every chain
+   * - 6
+     - Reset moves east and hits move west, so a one-cycle core reset meets
+       every other return register only. Hits from tiles 1, 3, 5 and 7 reach
+       the top after the reset and leave as hits that no ray asked for.
+     - high
+     - The internal core reset is stretched to 4N + 4 cycles after
+       ``core_rst_n`` rises, and the readies stay low until it ends.
+     - ``+test=core_reset``, one-cycle and longer resets in mid-traffic and
+       transfers from the first cycle after them
+   * - 7
+     - Counters and sticky bits on ``cfg_clk`` see every second core edge, so
+       32 hits in 32 core cycles count as 16, and an error strobe on an odd
+       edge is lost.
+     - medium
+     - Counters and error bits count on ``core_clk``, and the register file
+       reads them over the timed path.
+     - ``+test=errors`` and ``+test=registers``, register reads against the
+       model
+   * - 8
+     - A record bank is 84 um tall and does not fit in half of the 138 um
+       height, and in a 90 um top region the macros, their halos and the
+       cells at 52 % do not fit (the start would be 55 to 63 %).
+     - medium
+     - Banks along the south edge with the 64x64 macros above them, a top
+       region of about 95 to 100 um and a die of about 410 x 140 um.
+     - floorplan check (utilization, macro orientation, keep-outs)
+   * - 9
+     - A minimum-width spine (11.9 ohm/um, 0.18 fF/um) has about 22 ps
+       between neighbouring taps near the root, which makes the return-hop
+       hold slack negative at FF.
+     - medium
+     - Spines on 0.5 um M6, about 4 ps between neighbouring taps.
+     - insertion delay and skew script, and flat timing at FF
+   * - note
+     - A full 256-beat record takes about 256 cycles to decode, not 140.
+     - none
+     - No change, because it only slows records near the maximum size.
+     - ``+test=random`` for function, ``+test=workload`` for throughput
+   * - note
+     - An early clock for the SRAMs and clock offsets inside the tiles would
+       spend the 100 ps skew budget.
+     - none
+     - Both dropped. Hold buffers at the SRAM inputs (about one per pin,
+       under 4 % of the top's cell area) take their place.
+     - hold buffer area script, and flat timing at FF
