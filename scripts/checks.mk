@@ -1,0 +1,229 @@
+# The project's own checks: flat timing, clocks, floorplan targets, scan shift and four states
+
+CHECKS := $(BUILD)/checks
+CLEAN_DIRS += $(CHECKS)
+
+# Limits of the specification
+CHECK_INSERTION_PS := 595
+CHECK_SKEW_PS := 100
+CHECK_TILE_START_PCT := 58
+CHECK_TOP_START_PCT := 52
+CHECK_CHANNEL_UM := 8
+CHECK_SLVT_PCT := 28
+CHECK_HOLD_PCT := 8
+
+# Row and scan chains
+CHECK_TILES := 8
+CHECK_CHAINS_TILE := 8
+CHECK_CHAINS_TOP := 9
+
+# A starting utilization is met within two points of its target
+CHECK_START_TOLERANCE_PCT := 2
+
+# Hold repair names every buffer it adds with this prefix
+CHECK_HOLD_PREFIX := hold
+CHECK_MACRO_HALO := $(shell awk '$$1 == "set" && $$2 == "macro_halo" { print $$3 }' flow/top/settings.tcl)
+
+# Databases
+# The final databases once both levels have one, the placed ones before that, with ideal
+# wires and clocks. A final level is timed with the netlist and parasitics that sign-off
+# wrote for it. Before sign-off has run, it takes the flow's netlist and the flow's
+# parasitics, or our own extraction where the flow wrote none. ASAP7 has one set of
+# extraction rules, so one file serves both corners.
+CHECK_STAGE ?= $(if $(and $(wildcard $(TILE)/6_final.odb),$(wildcard $(TOP)/6_final.odb)),final,place)
+SIGNOFF_OUT := $(BUILD)/signoff
+ifeq ($(CHECK_STAGE),final)
+CHECK_TILE_DB := $(TILE)/6_final.odb
+CHECK_TOP_DB := $(TOP)/6_final.odb
+signed_off = $(and $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef))
+level_dir = $(if $(filter tiu_tile,$(1)),$(TILE),$(TOP))
+check_netlist = $(if $(call signed_off,$(1)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(call level_dir,$(1))/6_final.v)
+flow_spef = $(or $(wildcard $(call level_dir,$(1))/6_final.spef),$(CHECKS)/parasitics/$(1).spef)
+check_spef = $(if $(call signed_off,$(1)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(call flow_spef,$(1)))
+CHECK_TILE_NETLIST := $(call check_netlist,tiu_tile)
+CHECK_TOP_NETLIST := $(call check_netlist,tiu)
+CHECK_FLAT_CLOCKS := propagated
+else
+CHECK_TILE_DB := $(TILE)/4_place.odb
+CHECK_TOP_DB := $(TOP)/4_place.odb
+CHECK_TILE_NETLIST := $(TILE)/4_place.v
+CHECK_TOP_NETLIST := $(TOP)/4_place.v
+check_spef =
+CHECK_FLAT_CLOCKS := ideal
+endif
+CHECK_TILE_FLOORPLAN := $(TILE)/2_floorplan.odb
+CHECK_TOP_FLOORPLAN := $(TOP)/2_floorplan.odb
+CHECK_SS_LIBS := $(SLOW_LIBS) $(TOP_MACRO_LIBS)
+CHECK_FF_LIBS := $(FAST_LIBS) $(TOP_MACRO_LIBS)
+
+# Runs one step, keeps its log, says how it ended and sets status on a failure
+# $(call check_step,LABEL,LOG,COMMAND)
+check_step = if $(3); then echo "PASS $(1)"; else status=1; echo "FAIL $(1), from $(2):"; tail -4 $(2); fi
+
+# Stops a check whose input is missing
+# $(call check_inputs,FILES)
+check_inputs = for file in $(1); do [ -s $$file ] || { echo "FAIL $$file is missing"; exit 1; }; done
+
+# Extraction of the final levels that have no parasitics of their own, when missing or stale
+CHECK_EXTRACTED = $(filter $(CHECKS)/parasitics/%,$(foreach level,tiu_tile tiu,$(call check_spef,$(level),SS)))
+check_extract = $(foreach spef,$(CHECK_EXTRACTED),database=$(call level_dir,$(basename $(notdir $(spef))))/6_final.odb; \
+  [ $(spef) -nt $$database ] || { mkdir -p $(dir $(spef)); EXTRACT_DB=$$database EXTRACT_SPEF=$(spef) \
+  $(call check_pnr,scripts/extract_spef.tcl,$(spef:.spef=.log)) || { echo "FAIL extraction of $$database"; exit 1; }; };)
+
+# One flat session
+# $(call flat_env,MODE,CORNER,CHECKS,SDC,LIBS,CLOCKS,REPORT,EXTRA_SPEF)
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECKS='$(3)' FLAT_SDC=$(4) FLAT_LIBS='$(5)' \
+  FLAT_CLOCKS=$(6) FLAT_REPORT=$(7) FLAT_EXTRA_SPEF='$(8)' \
+  FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  FLAT_TILE_SPEF='$(call check_spef,tiu_tile,$(2))' FLAT_TOP_SPEF='$(call check_spef,tiu,$(2))'
+FLAT_INPUTS = $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) \
+  $(foreach corner,SS FF,$(call check_spef,tiu_tile,$(corner)) $(call check_spef,tiu,$(corner)))
+
+# Cell models for gate-level simulation: the kit's, and copies renamed to the other thresholds
+CELL_MODEL_DIR := $(PLATFORM)/verilog/stdcell
+CELL_MODELS_RVT := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
+CELL_MODELS := $(CELL_MODELS_RVT) $(CELL_MODEL_DIR)/empty.v \
+  $(foreach vt,L SL,$(patsubst $(CELL_MODEL_DIR)/%,$(CHECKS)/cells/$(vt)_%,$(CELL_MODELS_RVT)))
+CLOCK_GATE_MODEL := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_*.v)
+$(CHECKS)/cells/L_%.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+$(CHECKS)/cells/SL_%.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+SCAN_TB := tests/scan/scan_shift_checker.sv
+MACRO_MODELS := $(filter rtl/macros/%,$(RTL_FILES))
+
+.PHONY: own-checks check-flat-timing check-clocks check-targets check-scan check-fourstate own-checks-fail
+own-checks: check-flat-timing check-clocks check-targets check-scan check-fourstate
+
+# Flat timing: functional mode at SS (setup, hold) and FF (hold), shift mode likewise
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	@echo "flat timing on the $(CHECK_STAGE) netlists: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)"
+	@$(check_extract) $(call check_inputs,$(FLAT_INPUTS))
+	@status=0; \
+	$(call check_step,func SS,$(CHECKS)/flat/func_ss.log,$(call flat_env,func,SS,max min,$(TOP_SDC),$(CHECK_SS_LIBS),$(CHECK_FLAT_CLOCKS),$(CHECKS)/flat/func_ss.rpt) $(call check_pnr,scripts/flat_timing.tcl,$(CHECKS)/flat/func_ss.log)); \
+	$(call check_step,func FF,$(CHECKS)/flat/func_ff.log,$(call flat_env,func,FF,min,$(TOP_SDC),$(CHECK_FF_LIBS),$(CHECK_FLAT_CLOCKS),$(CHECKS)/flat/func_ff.rpt) $(call check_pnr,scripts/flat_timing.tcl,$(CHECKS)/flat/func_ff.log)); \
+	$(call check_step,shift SS,$(CHECKS)/flat/shift_ss.log,$(call flat_env,shift,SS,max min,$(TOP_SHIFT_SDC),$(CHECK_SS_LIBS),$(CHECK_FLAT_CLOCKS),$(CHECKS)/flat/shift_ss.rpt) $(call check_pnr,scripts/flat_timing.tcl,$(CHECKS)/flat/shift_ss.log)); \
+	$(call check_step,shift FF,$(CHECKS)/flat/shift_ff.log,$(call flat_env,shift,FF,min,$(TOP_SHIFT_SDC),$(CHECK_FF_LIBS),$(CHECK_FLAT_CLOCKS),$(CHECKS)/flat/shift_ff.rpt) $(call check_pnr,scripts/flat_timing.tcl,$(CHECKS)/flat/shift_ff.log)); \
+	{ echo "stage $(CHECK_STAGE), clocks $(CHECK_FLAT_CLOCKS)"; cat $(CHECKS)/flat/*.rpt; } > $(CHECKS)/flat_timing.rpt; \
+	grep -h '^FIGURE\|^FAIL' $(CHECKS)/flat_timing.rpt || true; \
+	exit $$status
+
+# Clock insertion delay and skew, propagated, judged at SS and reported at FF
+check-clocks:
+	@mkdir -p $(CHECKS)/clocks
+	@echo "clocks on the $(CHECK_STAGE) netlists"
+	@$(check_extract) $(call check_inputs,$(FLAT_INPUTS))
+	@status=0; \
+	$(call check_step,clocks SS,$(CHECKS)/clocks/ss.log,CLOCK_JUDGED=1 CLOCK_INSERTION_LIMIT=$(CHECK_INSERTION_PS) CLOCK_SKEW_LIMIT=$(CHECK_SKEW_PS) $(call flat_env,func,SS,,$(TOP_SDC),$(CHECK_SS_LIBS),propagated,$(CHECKS)/clocks/ss.rpt) $(call check_pnr,scripts/clock_report.tcl,$(CHECKS)/clocks/ss.log)); \
+	$(call check_step,clocks FF,$(CHECKS)/clocks/ff.log,CLOCK_JUDGED=0 CLOCK_INSERTION_LIMIT=$(CHECK_INSERTION_PS) CLOCK_SKEW_LIMIT=$(CHECK_SKEW_PS) $(call flat_env,func,FF,,$(TOP_SDC),$(CHECK_FF_LIBS),propagated,$(CHECKS)/clocks/ff.rpt) $(call check_pnr,scripts/clock_report.tcl,$(CHECKS)/clocks/ff.log)); \
+	{ echo "stage $(CHECK_STAGE)"; cat $(CHECKS)/clocks/ss.rpt $(CHECKS)/clocks/ff.rpt; } > $(CHECKS)/clock_report.rpt; \
+	grep -h '^FIGURE\|^FAIL' $(CHECKS)/clock_report.rpt || true; \
+	exit $$status
+
+# Floorplan targets, threshold share and hold buffers
+target_env = TARGET_HOLD_PREFIX=$(CHECK_HOLD_PREFIX) TARGET_SLVT_PCT=$(CHECK_SLVT_PCT) TARGET_HOLD_PCT=$(CHECK_HOLD_PCT) \
+  TARGET_TILE_START_PCT=$(CHECK_TILE_START_PCT) TARGET_TOP_START_PCT=$(CHECK_TOP_START_PCT) \
+  TARGET_START_TOLERANCE_PCT=$(CHECK_START_TOLERANCE_PCT) TARGET_MACRO_HALO=$(CHECK_MACRO_HALO) \
+  TARGET_CHANNEL_UM=$(CHECK_CHANNEL_UM) TARGET_TILES=$(CHECK_TILES)
+# $(call target_run,PART,DATABASE,FOLDER)
+target_run = $(call check_step,$(1) on $(2),$(3)/$(1).log,$(target_env) TARGET_PART=$(1) TARGET_DB=$(2) \
+  TARGET_FIGURES=$(3)/$(1).figures $(call check_pnr,scripts/targets.tcl,$(3)/$(1).log))
+
+check-targets:
+	@mkdir -p $(CHECKS)/targets
+	@$(call check_inputs,$(CHECK_TILE_FLOORPLAN) $(CHECK_TOP_FLOORPLAN) $(CHECK_TILE_DB) $(CHECK_TOP_DB))
+	@rm -f $(CHECKS)/targets/*.figures; status=0; \
+	$(call target_run,tile_start,$(CHECK_TILE_FLOORPLAN),$(CHECKS)/targets); \
+	$(call target_run,top_start,$(CHECK_TOP_FLOORPLAN),$(CHECKS)/targets); \
+	$(call target_run,tile,$(CHECK_TILE_DB),$(CHECKS)/targets); \
+	$(call target_run,top,$(CHECK_TOP_DB),$(CHECKS)/targets); \
+	$(call check_step,block,$(CHECKS)/targets/block.log,$(target_env) TARGET_PART=block \
+	  TARGET_INPUTS='$(CHECKS)/targets/tile.figures $(CHECKS)/targets/top.figures' \
+	  TARGET_FIGURES=$(CHECKS)/targets/block.figures $(call check_pnr,scripts/targets.tcl,$(CHECKS)/targets/block.log)); \
+	{ echo "stage $(CHECK_STAGE): $(CHECK_TILE_DB) $(CHECK_TOP_DB)"; \
+	  grep -h '^PASS\|^FAIL\|^FIGURE' $(CHECKS)/targets/{tile_start,top_start,tile,top,block}.log; } > $(CHECKS)/targets.rpt; \
+	grep -v '^FIGURE' $(CHECKS)/targets.rpt; \
+	exit $$status
+
+# Scan shift through every chain, tile and top, from the netlists
+scan_files = $(abspath $(MACRO_MODELS) $(1) $(SCAN_TB) tests/scan/$(2).sv)
+check-scan: $(filter $(CHECKS)/%,$(CELL_MODELS))
+	@mkdir -p $(CHECKS)/scan/tile $(CHECKS)/scan/top
+	@echo "scan shift on the $(CHECK_STAGE) netlists: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)"
+	@$(call check_inputs,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST))
+	@status=0; \
+	$(call check_step,tile chains,$(CHECKS)/scan/tile/chains.log,python3 scripts/scan_chains.py --top tiu_tile \
+	  --block tiu_tile --chains $(CHECK_CHAINS_TILE) --include $(CHECKS)/scan/tile/chains.svh \
+	  $(CHECK_TILE_NETLIST) > $(CHECKS)/scan/tile/chains.log 2>&1); \
+	$(call check_step,tile shift,$(CHECKS)/scan/tile/sim.log,$(call check_sim,$(CHECKS)/scan/tile,tile_scan_tb,\
+	  $(call scan_files,$(CHECK_TILE_NETLIST),tile_scan_tb),$(call check_cell_options,$(abspath $(CELL_MODELS))) +incdir+.,\
+	  $(CHECKS)/scan/tile/sim.log)); \
+	$(call check_step,top chains,$(CHECKS)/scan/top/chains.log,python3 scripts/scan_chains.py --top tiu \
+	  --block tiu_tile --chains $(CHECK_CHAINS_TOP) --include $(CHECKS)/scan/top/chains.svh \
+	  $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) > $(CHECKS)/scan/top/chains.log 2>&1); \
+	$(call check_step,top shift,$(CHECKS)/scan/top/sim.log,$(call check_sim,$(CHECKS)/scan/top,top_scan_tb,\
+	  $(call scan_files,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),top_scan_tb),$(call check_cell_options,$(abspath $(CELL_MODELS))) +incdir+.,\
+	  $(CHECKS)/scan/top/sim.log)); \
+	{ echo "stage $(CHECK_STAGE)"; for level in tile top; do echo "$$level:"; \
+	  grep -h '^chain\|passed\|MISMATCH\|ERROR\|scan chains' $(CHECKS)/scan/$$level/chains.log $(CHECKS)/scan/$$level/sim.log; done; } \
+	  > $(CHECKS)/scan.rpt 2>&1 || true; \
+	exit $$status
+
+# Control outputs known after reset, on the RTL
+check-fourstate:
+	@mkdir -p $(CHECKS)/fourstate
+	@status=0; \
+	$(call check_step,four-state,$(CHECKS)/fourstate/sim.log,$(call check_sim,$(CHECKS)/fourstate,fourstate_tb,\
+	  $(abspath $(RTL_FILES) tests/fourstate/fourstate_tb.sv),-v $(CLOCK_GATE_MODEL),$(CHECKS)/fourstate/sim.log)); \
+	grep -h 'UNKNOWN\|passed\|ERROR' $(CHECKS)/fourstate/sim.log > $(CHECKS)/fourstate.rpt || true; \
+	exit $$status
+
+# Every check on a damaged input, each expected to fail with its own message
+FAILS := $(CHECKS)/fail
+# $(call expect_failure,LABEL,LOG,PATTERN,COMMAND)
+expect_failure = if $(4); then status=1; echo "NOT FAILED $(1)"; \
+  elif grep -q '$(3)' $(2); then echo "failed as expected: $(1): `grep -m1 '$(3)' $(2)`"; \
+  else status=1; echo "FAILED OTHERWISE $(1), from $(2):"; tail -4 $(2); fi
+
+own-checks-fail: $(filter $(CHECKS)/%,$(CELL_MODELS))
+	@mkdir -p $(FAILS)/flat $(FAILS)/clocks $(FAILS)/targets $(FAILS)/scan $(FAILS)/fourstate
+	@$(check_extract) $(call check_inputs,$(FLAT_INPUTS) $(CHECK_TILE_FLOORPLAN) $(CHECK_TOP_DB))
+	@echo "failure runs on damaged copies of the $(CHECK_STAGE) inputs"
+	@{ status=0; \
+	python3 tests/cases/checks_damage/damage.py hop $(CHECK_TOP_NETLIST) $(FAILS)/flat/hop.spef; \
+	$(call expect_failure,flat timing with a slow wire between tiles 3 and 4,$(FAILS)/flat/func_ss.log,^FAIL max .*tile3_to_tile4,\
+	  $(call flat_env,func,SS,max min,$(TOP_SDC),$(CHECK_SS_LIBS),$(CHECK_FLAT_CLOCKS),$(FAILS)/flat/func_ss.rpt,$(FAILS)/flat/hop.spef) \
+	  $(call check_pnr,scripts/flat_timing.tcl,$(FAILS)/flat/func_ss.log)); \
+	python3 tests/cases/checks_damage/damage.py clock $(CHECK_TOP_NETLIST) $(FAILS)/clocks/clock.spef \
+	  --tile $(CHECK_TILE_NETLIST); \
+	$(call expect_failure,clocks with a long resistive clock branch into tile 5,$(FAILS)/clocks/ss.log,^FAIL core_clk,\
+	  CLOCK_JUDGED=1 CLOCK_INSERTION_LIMIT=$(CHECK_INSERTION_PS) CLOCK_SKEW_LIMIT=$(CHECK_SKEW_PS) \
+	  $(call flat_env,func,SS,,$(TOP_SDC),$(CHECK_SS_LIBS),propagated,$(FAILS)/clocks/ss.rpt,$(FAILS)/clocks/clock.spef) \
+	  $(call check_pnr,scripts/clock_report.tcl,$(FAILS)/clocks/ss.log)); \
+	DAMAGE_DB=$(CHECK_TOP_DB) DAMAGE_KIND=top DAMAGE_OUT=$(FAILS)/targets/top.odb \
+	  $(call check_pnr,tests/cases/checks_damage/damage.tcl,$(FAILS)/targets/damage_top.log); \
+	DAMAGE_DB=$(CHECK_TILE_FLOORPLAN) DAMAGE_KIND=floorplan DAMAGE_OUT=$(FAILS)/targets/tile_floorplan.odb \
+	  $(call check_pnr,tests/cases/checks_damage/damage.tcl,$(FAILS)/targets/damage_floorplan.log); \
+	$(call expect_failure,targets with tile 3 one row up,$(FAILS)/targets/top.log,^FAIL facing pins,\
+	  $(target_env) TARGET_PART=top TARGET_DB=$(FAILS)/targets/top.odb TARGET_FIGURES=$(FAILS)/targets/top.figures \
+	  $(call check_pnr,scripts/targets.tcl,$(FAILS)/targets/top.log)); \
+	for item in "channel width" "channel cells" "top SLVT" "top hold buffers"; do \
+	  grep -q "^FAIL $$item" $(FAILS)/targets/top.log && echo "failed as expected: targets, $$item: `grep -m1 "^FAIL $$item" $(FAILS)/targets/top.log`" \
+	  || { status=1; echo "NOT FAILED targets, $$item"; }; done; \
+	$(call expect_failure,targets with a third of the tile cells gone,$(FAILS)/targets/tile_start.log,^FAIL tile start,\
+	  $(target_env) TARGET_PART=tile_start TARGET_DB=$(FAILS)/targets/tile_floorplan.odb TARGET_FIGURES=$(FAILS)/targets/tile_start.figures \
+	  $(call check_pnr,scripts/targets.tcl,$(FAILS)/targets/tile_start.log)); \
+	python3 scripts/scan_chains.py --top tiu_tile --block tiu_tile --chains $(CHECK_CHAINS_TILE) \
+	  --include $(FAILS)/scan/chains.svh $(CHECK_TILE_NETLIST) > $(FAILS)/scan/chains.log 2>&1; \
+	python3 tests/cases/checks_damage/damage.py chain $(CHECK_TILE_NETLIST) $(FAILS)/scan/tile.v > $(FAILS)/scan/damage.log; \
+	$(call expect_failure,scan shift with one flop bypassed,$(FAILS)/scan/sim.log,MISMATCH,\
+	  $(call check_sim,$(FAILS)/scan,tile_scan_tb,$(call scan_files,$(FAILS)/scan/tile.v,tile_scan_tb),\
+	  $(call check_cell_options,$(abspath $(CELL_MODELS))) +incdir+.,$(FAILS)/scan/sim.log)); \
+	$(call expect_failure,four-state with unknown valids for a cycle,$(FAILS)/fourstate/sim.log,UNKNOWN,\
+	  $(call check_sim,$(FAILS)/fourstate,fourstate_tb,$(abspath $(RTL_FILES) tests/fourstate/fourstate_tb.sv),\
+	  -v $(CLOCK_GATE_MODEL) +inject_x,$(FAILS)/fourstate/sim.log)); \
+	exit $$status; } | tee $(CHECKS)/own_checks_fail.rpt
