@@ -1,0 +1,1296 @@
+// Self-checking top-level testbench of the intersection unit
+`timescale 1ns/1ps
+
+module tiu_tb;
+  import tiu_model_pkg::*;
+
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_ERROR = 12'h00C;
+  localparam logic [11:0] ADDRESS_CLUSTERS = 12'h010;
+  localparam logic [11:0] ADDRESS_RAYS = 12'h014;
+  localparam logic [11:0] ADDRESS_HITS = 12'h018;
+  localparam logic [11:0] ADDRESS_STALLS = 12'h01C;
+  localparam logic [11:0] ADDRESS_TILES = 12'h020;
+  localparam logic [31:0] ID_VALUE = 32'h5449_5501;
+  localparam int FIRST_EDGE_AFTER_RESET = 37;
+
+  // Clocks
+  realtime period_ns;
+  logic core_clk;
+  logic cfg_clk;
+
+  initial begin
+    period_ns = 0.833;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("core_clk period %0.3f ns", period_ns);
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns - period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Device under test
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic ray_valid;
+  logic ray_ready;
+  logic ray_last;
+  logic [135:0] ray_data;
+  logic fill_valid;
+  logic fill_ready;
+  logic fill_last;
+  logic [255:0] fill_data;
+  logic hit_valid;
+  logic hit_ready;
+  logic [47:0] hit_data;
+  logic csr_awvalid;
+  logic csr_awready;
+  logic [11:0] csr_awaddr;
+  logic [2:0] csr_awprot;
+  logic csr_wvalid;
+  logic csr_wready;
+  logic [31:0] csr_wdata;
+  logic [3:0] csr_wstrb;
+  logic csr_bvalid;
+  logic csr_bready;
+  logic [1:0] csr_bresp;
+  logic csr_arvalid;
+  logic csr_arready;
+  logic [11:0] csr_araddr;
+  logic [2:0] csr_arprot;
+  logic csr_rvalid;
+  logic csr_rready;
+  logic [31:0] csr_rdata;
+  logic [1:0] csr_rresp;
+  logic scan_en;
+  logic [8:0] scan_in;
+  logic [8:0] scan_out;
+
+  tiu dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .ray_valid(ray_valid),
+    .ray_ready(ray_ready),
+    .ray_last(ray_last),
+    .ray_data(ray_data),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_last(fill_last),
+    .fill_data(fill_data),
+    .hit_valid(hit_valid),
+    .hit_ready(hit_ready),
+    .hit_data(hit_data),
+    .csr_awvalid(csr_awvalid),
+    .csr_awready(csr_awready),
+    .csr_awaddr(csr_awaddr),
+    .csr_awprot(csr_awprot),
+    .csr_wvalid(csr_wvalid),
+    .csr_wready(csr_wready),
+    .csr_wdata(csr_wdata),
+    .csr_wstrb(csr_wstrb),
+    .csr_bvalid(csr_bvalid),
+    .csr_bready(csr_bready),
+    .csr_bresp(csr_bresp),
+    .csr_arvalid(csr_arvalid),
+    .csr_arready(csr_arready),
+    .csr_araddr(csr_araddr),
+    .csr_arprot(csr_arprot),
+    .csr_rvalid(csr_rvalid),
+    .csr_rready(csr_rready),
+    .csr_rdata(csr_rdata),
+    .csr_rresp(csr_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name;
+  int seed;
+  random_source source;
+  int errors;
+  int mismatches;
+  longint cycle;
+  bit judging;
+
+  // Stimulus and expected hits
+  word_t fill_queue[$];
+  bit fill_last_queue[$];
+  logic [135:0] ray_queue[$];
+  bit ray_last_queue[$];
+  hit_t expected_queue[$];
+  ray_t expected_ray_queue[$];
+  bit expected_batch_end[$];
+  cluster_model expected_cluster_queue[$];
+  cluster_model reported_cluster;
+  int reported_clusters;
+  int next_tag;
+
+  // Driver knobs
+  int fill_gap_percent;
+  int ray_gap_percent;
+  int hit_ready_percent;
+  int hit_ready_mode;
+  int stall_length;
+  bit fill_hold;
+  bit ray_hold;
+  bit fill_pending;
+  bit ray_pending;
+
+  // Counts of the port traffic, as the registers should see them
+  int accepted_clusters;
+  int accepted_rays;
+  int sent_hits;
+  int stall_cycles;
+  int received_hits;
+  int received_hit_flags;
+  logic [1:0] expected_error;
+
+  // Reset control
+  bit core_reset_request;
+  int core_reset_cycles;
+  int core_release_edge;
+  bit in_reset;
+  bit check_first_access;
+  bit ports_blocked;
+  longint batch_end_cycles[$];
+  int seen_late_tiles[TILE_COUNT];
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR at cycle %0d: %s", cycle, message);
+  endfunction
+
+  // Core-side drivers and hit checker: every input changes at the falling edge, and a transfer
+  // is decided there from the ready or valid register that the next rising edge samples.
+  function automatic void pop_expected();
+    void'(expected_queue.pop_front());
+    void'(expected_ray_queue.pop_front());
+    void'(expected_batch_end.pop_front());
+    void'(expected_cluster_queue.pop_front());
+  endfunction
+
+  always @(negedge core_clk) begin
+    hit_t received;
+    int skipped;
+    cycle = cycle + 1;
+
+    if (core_reset_request) begin
+      // the reset drops everything in flight, so the bench forgets it too
+      in_reset = !core_rst_n;
+      if (core_rst_n) begin
+        fill_queue.delete();
+        fill_last_queue.delete();
+        ray_queue.delete();
+        ray_last_queue.delete();
+        expected_queue.delete();
+        expected_ray_queue.delete();
+        expected_batch_end.delete();
+        expected_cluster_queue.delete();
+      end
+      core_rst_n = 1'b0;
+      core_reset_cycles = core_reset_cycles - 1;
+      if (core_reset_cycles <= 0)
+        core_reset_request = 0;
+      fill_valid = 1'b0;
+      ray_valid = 1'b0;
+      hit_ready = 1'b0;
+      fill_pending = 0;
+      ray_pending = 0;
+      accepted_clusters = 0;
+      accepted_rays = 0;
+      sent_hits = 0;
+      stall_cycles = 0;
+      expected_error = '0;
+      core_release_edge = -1;
+    end else begin
+      in_reset = 0;
+      if (!core_rst_n)
+        core_release_edge = 0;
+      else
+        core_release_edge = core_release_edge + 1;
+      core_rst_n = 1'b1;
+
+      // fill port
+      if (!fill_pending) begin
+        fill_valid = 1'b0;
+        if (fill_queue.size() > 0 && !fill_hold && !source.chance(fill_gap_percent)) begin
+          fill_valid = 1'b1;
+          fill_data = fill_queue[0];
+          fill_last = fill_last_queue[0];
+        end
+      end
+      if (fill_valid && fill_ready) begin
+        if (fill_last)
+          accepted_clusters++;
+        void'(fill_queue.pop_front());
+        void'(fill_last_queue.pop_front());
+        fill_pending = 0;
+      end else begin
+        fill_pending = fill_valid;
+      end
+
+      // ray port
+      if (!ray_pending) begin
+        ray_valid = 1'b0;
+        if (ray_queue.size() > 0 && !ray_hold && !source.chance(ray_gap_percent)) begin
+          ray_valid = 1'b1;
+          ray_data = ray_queue[0];
+          ray_last = ray_last_queue[0];
+        end
+      end
+      if (ray_valid && ray_ready) begin
+        accepted_rays++;
+        void'(ray_queue.pop_front());
+        void'(ray_last_queue.pop_front());
+        ray_pending = 0;
+      end else begin
+        ray_pending = ray_valid;
+      end
+
+      // hit port
+      case (hit_ready_mode)
+        0: hit_ready = source.chance(hit_ready_percent);
+        1: hit_ready = ~hit_ready;
+        default: begin
+          if (stall_length > 0) begin
+            stall_length = stall_length - 1;
+            hit_ready = 1'b0;
+          end else begin
+            hit_ready = 1'b1;
+            if (source.chance(1))
+              stall_length = source.range(50, 400);
+          end
+        end
+      endcase
+
+      if (judging && hit_valid && !hit_ready)
+        stall_cycles++;
+      if (judging && hit_valid && hit_ready) begin
+        received = decode_hit(hit_data);
+        sent_hits++;
+        received_hits++;
+        if (received.hit)
+          received_hit_flags++;
+        // a hit with a tag that nobody waits for is extra; a later tag means lost hits
+        skipped = -1;
+        foreach (expected_queue[index])
+          if (skipped < 0 && expected_queue[index].tag == received.tag)
+            skipped = index;
+        if (skipped < 0) begin
+          mismatches++;
+          fail($sformatf("unexpected hit: %s", hit_text(received)));
+        end else begin
+          if (skipped > 0) begin
+            mismatches += skipped;
+            fail($sformatf("%0d hits lost before %s, first lost tag %05h", skipped, hit_text(received),
+                           expected_queue[0].tag));
+          end
+          repeat (skipped)
+            pop_expected();
+          if (received != expected_queue[0]) begin
+            mismatches++;
+            // the first few, and the first of each of a few more clusters
+            if (mismatches <= 4 || (expected_cluster_queue[0] != reported_cluster && reported_clusters < 8)) begin
+              $display("MISMATCH at cycle %0d, hit %0d", cycle, received_hits);
+              $display("  ray      %s", ray_text(expected_ray_queue[0]));
+              $display("  expected %s", hit_text(expected_queue[0]));
+              $display("  received %s", hit_text(received));
+              if (expected_cluster_queue[0] != reported_cluster) begin
+                reported_cluster = expected_cluster_queue[0];
+                reported_clusters++;
+                $display("  cluster  %s", reported_cluster.summary());
+                if ($test$plusargs("triangles"))
+                  foreach (reported_cluster.triangles[index])
+                    $display("    %s", reported_cluster.triangle_text(index));
+              end
+            end
+          end
+          if (expected_batch_end[0])
+            batch_end_cycles.push_back(cycle);
+          pop_expected();
+        end
+      end
+    end
+
+    // core reset: readies and hit_valid low from edge X + 1 to edge 36, first transfer at edge 37
+    if (judging && (in_reset || (core_release_edge >= 0 && core_release_edge < FIRST_EDGE_AFTER_RESET))) begin
+      if (fill_ready || ray_ready)
+        fail($sformatf("ready high during core reset (edge %0d after release)", core_release_edge));
+      if (hit_valid)
+        fail($sformatf("hit_valid high during core reset (edge %0d after release)", core_release_edge));
+    end
+    if (judging && check_first_access && core_release_edge == FIRST_EDGE_AFTER_RESET) begin
+      check_first_access = 0;
+      if (!(fill_valid && fill_ready && ray_valid && ray_ready))
+        fail($sformatf("first access after core reset not accepted at edge %0d (fill %0d/%0d ray %0d/%0d)",
+                       FIRST_EDGE_AFTER_RESET, fill_valid, fill_ready, ray_valid, ray_ready));
+    end
+
+    // CONTROL.enable 0 accepted at edge E: no transfer from edge E + 2 on
+    if (judging && ports_blocked && cycle >= write_accept_cycle + 3 && (fill_ready || ray_ready))
+      fail("ready high while CONTROL.enable is 0");
+  end
+
+  // Register access, driven and sampled in the low phase of cfg_clk
+
+  longint write_accept_cycle;
+  longint read_accept_cycle;
+
+  // a cfg_clk falling edge is a core_clk rising edge, so both points fall before the next
+  // core_clk falling edge and the cycle count read there names the current core cycle
+  task automatic cfg_drive_point();
+    @(negedge cfg_clk);
+    #(period_ns / 8.0);
+  endtask
+
+  task automatic cfg_sample_point();
+    #(period_ns / 4.0);
+  endtask
+
+  task automatic csr_write(input logic [11:0] address, input logic [31:0] data);
+    bit accepted;
+    int wait_cycles;
+    cfg_drive_point();
+    csr_awvalid = 1'b1;
+    csr_awaddr = address;
+    csr_awprot = 3'(source.next());
+    csr_wvalid = 1'b1;
+    csr_wdata = data;
+    csr_wstrb = 4'(source.next());
+    accepted = 0;
+    wait_cycles = 0;
+    while (!accepted) begin
+      cfg_sample_point();
+      accepted = csr_awready && csr_wready;
+      if (csr_awready != csr_wready)
+        fail("awready and wready differ");
+      if (accepted)
+        write_accept_cycle = cycle;
+      cfg_drive_point();
+      wait_cycles++;
+      if (wait_cycles > 1000) begin
+        fail($sformatf("write to %03h never accepted", address));
+        break;
+      end
+    end
+    csr_awvalid = 1'b0;
+    csr_wvalid = 1'b0;
+    csr_awaddr = 12'(source.next());
+    csr_wdata = 32'(source.next());
+    csr_bready = 1'b1;
+    cfg_sample_point();
+    if (!csr_bvalid)
+      fail($sformatf("bvalid not high in the cycle after the write to %03h", address));
+    else if (csr_bresp != 2'b00)
+      fail($sformatf("bresp %0d for %03h", csr_bresp, address));
+    cfg_drive_point();
+    csr_bready = 1'b0;
+  endtask
+
+  task automatic csr_read(input logic [11:0] address, output logic [31:0] data);
+    bit accepted;
+    int wait_cycles;
+    cfg_drive_point();
+    csr_arvalid = 1'b1;
+    csr_araddr = address;
+    csr_arprot = 3'(source.next());
+    accepted = 0;
+    wait_cycles = 0;
+    while (!accepted) begin
+      cfg_sample_point();
+      accepted = csr_arready;
+      if (accepted)
+        read_accept_cycle = cycle;
+      cfg_drive_point();
+      wait_cycles++;
+      if (wait_cycles > 1000) begin
+        fail($sformatf("read of %03h never accepted", address));
+        break;
+      end
+    end
+    csr_arvalid = 1'b0;
+    csr_araddr = 12'(source.next());
+    csr_rready = 1'b1;
+    cfg_sample_point();
+    data = csr_rdata;
+    if (!csr_rvalid)
+      fail($sformatf("rvalid not high in the cycle after the read of %03h", address));
+    else if (csr_rresp != 2'b00)
+      fail($sformatf("rresp %0d for %03h", csr_rresp, address));
+    cfg_drive_point();
+    csr_rready = 1'b0;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask);
+    logic [31:0] value;
+    csr_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, value, expected, mask));
+  endtask
+
+  // Stimulus builders
+
+  function automatic ray_t random_ray();
+    ray_t ray;
+    ray = '0;
+    ray.origin_x = 16'(source.next());
+    ray.origin_y = 16'(source.next());
+    ray.origin_z = 16'(source.next());
+    ray.shear_x = 16'(source.next());
+    ray.shear_y = 16'(source.next());
+    ray.shear_z = 14'(source.next());
+    ray.axis = 2'(source.next());
+    ray.tmax = 20'(source.next());
+    return ray;
+  endfunction
+
+  // a ray towards a point of one triangle, or a stray ray
+  function automatic ray_t cluster_ray(cluster_model cluster, int stray_percent);
+    ray_t ray;
+    longint origin[3];
+    longint target[3];
+    triangle_t triangle;
+    int weight_p;
+    int weight_q;
+    longint t;
+    for (int axis = 0; axis < 3; axis++) begin
+      origin[axis] = source.range(0, 16383);
+      target[axis] = source.range(0, 16383);
+    end
+    if (cluster.triangles.size() > 0 && !source.chance(stray_percent)) begin
+      triangle = cluster.triangles[source.range(0, cluster.triangles.size() - 1)];
+      weight_p = source.range(0, 1024);
+      weight_q = source.range(0, 1024 - weight_p);
+      triangle_point(cluster.vertices[triangle.p], cluster.vertices[triangle.q],
+                     cluster.vertices[triangle.r], weight_p, weight_q, target);
+    end
+    ray = aim_ray(origin, target, T_MAX_VALUE, 0);
+    case (source.range(0, 9))
+      0: ray.tmax = 20'(source.next());
+      1: begin
+        if (cluster.triangles.size() > 0 && cluster.triangle_distance(ray, 0, t))
+          ray.tmax = 20'(t - source.range(0, 1));
+      end
+      2: ray.axis = 2'd3 ^ 2'(source.range(0, 1));
+      default: ;
+    endcase
+    return ray;
+  endfunction
+
+  // queue one record and its ray group, with the model's hits
+  task automatic send_cluster(record_builder builder, ray_t rays[$], int beats = -1);
+    word_queue_t words;
+    cluster_model cluster;
+    ray_t ray;
+    if (beats >= 0)
+      builder.total_beats = beats;
+    words = builder.encode(source);
+    cluster = decode_record(words, words.size());
+    if (cluster.overflow)
+      expected_error[1] = 1'b1;
+    else if (cluster.malformed)
+      expected_error[0] = 1'b1;
+    foreach (words[index]) begin
+      fill_queue.push_back(words[index]);
+      fill_last_queue.push_back(index == words.size() - 1);
+    end
+    foreach (rays[index]) begin
+      ray = rays[index];
+      ray.tag = 20'(next_tag);
+      next_tag++;
+      ray_queue.push_back(encode_ray(ray));
+      ray_last_queue.push_back(index == rays.size() - 1);
+      expected_queue.push_back(cluster.trace(ray));
+      expected_ray_queue.push_back(ray);
+      expected_batch_end.push_back(index % 32 == 31 || index == rays.size() - 1);
+      expected_cluster_queue.push_back(cluster);
+    end
+  endtask
+
+  function automatic cluster_model model_of(record_builder builder);
+    word_queue_t words;
+    random_source scratch;
+    scratch = new(1);
+    words = builder.encode(scratch);
+    return decode_record(words, words.size());
+  endfunction
+
+  // random vertex blocks and a random topology of strips, fans and restarts
+  function automatic record_builder random_builder(int vertex_count, int code_count, int start_percent);
+    record_builder builder;
+    int span;
+    builder = new();
+    span = source.range(1, 12);
+    for (int first = 0; first < vertex_count; first += 8)
+      builder.add_random_block(source, (vertex_count - first > 8) ? 8 : vertex_count - first,
+                               source.range(1, span), source.range(1, span), source.range(1, span));
+    if (vertex_count > 0)
+      for (int index = 0; index < code_count; index++) begin
+        if (index == 0 || source.chance(start_percent))
+          builder.add_start(source.range(0, vertex_count - 1), source.range(0, vertex_count - 1));
+        else
+          builder.add_code(source.chance(65) ? KIND_STRIP : KIND_FAN, source.range(0, 63),
+                           source.range(0, vertex_count - 1));
+      end
+    builder.gap_words = source.chance(20) ? source.range(1, 3) : 0;
+    builder.tail_words = source.chance(20) ? source.range(1, 3) : 0;
+    return builder;
+  endfunction
+
+  task automatic send_random_cluster(int ray_count, int stray_percent);
+    record_builder builder;
+    cluster_model cluster;
+    ray_t rays[$];
+    builder = random_builder(source.range(0, 64), source.range(0, 128), source.range(2, 25));
+    cluster = model_of(builder);
+    for (int index = 0; index < ray_count; index++)
+      rays.push_back(source.chance(3) ? random_ray() : cluster_ray(cluster, stray_percent));
+    send_cluster(builder, rays);
+  endtask
+
+  // a zigzag ribbon: one strip of the given codes over new vertices, placed from a corner
+  function automatic void add_ribbon(record_builder builder, int x, int y, int z, int step,
+                                     logic [1:0] kinds[$], int jitter);
+    vertex_t corner[3];
+    vertex_t next_vertex;
+    int first;
+    first = builder.vertices.size();
+    corner[0] = {12'(z), 12'(y), 12'(x)};
+    corner[1] = {12'(z), 12'(y + step), 12'(x + step / 2)};
+    corner[2] = {12'(z), 12'(y), 12'(x + step)};
+    builder.vertices.push_back(corner[0]);
+    builder.vertices.push_back(corner[1]);
+    builder.add_start(first, first + 1);
+    // each new vertex mirrors the opposite corner over the shared edge
+    foreach (kinds[index]) begin
+      if (index == 0) begin
+        next_vertex = corner[2];
+      end else if (kinds[index] == KIND_STRIP) begin
+        next_vertex.x = corner[1].x + corner[2].x - corner[0].x;
+        next_vertex.y = corner[1].y + corner[2].y - corner[0].y;
+        next_vertex.z = 12'(z + source.range(0, jitter));
+        corner[0] = corner[1];
+        corner[1] = corner[2];
+      end else begin
+        next_vertex.x = corner[2].x + corner[0].x - corner[1].x;
+        next_vertex.y = corner[2].y + corner[0].y - corner[1].y;
+        next_vertex.z = 12'(z + source.range(0, jitter));
+        corner[1] = corner[0];
+        corner[0] = corner[2];
+      end
+      corner[2] = next_vertex;
+      builder.vertices.push_back(next_vertex);
+      builder.add_code(kinds[index], source.range(0, 63), builder.vertices.size() - 1);
+    end
+  endfunction
+
+  // a ray along +z through the centroid of one triangle, from a quarter-unit origin
+  function automatic ray_t centroid_ray(cluster_model cluster, int triangle, int depth);
+    ray_t ray;
+    longint point[3];
+    triangle_t chosen;
+    chosen = cluster.triangles[triangle];
+    triangle_point(cluster.vertices[chosen.p], cluster.vertices[chosen.q], cluster.vertices[chosen.r],
+                   341, 341, point);
+    ray = '0;
+    ray.origin_x = 16'(point[0]);
+    ray.origin_y = 16'(point[1]);
+    ray.origin_z = 16'(point[2] - depth);
+    ray.shear_z = 14'sd4096;
+    ray.axis = 2'd2;
+    ray.tmax = 20'(T_MAX_VALUE);
+    return ray;
+  endfunction
+
+  // Waiting
+
+  task automatic finish_run();
+    $display("hit records checked %0d (%0d with the hit flag), mismatches %0d, errors %0d, cycles %0d",
+             received_hits, received_hit_flags, mismatches, errors, cycle);
+    if (errors == 0 && mismatches == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic drain();
+    longint last_progress;
+    int outstanding;
+    outstanding = fill_queue.size() + ray_queue.size() + expected_queue.size();
+    last_progress = cycle;
+    while (fill_queue.size() > 0 || ray_queue.size() > 0 || expected_queue.size() > 0) begin
+      @(negedge core_clk);
+      if (fill_queue.size() + ray_queue.size() + expected_queue.size() != outstanding) begin
+        outstanding = fill_queue.size() + ray_queue.size() + expected_queue.size();
+        last_progress = cycle;
+      end
+      if (cycle - last_progress > 6000) begin
+        fail($sformatf("no progress for 6000 cycles: %0d beats, %0d rays, %0d hits outstanding",
+                       fill_queue.size(), ray_queue.size(), expected_queue.size()));
+        finish_run();
+      end
+    end
+    // hits that nobody asked for show up here
+    wait_cycles(100);
+  endtask
+
+  task automatic check_counters();
+    expect_register(ADDRESS_CLUSTERS, 32'(accepted_clusters), '1);
+    expect_register(ADDRESS_RAYS, 32'(accepted_rays), '1);
+    expect_register(ADDRESS_HITS, 32'(sent_hits), '1);
+    expect_register(ADDRESS_STALLS, 32'(stall_cycles), '1);
+    expect_register(ADDRESS_ERROR, 32'(expected_error), '1);
+  endtask
+
+  // returns in the first cycle of the reset, after the bench has dropped its queues
+  task automatic core_reset(int low_cycles);
+    core_reset_cycles = low_cycles;
+    core_reset_request = 1;
+    wait (core_rst_n == 1'b0);
+  endtask
+
+  task automatic set_knobs(int fill_gap, int ray_gap, int ready_percent, int ready_mode);
+    fill_gap_percent = fill_gap;
+    ray_gap_percent = ray_gap;
+    hit_ready_percent = ready_percent;
+    hit_ready_mode = ready_mode;
+  endtask
+
+  // Tests
+
+  task automatic test_random();
+    set_knobs(30, 30, 70, 0);
+    for (int index = 0; index < 24; index++) begin
+      send_random_cluster(source.chance(20) ? source.range(33, 70) : source.range(1, 32), 15);
+      if (index % 8 == 7)
+        set_knobs(source.range(0, 60), source.range(0, 60), source.range(20, 100), 0);
+    end
+    drain();
+  endtask
+
+  // 64-triangle strips over at most 64 vertices, 32 rays each, ports never stalled
+  task automatic test_workload();
+    record_builder builder;
+    cluster_model cluster;
+    ray_t rays[$];
+    logic [1:0] kinds[$];
+    int intervals;
+    real mean;
+    set_knobs(0, 0, 100, 0);
+    batch_end_cycles.delete();
+    for (int index = 0; index < 20; index++) begin
+      builder = new();
+      kinds.delete();
+      for (int triangle = 0; triangle < 62; triangle++)
+        kinds.push_back(source.chance(80) || triangle == 0 ? KIND_STRIP : KIND_FAN);
+      add_ribbon(builder, source.range(100, 1500), source.range(100, 3000), source.range(500, 3000),
+                 source.range(10, 40), kinds, source.range(0, 60));
+      // two more triangles close the strip on its first vertices
+      builder.add_code(KIND_STRIP, 0, 0);
+      builder.add_code(KIND_FAN, 0, 1);
+      builder.fit_blocks(source.range(0, 2));
+      cluster = model_of(builder);
+      rays.delete();
+      for (int ray = 0; ray < 32; ray++)
+        rays.push_back(cluster_ray(cluster, 10));
+      send_cluster(builder, rays);
+    end
+    drain();
+    intervals = batch_end_cycles.size() - 3;
+    if (intervals < 1) begin
+      fail("too few batches for the throughput figure");
+    end else begin
+      mean = real'(batch_end_cycles[batch_end_cycles.size() - 1] - batch_end_cycles[2]) / intervals;
+      $display("FIGURE batch_cycles %0d", int'(mean + 0.5));
+      $display("batch interval mean %0.2f cycles over %0d batches", mean, intervals);
+      if (mean > 272.0)
+        fail($sformatf("batch interval %0.2f above 272 cycles", mean));
+    end
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_backpressure();
+    set_knobs(10, 10, 50, 1);
+    for (int index = 0; index < 6; index++)
+      send_random_cluster(source.range(20, 64), 10);
+    drain();
+    set_knobs(0, 0, 100, 2);
+    for (int index = 0; index < 10; index++)
+      send_random_cluster(source.range(20, 64), 10);
+    wait_cycles(200);
+    // one long stall with the whole unit full behind it
+    stall_length = 1500;
+    drain();
+  endtask
+
+  task automatic test_groups();
+    int sizes[$];
+    sizes = '{1, 32, 33, 64, 1, 1, 31, 65, 2, 63, 96};
+    set_knobs(20, 10, 80, 0);
+    foreach (sizes[index])
+      send_random_cluster(sizes[index], 10);
+    drain();
+  endtask
+
+  task automatic test_strips();
+    record_builder builder;
+    cluster_model cluster;
+    ray_t rays[$];
+    ray_t ray;
+    logic [1:0] kinds[$];
+    int lengths[$];
+    int target;
+    int segment;
+    int chosen_segments;
+    longint t;
+    set_knobs(10, 10, 90, 0);
+
+    // strips that restart and end mid-segment, a fan mix, an empty strip, a partial last segment
+    for (int variant = 0; variant < 4; variant++) begin
+      builder = new();
+      lengths = (variant % 2 == 0) ? '{13, 20, 5, 3} : '{8, 11, 1, 17, 9};
+      foreach (lengths[strip]) begin
+        kinds.delete();
+        for (int index = 0; index < lengths[strip]; index++)
+          kinds.push_back((variant >= 2 && source.chance(40)) ? KIND_FAN : KIND_STRIP);
+        add_ribbon(builder, 200 + 60 * strip, 300 + 900 * strip, 1000 + 400 * strip + 50 * variant, 36, kinds, 0);
+        if (strip == 1)
+          builder.add_start(0, 1);
+      end
+      builder.fit_blocks(variant);
+      cluster = model_of(builder);
+      chosen_segments = cluster.segment_count;
+      rays.delete();
+      for (int index = 0; index < 32; index++) begin
+        // ray i aims at tile i mod 8 of a segment that changes with i
+        target = -1;
+        segment = (index / 8 + variant) % chosen_segments;
+        for (int tries = 0; tries < chosen_segments && target < 0; tries++) begin
+          foreach (cluster.triangles[triangle])
+            if (cluster.triangles[triangle].segment == segment && cluster.triangles[triangle].tile == index % 8)
+              target = triangle;
+          segment = (segment + 1) % chosen_segments;
+        end
+        if (target < 0)
+          target = index % cluster.triangles.size();
+        ray = centroid_ray(cluster, target, 40 + index);
+        ray.origin_x = ray.origin_x + 16'(source.range(-1, 1));
+        ray.origin_y = ray.origin_y + 16'(source.range(-1, 1));
+        rays.push_back(ray);
+        if (index >= 12 && cluster.trace(ray).hit && int'(cluster.trace(ray).triangle) == target)
+          seen_late_tiles[cluster.triangles[target].tile]++;
+      end
+      send_cluster(builder, rays);
+    end
+
+    // equal t on duplicated triangles, t equal to tmax, and one below
+    builder = new();
+    kinds = '{KIND_STRIP, KIND_STRIP, KIND_FAN, KIND_STRIP, KIND_STRIP, KIND_FAN, KIND_STRIP, KIND_STRIP, KIND_STRIP};
+    add_ribbon(builder, 500, 500, 2000, 40, kinds, 0);
+    builder.add_start(0, 1);
+    foreach (kinds[index])
+      builder.add_code(kinds[index], 0, builder.codes[index + 1][5:0]);
+    add_ribbon(builder, 500, 500, 2000, 40, kinds, 0);
+    builder.fit_blocks(1);
+    cluster = model_of(builder);
+    rays.delete();
+    for (int index = 0; index < 40; index++) begin
+      target = index % cluster.triangles.size();
+      ray = centroid_ray(cluster, target, 100 + 3 * index);
+      if (index % 4 == 1 && cluster.triangle_distance(ray, target, t))
+        ray.tmax = 20'(t);
+      if (index % 4 == 2 && cluster.triangle_distance(ray, target, t))
+        ray.tmax = 20'(t - 1);
+      rays.push_back(ray);
+    end
+    send_cluster(builder, rays);
+
+    // determinants near zero: tiny and edge-on triangles
+    builder = new();
+    for (int index = 0; index < 24; index++) begin
+      vertex_t corner;
+      corner = {12'(source.range(100, 3000)), 12'(2000 + source.range(-3, 3)), 12'(2000 + source.range(-3, 3))};
+      builder.vertices.push_back(corner);
+    end
+    for (int index = 0; index < 24; index += 3) begin
+      builder.add_start(index, index + 1);
+      builder.add_code(KIND_STRIP, 0, index + 2);
+    end
+    builder.add_start(0, 3);
+    for (int index = 4; index < 24; index++)
+      builder.add_code(source.chance(50) ? KIND_STRIP : KIND_FAN, 0, index);
+    builder.fit_blocks(0);
+    cluster = model_of(builder);
+    rays.delete();
+    for (int index = 0; index < 64; index++) begin
+      ray = '0;
+      ray.origin_x = 16'(8000 + source.range(-12, 12));
+      ray.origin_y = 16'(8000 + source.range(-12, 12));
+      ray.origin_z = 16'(source.range(0, 300));
+      ray.shear_x = 16'(source.range(-40, 40));
+      ray.shear_y = 16'(source.range(-40, 40));
+      ray.shear_z = source.chance(50) ? 14'sd4096 : 14'(source.range(-8192, 8191));
+      ray.axis = 2'd2;
+      ray.tmax = source.chance(70) ? 20'(T_MAX_VALUE) : 20'(source.next());
+      rays.push_back(ray);
+    end
+    send_cluster(builder, rays);
+    drain();
+    for (int tile = 0; tile < TILE_COUNT; tile++)
+      if (seen_late_tiles[tile] == 0)
+        fail($sformatf("no late ray hits a triangle of tile %0d", tile));
+  endtask
+
+  // one malformed or empty record and its rays, then a normal cluster, then the error bits
+  task automatic error_case(record_builder builder, int beats, logic [1:0] expected_bits, string name);
+    ray_t rays[$];
+    cluster_model cluster;
+    logic [31:0] value;
+    int first_hit;
+    cluster = model_of(builder);
+    for (int index = 0; index < source.range(1, 40); index++)
+      rays.push_back(cluster_ray(cluster, 0));
+    first_hit = received_hits + expected_queue.size() + 1;
+    send_cluster(builder, rays, beats);
+    send_random_cluster(source.range(1, 40), 5);
+
+    // the error bit is set before the first hit of the record's rays leaves
+    while (received_hits < first_hit)
+      @(negedge core_clk);
+    wait_cycles(2);
+    csr_read(ADDRESS_ERROR, value);
+    if ((value & 32'(expected_bits)) != 32'(expected_bits))
+      fail($sformatf("case %s: ERROR reads %08h after the first hit, expected bits %b set", name, value, expected_bits));
+    drain();
+    if (expected_error != expected_bits)
+      fail($sformatf("case %s: model gives error bits %b, case meant %b", name, expected_error, expected_bits));
+    csr_read(ADDRESS_ERROR, value);
+    if (value != 32'(expected_error))
+      fail($sformatf("case %s: ERROR reads %08h, expected %08h", name, value, expected_error));
+    $display("error case %-22s ERROR %0h", name, value);
+    csr_write(ADDRESS_ERROR, 32'(expected_error));
+    expected_error = '0;
+    expect_register(ADDRESS_ERROR, 32'h0, '1);
+  endtask
+
+  function automatic record_builder normal_builder();
+    return random_builder(source.range(9, 64), source.range(20, 60), 10);
+  endfunction
+
+  task automatic test_errors();
+    record_builder builder;
+    set_knobs(10, 10, 80, 0);
+
+    builder = random_builder(source.range(1, 64), 0, 10);
+    error_case(builder, -1, 2'b00, "empty topology");
+    builder = random_builder(0, 0, 10);
+    error_case(builder, -1, 2'b00, "no vertices");
+    builder = normal_builder();
+    builder.codes.delete();
+    for (int index = 0; index < 9; index++)
+      builder.add_start(0, 1);
+    error_case(builder, -1, 2'b00, "starts only");
+
+    builder = normal_builder();
+    builder.header_vertex_count = 65;
+    error_case(builder, -1, 2'b01, "vertex count 65");
+    builder = normal_builder();
+    builder.header_vertex_count = 127;
+    error_case(builder, -1, 2'b01, "vertex count 127");
+    builder = normal_builder();
+    builder.header_code_count = 129;
+    builder.tail_words = 8;
+    error_case(builder, -1, 2'b01, "code count 129");
+    builder = normal_builder();
+    builder.bad_width_block = source.range(0, builder.width_x.size() - 1);
+    error_case(builder, -1, 2'b01, "width 13 to 16");
+    builder = normal_builder();
+    builder.drop_words = 1;
+    error_case(builder, -1, 2'b01, "too short");
+    builder = normal_builder();
+    builder.header_topology_word = builder.vertex_words();
+    error_case(builder, -1, 2'b01, "blocks beyond topology");
+    builder = normal_builder();
+    builder.codes[source.range(1, builder.codes.size() - 1)][13:12] = 2'b00;
+    error_case(builder, -1, 2'b01, "kind 00");
+    // a 6-bit index can only exceed NV when NV is below 64
+    builder = random_builder(source.range(9, 63), source.range(20, 60), 10);
+    builder.codes[source.range(1, builder.codes.size() - 1)][5:0] = 6'(builder.vertices.size());
+    error_case(builder, -1, 2'b01, "index equal to NV");
+    builder = random_builder(source.range(9, 62), source.range(20, 60), 10);
+    builder.codes[0] = {KIND_START, 6'(source.range(builder.vertices.size(), 63)), 6'd0};
+    error_case(builder, -1, 2'b01, "start index beyond NV");
+    builder = normal_builder();
+    builder.codes[0][13:12] = KIND_FAN;
+    error_case(builder, -1, 2'b01, "triangle before start");
+
+    builder = normal_builder();
+    error_case(builder, 300, 2'b10, "overflow 300 beats");
+    builder = normal_builder();
+    error_case(builder, 257, 2'b10, "overflow 257 beats");
+    builder = normal_builder();
+    error_case(builder, 256, 2'b00, "full 256 beats");
+
+    // both bits, cleared one at a time
+    builder = normal_builder();
+    builder.header_code_count = 200;
+    send_cluster(builder, '{random_ray()});
+    builder = normal_builder();
+    send_cluster(builder, '{random_ray(), random_ray()}, 280);
+    send_random_cluster(8, 5);
+    drain();
+    expect_register(ADDRESS_ERROR, 32'h3, '1);
+    csr_write(ADDRESS_ERROR, 32'h1);
+    expect_register(ADDRESS_ERROR, 32'h2, '1);
+    csr_write(ADDRESS_ERROR, 32'hFFFF_FFFC);
+    expect_register(ADDRESS_ERROR, 32'h2, '1);
+    csr_write(ADDRESS_ERROR, 32'h2);
+    expect_register(ADDRESS_ERROR, 32'h0, '1);
+    expected_error = '0;
+  endtask
+
+  task automatic test_core_reset();
+    set_knobs(10, 10, 80, 0);
+
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 6; index++)
+        send_random_cluster(source.range(20, 60), 10);
+      while (received_hits < 40 + 150 * round)
+        @(negedge core_clk);
+      $display("core reset %0d in mid-traffic at cycle %0d: %0d beats, %0d rays, %0d hits outstanding",
+               round, cycle, fill_queue.size(), ray_queue.size(), expected_queue.size());
+      check_first_access = 1;
+      core_reset(round == 0 ? 1 : 50);
+      // new traffic offered from the first cycle after core_rst_n rises
+      for (int index = 0; index < 5; index++)
+        send_random_cluster(source.range(10, 50), 10);
+      // register access while the core is in reset
+      expect_register(ADDRESS_ID, ID_VALUE, '1);
+      expect_register(ADDRESS_STATUS, 32'h2, 32'h2);
+      expect_register(ADDRESS_RAYS, 32'h0, '1);
+      csr_write(ADDRESS_CONTROL, 32'h1);
+      expect_register(ADDRESS_CONTROL, 32'h1, '1);
+      drain();
+      check_counters();
+      if (check_first_access)
+        fail("first access after core reset never checked");
+    end
+  endtask
+
+  task automatic test_cfg_reset();
+    int accepted_before;
+    set_knobs(10, 10, 80, 0);
+
+    // a cfg reset alone leaves the core traffic running
+    for (int index = 0; index < 8; index++)
+      send_random_cluster(source.range(20, 60), 10);
+    while (received_hits < 30)
+      @(negedge core_clk);
+    cfg_reset(20);
+    drain();
+    check_counters();
+
+    // CONTROL returns to enable 1 while and after the reset
+    for (int index = 0; index < 6; index++)
+      send_random_cluster(source.range(20, 60), 10);
+    while (received_hits < 150)
+      @(negedge core_clk);
+    write_accept_cycle = 64'h7fff_ffff_ffff;
+    ports_blocked = 1;
+    csr_write(ADDRESS_CONTROL, 32'h0);
+    wait_cycles(100);
+    ports_blocked = 0;
+    accepted_before = accepted_rays + accepted_clusters;
+    cfg_reset(60);
+    if (accepted_rays + accepted_clusters == accepted_before)
+      fail("no transfer accepted during the cfg reset although CONTROL reads its default");
+    expect_register(ADDRESS_CONTROL, 32'h1, '1);
+    drain();
+    check_counters();
+  endtask
+
+  // cfg_rst_n low for the given cfg cycles, with requests offered early in the reset and again
+  // from the cycle after edge 0, which the slave must accept at edge 2
+  task automatic cfg_reset(int low_cycles);
+    cfg_drive_point();
+    cfg_rst_n = 1'b0;
+    csr_bready = 1'b0;
+    csr_rready = 1'b0;
+    csr_awvalid = 1'b1;
+    csr_wvalid = 1'b1;
+    csr_awaddr = ADDRESS_CONTROL;
+    csr_wdata = 32'h0;
+    csr_arvalid = 1'b1;
+    csr_araddr = ADDRESS_ID;
+    for (int index = 0; index < low_cycles; index++) begin
+      cfg_sample_point();
+      if (index >= 1 && (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid))
+        fail("AXI handshake signal high during cfg reset");
+      cfg_drive_point();
+      if (index == low_cycles - 3) begin
+        csr_awvalid = 1'b0;
+        csr_wvalid = 1'b0;
+        csr_arvalid = 1'b0;
+      end
+    end
+    cfg_rst_n = 1'b1;
+
+    // edge 0 ends this cycle
+    cfg_sample_point();
+    if (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid)
+      fail("AXI handshake signal high in the last cycle of cfg reset");
+    cfg_drive_point();
+    csr_awvalid = 1'b1;
+    csr_wvalid = 1'b1;
+    csr_awaddr = ADDRESS_ERROR;
+    csr_wdata = 32'h0;
+    csr_arvalid = 1'b1;
+    csr_araddr = ADDRESS_CONTROL;
+    cfg_sample_point();
+    if (csr_awready || csr_wready || csr_arready)
+      fail("AXI ready high between edges 0 and 1 after cfg reset");
+    cfg_drive_point();
+    cfg_sample_point();
+    if (!(csr_awready && csr_wready && csr_arready))
+      fail($sformatf("request offered after cfg reset not accepted at edge 2 (aw %0d w %0d ar %0d)",
+                     csr_awready, csr_wready, csr_arready));
+    cfg_drive_point();
+    csr_awvalid = 1'b0;
+    csr_wvalid = 1'b0;
+    csr_arvalid = 1'b0;
+    csr_bready = 1'b1;
+    csr_rready = 1'b1;
+    cfg_sample_point();
+    if (!csr_bvalid || !csr_rvalid || csr_rdata != 32'h1)
+      fail($sformatf("responses after cfg reset: bvalid %0d rvalid %0d CONTROL %08h (expected 1)",
+                     csr_bvalid, csr_rvalid, csr_rdata));
+    cfg_drive_point();
+    csr_bready = 1'b0;
+    csr_rready = 1'b0;
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] old_value;
+    logic [11:0] unmapped[$];
+    ray_t rays[$];
+    record_builder builders[$];
+    int accepted_before;
+    set_knobs(0, 0, 100, 0);
+
+    // reset values
+    expect_register(ADDRESS_ID, ID_VALUE, '1);
+    expect_register(ADDRESS_CONTROL, 32'h1, '1);
+    expect_register(ADDRESS_STATUS, 32'h0, 32'hF);
+    expect_register(ADDRESS_ERROR, 32'h0, '1);
+    expect_register(ADDRESS_TILES, 32'(TILE_COUNT), '1);
+    check_counters();
+
+    // unmapped addresses and read-only registers
+    unmapped = '{12'h024, 12'h028, 12'h100, 12'h800, 12'hFFC, 12'h3F0, 12'h005, 12'h006, 12'h007};
+    foreach (unmapped[index]) begin
+      csr_write(unmapped[index], (index % 2 == 0) ? 32'hFFFF_FFFF : 32'h0);
+      expect_register(unmapped[index], 32'h0, '1);
+    end
+    expect_register(ADDRESS_CONTROL, 32'h1, '1);
+    csr_write(ADDRESS_CONTROL, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_CONTROL, 32'h1, '1);
+    csr_write(ADDRESS_ID, 32'h0);
+    csr_write(ADDRESS_TILES, 32'h0);
+    csr_write(ADDRESS_RAYS, 32'h1234);
+    expect_register(ADDRESS_ID, ID_VALUE, '1);
+    expect_register(ADDRESS_TILES, 32'(TILE_COUNT), '1);
+    expect_register(ADDRESS_CONTROL, 32'h1, '1);
+    check_counters();
+
+    // some traffic, then every counter
+    set_knobs(20, 20, 60, 0);
+    for (int index = 0; index < 4; index++)
+      send_random_cluster(source.range(10, 40), 10);
+    wait_cycles(60);
+    expect_register(ADDRESS_STATUS, 32'h1, 32'h1);
+    drain();
+    expect_register(ADDRESS_STATUS, 32'h0, 32'hF);
+    check_counters();
+
+    // enable 0 holds both input ports
+    write_accept_cycle = 64'h7fff_ffff_ffff;
+    ports_blocked = 1;
+    csr_write(ADDRESS_CONTROL, 32'h0);
+    expect_register(ADDRESS_CONTROL, 32'h0, '1);
+    for (int index = 0; index < 3; index++)
+      send_random_cluster(source.range(10, 40), 10);
+    accepted_before = accepted_rays + accepted_clusters;
+    wait_cycles(300);
+    if (accepted_rays + accepted_clusters != accepted_before)
+      fail("transfer accepted while CONTROL.enable is 0");
+    ports_blocked = 0;
+    csr_write(ADDRESS_CONTROL, 32'h1);
+    drain();
+    check_counters();
+
+    // a read and a write of CONTROL at the same edge: the read returns the old value
+    fork
+      csr_write(ADDRESS_CONTROL, 32'h0);
+      csr_read(ADDRESS_CONTROL, old_value);
+    join
+    if (write_accept_cycle != read_accept_cycle)
+      fail("same-edge read and write were accepted at different edges");
+    if (old_value != 32'h1)
+      fail($sformatf("same-edge read of CONTROL gives %08h, expected the old value 1", old_value));
+    expect_register(ADDRESS_CONTROL, 32'h0, '1);
+    fork
+      csr_write(ADDRESS_CONTROL, 32'h1);
+      csr_read(ADDRESS_CONTROL, old_value);
+    join
+    if (old_value != 32'h0)
+      fail($sformatf("same-edge read of CONTROL gives %08h, expected the old value 0", old_value));
+    expect_register(ADDRESS_CONTROL, 32'h1, '1);
+
+    // both ray slots full: 64 rays whose record is held back
+    set_knobs(0, 0, 100, 0);
+    fill_hold = 1;
+    builders.delete();
+    for (int index = 0; index < 5; index++)
+      builders.push_back(normal_builder());
+    rays.delete();
+    for (int index = 0; index < 64; index++)
+      rays.push_back(cluster_ray(model_of(builders[0]), 10));
+    send_cluster(builders[0], rays);
+    wait_cycles(200);
+    expect_register(ADDRESS_STATUS, 32'h9, 32'hF);
+
+    // both record banks full: four more records whose rays are held back
+    ray_hold = 1;
+    for (int index = 1; index < 5; index++) begin
+      rays.delete();
+      for (int ray = 0; ray < 8; ray++)
+        rays.push_back(cluster_ray(model_of(builders[index]), 10));
+      send_cluster(builders[index], rays);
+    end
+    fill_hold = 0;
+    while (expected_queue.size() > 32)
+      @(negedge core_clk);
+    wait_cycles(600);
+    expect_register(ADDRESS_STATUS, 32'h5, 32'hF);
+    ray_hold = 0;
+    drain();
+    expect_register(ADDRESS_STATUS, 32'h0, 32'hF);
+    check_counters();
+  endtask
+
+  // Main sequence
+
+  initial begin
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    ray_valid = 1'b0;
+    ray_last = 1'b0;
+    ray_data = '0;
+    fill_valid = 1'b0;
+    fill_last = 1'b0;
+    fill_data = '0;
+    hit_ready = 1'b0;
+    csr_awvalid = 1'b0;
+    csr_awaddr = '0;
+    csr_awprot = '0;
+    csr_wvalid = 1'b0;
+    csr_wdata = '0;
+    csr_wstrb = '0;
+    csr_bready = 1'b0;
+    csr_arvalid = 1'b0;
+    csr_araddr = '0;
+    csr_arprot = '0;
+    csr_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    errors = 0;
+    mismatches = 0;
+    cycle = 0;
+    judging = 0;
+    next_tag = 1;
+    fill_hold = 0;
+    ray_hold = 0;
+    fill_pending = 0;
+    ray_pending = 0;
+    accepted_clusters = 0;
+    accepted_rays = 0;
+    sent_hits = 0;
+    stall_cycles = 0;
+    received_hits = 0;
+    received_hit_flags = 0;
+    reported_clusters = 0;
+    expected_error = '0;
+    core_reset_request = 0;
+    core_reset_cycles = 0;
+    core_release_edge = -1;
+    in_reset = 0;
+    check_first_access = 0;
+    ports_blocked = 0;
+    stall_length = 0;
+    write_accept_cycle = 0;
+    read_accept_cycle = 0;
+    foreach (seen_late_tiles[tile])
+      seen_late_tiles[tile] = 0;
+    set_knobs(0, 0, 100, 0);
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    source = new(longint'(seed) * 1000 + longint'(test_name.len()) + 64'(test_name[0]));
+    $display("test %s seed %0d", test_name, seed);
+
+    // both resets together at start; nothing is judged before they have acted
+    core_reset_cycles = 10;
+    core_reset_request = 1;
+    repeat (4) @(negedge core_clk);
+    judging = 1;
+    repeat (8) @(negedge cfg_clk);
+    cfg_drive_point();
+    cfg_rst_n = 1'b1;
+    while (core_reset_request)
+      @(negedge core_clk);
+    wait_cycles(FIRST_EDGE_AFTER_RESET + 2);
+
+    case (test_name)
+      "random": test_random();
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "groups": test_groups();
+      "strips": test_strips();
+      "errors": test_errors();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    check_counters();
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #(120000.0 * period_ns);
+    $display("watchdog: run did not finish, test %s, cycle %0d", test_name, cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
