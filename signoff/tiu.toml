@@ -1,0 +1,67 @@
+# Sign-off of the top: feeder logic, nine SRAMs and the row of hardened tiles
+include = "signoff/tiu.limits.toml"
+design = "design.json"
+patience = 3
+
+# cfg_clk is core_clk divided by two outside the block, rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/tiu/1_synth.v"
+def = "build/tiu/6_final.def"
+gds = "build/tiu/6_final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tiu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tiu_shift.sdc"]
+
+# Memories, with our own models written from their Liberty pins
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# The hardened tile, from the tile level's own run
+[[macro]]
+name = "tiu_tile"
+lef = "build/tiu_tile/tiu_tile.lef"
+gds = "build/tiu_tile/6_final.gds"
+lib = { slow = "build/tiu_tile/views/tiu_tile_SS.lib", typical = "build/tiu_tile/views/tiu_tile_TT.lib", fast = "build/tiu_tile/views/tiu_tile_FF.lib" }
+
+# Budgets of the ports that the specification leaves open: half a cycle of their clock in
+# functional mode, and half the shift period in scan shift
+
+[[timing.port]]
+name = ["core_rst_n", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+
+[[timing.port]]
+name = ["cfg_rst_n", "scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 0.833]
+output_ns = [0.0, 0.833]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Scan flip-flops and chains come after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after global placement"
