@@ -16,6 +16,10 @@ synth_run = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACKBOXE
   SYNTH_DONT_USE='$(DONT_USE)' SYNTH_THREADS='$(THREADS)' \
   $(SYNTH) --run-record $(basename $(5)).record.json tools/synth.tcl 2>&1 | tee $(basename $(5)).log
 
+# Options of the layout tool's own, which the layout scripts read by step
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
+
 # A layout stage: an OpenROAD-command script with the stage's files in the environment
 # $(call pnr_run,SCRIPT,LOG)
 pnr_run = $(PNR) -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
