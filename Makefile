@@ -12,6 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
+include tools/checks_tools.mk
 
 # ASAP7 views: regular, low and super-low threshold cells
 LIB_DIR := $(PLATFORM)/lib/NLDM
@@ -25,13 +26,28 @@ corner_libs = $(foreach vt,RVT LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
 SLOW_LIBS := $(strip $(call corner_libs,SS))
 FAST_LIBS := $(strip $(call corner_libs,FF))
+TYPICAL_LIBS := $(strip $(call corner_libs,TT))
 
 # Cells kept out of synthesis and repair
 # Weak cells crowd ASAP7's lower layers. The flops keep to DFFHQN, which has a scan twin (SDFH);
 # the flow adds scan flops itself. SLVT stays out until a stage needs it (at most 28% of cells).
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* *_ASAP7_75t_SL
 
-export PLATFORM TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS DONT_USE
+export PLATFORM TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS DONT_USE
+
+# GDS and pictures
+# The stream merges the cells' own GDS into the DEF with the platform's layer map. Pictures come
+# from OpenROAD reading the DEF, without a display.
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# $(call gds_stream,DEF,TOP,GDS)
+gds_stream = $(KLAYOUT) -zz -r flow/common/stream_gds.py -rd def_path=$(1) -rd top_name=$(2) \
+  -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt -rd lef_paths='$(TECH_LEF) $(CELL_LEFS)' -rd cell_gds='$(CELL_GDS)' \
+  -rd out_path=$(3)
+# $(call layout_picture,DEF,PNG,WIDTH)
+layout_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_OUT=$(2) PICTURE_WIDTH=$(3) \
+  $(OPENROAD) -no_splash -exit flow/common/picture.tcl
 
 # Content stamps
 # $(call stamp,FILE,INPUTS,WORDS) rewrites FILE only when the inputs' content or the words change,
@@ -61,8 +77,28 @@ TILE_SCAN_STAMP := $(call stamp,$(TILE)/stamps/scan,\
   flow/tile/scan.tcl flow/tile/settings.tcl $(COMMON_TCL) $(TILE_SDC),$(DONT_USE))
 TILE_PLACE_STAMP := $(call stamp,$(TILE)/stamps/place,\
   flow/tile/place.tcl flow/tile/settings.tcl $(COMMON_TCL) $(TILE_SDC),$(DONT_USE))
+TILE_CTS_STAMP := $(call stamp,$(TILE)/stamps/cts,\
+  flow/tile/cts.tcl flow/tile/settings.tcl flow/tile/reports.tcl $(COMMON_TCL) $(TILE_SDC) $(PNR_HOOKS),$(DONT_USE) $(FAST_LIBS))
+TILE_ROUTE_STAMP := $(call stamp,$(TILE)/stamps/route,\
+  flow/tile/route.tcl flow/tile/settings.tcl flow/tile/reports.tcl $(COMMON_TCL) $(TILE_SDC),$(DONT_USE) $(FAST_LIBS))
+TILE_ECO_STAMP := $(call stamp,$(TILE)/stamps/eco,\
+  flow/tile/eco.tcl flow/tile/settings.tcl flow/tile/reports.tcl $(COMMON_TCL) $(TILE_SDC),$(DONT_USE) $(FAST_LIBS))
+TILE_FINISH_STAMP := $(call stamp,$(TILE)/stamps/finish,\
+  flow/tile/finish.tcl flow/tile/settings.tcl flow/tile/reports.tcl $(COMMON_TCL) $(TILE_SDC),$(FAST_LIBS))
+TILE_GDS_STAMP := $(call stamp,$(TILE)/stamps/gds,flow/common/stream_gds.py,$(CELL_GDS))
+TILE_VIEWS_STAMP := $(call stamp,$(TILE)/stamps/views,\
+  flow/tile/views.tcl flow/tile/settings.tcl $(COMMON_TCL) $(TILE_SDC),$(TYPICAL_LIBS) $(FAST_LIBS))
+
+# The timing ECO runs between routing and finish when TILE_ECO is 1
+TILE_ECO ?= 0
+TILE_ROUTED := $(TILE)/$(if $(filter 1,$(TILE_ECO)),5_eco,5_route).odb
+TILE_VIEWS := $(TILE)/views
+TILE_VIEW_SDC := $(TILE_VIEWS)/tiu_tile.sdc
+TILE_VIEW_LIBS := $(foreach corner,SS TT FF,$(TILE_VIEWS)/tiu_tile_$(corner).lib)
 
 .PHONY: tile-synth tile-floorplan tile-lef tile-scan tile-place tile-def tile-lib tile-check tile-check-fails
+.PHONY: tile-cts tile-route tile-eco tile-finish tile-gds tile-views tile-view-ss tile-view-tt tile-view-ff
+.PHONY: tile-picture
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-lef: $(TILE_LEF)
@@ -70,20 +106,70 @@ tile-scan: $(TILE)/3_scan.odb
 tile-place: $(TILE)/4_place.odb
 tile-def: $(TILE)/4_place.def
 tile-lib: $(TILE_LIB_SS)
+tile-cts: $(TILE)/5_cts.odb
+tile-route: $(TILE)/5_route.odb
+tile-eco: $(TILE)/5_eco.odb
+tile-finish: $(TILE)/6_final.odb
+tile-gds: $(TILE)/6_final.gds
+tile-picture: runs/tiu_tile/tiu_tile.png
+tile-views: $(TILE_LEF) $(TILE_VIEW_LIBS)
+tile-view-ss: $(TILE_VIEWS)/tiu_tile_SS.lib
+tile-view-tt: $(TILE_VIEWS)/tiu_tile_TT.lib
+tile-view-ff: $(TILE_VIEWS)/tiu_tile_FF.lib
 
 $(TILE)/1_synth.v: $(TILE_SYNTH_STAMP)
 	@mkdir -p $(@D)
 	rm -rf $(TILE)/1_synth.stages $(TILE)/1_synth.record.json
 	$(call synth_run,tiu_tile,$(TILE_RTL),$(TILE_SDC),,$@)
 
-$(TILE)/2_floorplan.odb $(TILE)/2_floorplan.def $(TILE_LEF) &: $(TILE)/1_synth.v $(TILE_FLOORPLAN_STAMP)
-	STAGE_IN=$< STAGE_OUT=$(TILE)/2_floorplan $(call pnr_run,flow/tile/floorplan.tcl,$(TILE)/2_floorplan.log)
+# The floorplan's abstract has the final outline and pins, but the top takes the routed one
+$(TILE)/2_floorplan.odb $(TILE)/2_floorplan.def $(TILE)/2_floorplan.lef &: $(TILE)/1_synth.v $(TILE_FLOORPLAN_STAMP)
+	STAGE_IN=$< STAGE_OUT=$(TILE)/2_floorplan TILE_LEF=$(TILE)/2_floorplan.lef \
+	  $(call pnr_run,flow/tile/floorplan.tcl,$(TILE)/2_floorplan.log)
 
 $(TILE)/3_scan.odb $(TILE)/3_scan.def &: $(TILE)/2_floorplan.odb $(TILE_SCAN_STAMP)
 	STAGE_IN=$< STAGE_OUT=$(TILE)/3_scan $(call pnr_run,flow/tile/scan.tcl,$(TILE)/3_scan.log)
 
 $(TILE)/4_place.odb $(TILE)/4_place.def $(TILE)/4_place.v $(TILE)/4_place.equiv.v $(TILE_LIB_SS) &: $(TILE)/3_scan.odb $(TILE_PLACE_STAMP)
 	STAGE_IN=$< STAGE_OUT=$(TILE)/4_place $(call pnr_run,flow/tile/place.tcl,$(TILE)/4_place.log)
+
+$(TILE)/5_cts.odb $(TILE)/5_cts.def &: $(TILE)/4_place.odb $(TILE_CTS_STAMP)
+	STAGE_IN=$< STAGE_OUT=$(TILE)/5_cts $(call pnr_run,flow/tile/cts.tcl,$(TILE)/5_cts.log)
+
+$(TILE)/5_route.odb $(TILE)/5_route.def &: $(TILE)/5_cts.odb $(TILE_ROUTE_STAMP)
+	STAGE_IN=$< STAGE_OUT=$(TILE)/5_route $(call pnr_run,flow/tile/route.tcl,$(TILE)/5_route.log)
+
+$(TILE)/5_eco.odb $(TILE)/5_eco.def &: $(TILE)/5_route.odb $(TILE_ECO_STAMP)
+	STAGE_IN=$< STAGE_OUT=$(TILE)/5_eco $(call pnr_run,flow/tile/eco.tcl,$(TILE)/5_eco.log)
+
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef $(TILE)/6_final.sdc &: \
+    $(TILE_ROUTED) $(TILE_FINISH_STAMP)
+	STAGE_IN=$< STAGE_OUT=$(TILE)/6_final $(call pnr_run,flow/tile/finish.tcl,$(TILE)/6_final.log)
+
+$(TILE)/6_final.gds: $(TILE)/6_final.def $(TILE_GDS_STAMP)
+	$(call gds_stream,$<,tiu_tile,$@)
+
+# Layout picture for the run records, kept small enough to commit
+runs/tiu_tile/tiu_tile.png: $(TILE)/6_final.def
+	@mkdir -p $(@D)
+	$(call layout_picture,$<,$@,180)
+
+# Views for the top: the routed abstract and a timing model a corner, each corner in a session
+# of its own and from constraints without driving cells
+$(TILE_VIEW_SDC): $(TILE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' $< > $@
+
+# Each pin of the abstract gets a pocket of 0.1 um clear of obstructions on its layer
+TILE_PIN_CLEARANCE := 0.1
+$(TILE_LEF): $(TILE)/6_final.odb $(TILE_VIEWS_STAMP) flow/common/open_pins.py
+	STAGE_IN=$< VIEW_LEF=$(TILE)/tiu_tile.abstract.lef $(call pnr_run,flow/tile/views.tcl,$(TILE)/tiu_tile.lef.log)
+	$(KLAYOUT) -zz -r flow/common/open_pins.py -rd lef_in=$(TILE)/tiu_tile.abstract.lef -rd lef_out=$@ \
+	  -rd clearance=$(TILE_PIN_CLEARANCE)
+
+$(TILE_VIEWS)/tiu_tile_%.lib: $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_VIEW_SDC) $(TILE_VIEWS_STAMP)
+	STAGE_IN=$< VIEW_CORNER=$* VIEW_LIBS='$(call corner_libs,$*)' VIEW_SDC=$(TILE_VIEW_SDC) \
+	  VIEW_SPEF=$(TILE)/6_final.spef VIEW_LIB=$@ $(call pnr_run,flow/tile/views.tcl,$(TILE_VIEWS)/tiu_tile_$*.log)
 
 # Floorplan and scan targets, on the floorplan and on the placed design
 tile-check: $(TILE)/2_floorplan.def $(TILE)/4_place.def
@@ -116,6 +202,32 @@ ci-flow: tile-place tile-check tile-check-fails ci-equiv
 
 # Top level
 -include flow/top/top.mk
+
+# The project's own checks
+-include scripts/checks.mk
+
+# Sign-off
+# Each level is judged by the installed sign-off command from its configuration in signoff/.
+# The full run builds both levels from the checkout first, then judges the tile, the top and the
+# project's own checks in that order, and fails at the end if any of them failed.
+# signoff-top comes with the top's make include.
+SIGNOFF ?= signoff
+.PHONY: signoff signoff-tile signoff-tile-quick views
+signoff-tile: $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.gds
+	$(SIGNOFF) run signoff/tiu_tile.toml --out $(BUILD)/signoff/tiu_tile
+
+signoff-tile-quick: $(TILE)/6_final.def
+	$(SIGNOFF) run signoff/tiu_tile.toml --only slack,electrical --out $(BUILD)/signoff/tile_quick
+
+# Hand-off views: the tile's GDS, LEF, Liberty, netlist, SPEF and SDC, and the top's GDS and netlist
+views: tile-gds tile-views top-gds top-finish
+
+signoff: views
+	failed=0; \
+	$(MAKE) signoff-tile || failed=1; \
+	$(MAKE) signoff-top || failed=1; \
+	$(MAKE) own-checks || failed=1; \
+	exit $$failed
 
 .PHONY: clean
 clean:

@@ -63,3 +63,37 @@ set scan_out_port scan_out
 set place_density 0.68
 set place_seed 1
 set place_port_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+# The top drives the tile's clock pin from its spine, so the tree starts at the pin with a strong
+# root. Clock wires are estimated on M5, whose resistance is about a third of the platform's mean
+# clock wire value, and the skew bound keeps the tree from trading skew for slack, because every
+# copy of the tile must show the top the same insertion delay.
+set cts_wire_layer M5
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 12
+set cts_max_skew 25
+
+# Repair after the tree
+# Flat timing of the row sees hold 4 to 6 ps worse than the tile alone, hence the hold margin.
+set repair_setup_margin 5
+set repair_hold_margin 10
+
+# Routing
+# Clock nets keep to M4 and above, where the tree's wires were estimated. The capacity cuts
+# follow the congestion map of the first global route (see the tile's run records).
+set clock_layers M4-M6
+set route_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25}
+
+# Finish
+# Only plain fillers go in after detailed routing; decap cells draw M1 that can clash with the
+# router's pin access wires. Each threshold flavour needs its own, to continue its implant.
+set fill_cells {}
+foreach flavour {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# Views
+set view_corners {SS TT FF}

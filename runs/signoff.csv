@@ -1,0 +1,15 @@
+name,figure,value
+tiu_tile,bench_batch_cycles,257
+tiu_tile,bench_cycles,5518
+tiu_tile,cell_area_um2,3305.69
+tiu_tile,core_area_um2,4782.47
+tiu_tile,die_area_um2,5255.33
+tiu_tile,excepted_endpoints,0
+tiu_tile,exceptions,2
+tiu_tile,hold_slack_ns,0.009912
+tiu_tile,period_ns,0.833
+tiu_tile,power_mw,17.8235
+tiu_tile,setup_slack_ns,0.033099
+tiu_tile,synth_cells,19398
+tiu_tile,timed_endpoints,14468
+tiu_tile,wire_length_um,111950

@@ -1,0 +1,14 @@
+==================  =====================  ========  ========  ==========  ========  =========  =========
+Run                 Stage reached          WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC        Area um2
+==================  =====================  ========  ========  ==========  ========  =========  =========
+tile place          placement (ideal)      +28.2     0         +44.3       n/a       n/a        3,190
+tile cts            clock tree             +28.7     0         +9.7        n/a       n/a        3,318
+tile route          routed                 +24.2     0         +10.9       0         0          3,342
+tile route flat     routed (0.25 cuts)     +24.1     0         +10.3       0         0          3,342
+tile signoff 1      full sign-off          +33.1     0         +9.9        0         30 rules   3,306
+tile signoff 2      full sign-off          +33.1     0         +9.9        0         0          3,306
+tile signoff 3      full sign-off          +33.1     0         +9.9        0         0          3,306
+==================  =====================  ========  ========  ==========  ========  =========  =========
+
+Area is the stage report's cell area with the taps. The sign-off rows give sign-off's cell area,
+which leaves the 36 um2 of taps out. Hold is at FF, the worst of both modes.
