@@ -58,3 +58,10 @@ equiv_job = printf '%s\n' \
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# Every tool of the flow must be installed
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
