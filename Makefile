@@ -229,6 +229,33 @@ signoff: views
 	$(MAKE) own-checks || failed=1; \
 	exit $$failed
 
+# Continuous integration
+# Every landing runs the function checks of both levels, the tile flow through placement with its
+# floorplan check and equivalence, and the early constraint checks of both levels. Each step runs
+# even when an earlier one failed; the last line counts them.
+CI_STEPS := ci-function-top ci-function-tile ci-flow ci-early-tile ci-early-top
+.PHONY: ci $(CI_STEPS)
+ci:
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function-top:
+	$(SIGNOFF) run signoff/tiu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tiu
+
+ci-function-tile:
+	$(SIGNOFF) run signoff/tiu_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tiu_tile
+
+ci-early-tile: $(TILE)/4_place.def
+	$(SIGNOFF) run signoff/tiu_tile.toml --early $< --out $(BUILD)/signoff/ci_tiu_tile.early
+
+ci-early-top: $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/tiu.toml --early $< --out $(BUILD)/signoff/ci_tiu.early
+
 .PHONY: clean
 clean:
 	rm -rf $(CLEAN_DIRS)
