@@ -373,9 +373,20 @@ A load word carries a hop count, a vertex, a triangle index, a valid bit for
 the triangle and its ``sel``. A tile takes a word whose hop count is 0 into its
 shadow register and forwards the others with the count decremented, so no
 tile needs a position pin. The strip builder sends N words per segment, one
-for each tile. The load words for pass p + 1 go into the chain after the
-pass-start ray of pass p and before pass p + 1 starts, and since they travel
-at the ray's pace they reach every tile between those two rays.
+for each tile. The strip builder collects a segment in an 8-entry buffer and
+sends its N words in one burst of N cycles, only once the pass-start ray of
+the running pass is in the issue register. Since the words travel at the
+ray's pace, they reach every tile at least two cycles after that ray and
+before the pass-start ray of the next pass.
+
+When the next segment is not ready at the end of a pass (a cluster whose
+strips restart many times can make the strip builder late), the pass
+sequencer runs the same pass again instead of leaving a gap. The running
+hits circulate with no storage, so a gap would lose them. The repeated pass
+makes the tiles test the same triangles once more, which leaves every running
+hit unchanged, because the merge keeps the old hit when t and the triangle
+index are equal. A repeated pass carries neither the first-pass nor the
+last-pass bit. It costs 32 cycles of throughput and nothing else.
 
 The shadow vertex becomes active when a ray with pass_start set is in the ray
 in-edge register, which happens for the first slot of every pass even when
