@@ -10,14 +10,16 @@ read_db $::env(STAGE_IN)
 read_constraints $::env(TOP_SDC)
 source $::env(PLATFORM)/setRC.tcl
 set_dont_use $::env(DONT_USE)
+unset_dont_use $scan_flop_sizes
 
 # Placement
 buffer_ports
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 
 # scan_en is under case analysis, so its net needs -case_ports to get a buffer tree
 repair_design -case_ports
+repair_timing -setup -skip_pin_swap
 detailed_placement
 
 # Checks

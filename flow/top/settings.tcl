@@ -12,6 +12,46 @@ proc load_macro_views {} {
     }
 }
 
+# Both corners' views of the SRAMs and the tile, for the stages that repair setup and hold
+# together. The tile's views come from its own clock tree; before they exist the placed tile's
+# ideal-clock view stands in at both corners.
+proc load_macro_corner_views {} {
+    foreach corner {slow fast} {
+        foreach lib $::env(MACRO_LIBS) {
+            read_liberty -corner $corner $lib
+        }
+    }
+    set slow_view $::env(TILE_VIEW_SLOW)
+    set fast_view $::env(TILE_VIEW_FAST)
+    if {![file exists $slow_view] || ![file exists $fast_view]} {
+        puts "views: the tile's corner views are not there yet, so its placed estimate stands in"
+        set slow_view $::env(TILE_LIB)
+        set fast_view $::env(TILE_LIB)
+    }
+    read_liberty -corner slow $slow_view
+    read_liberty -corner fast $fast_view
+    return $slow_view
+}
+
+# Mean insertion delay of the tile's tree in a view, from its clock tree path arcs
+proc tile_insertion_delay {view} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    set values {}
+    set start 0
+    while {[set start [string first "_clock_tree_path;" $text $start]] >= 0} {
+        set open [expr {[string first "values(\"" $text $start] + 8}]
+        set numbers [split [string range $text $open [expr {[string first "\"" $text $open] - 1}]] ,]
+        lappend values [lindex $numbers [expr {[llength $numbers] / 2}]]
+        incr start
+    }
+    if {![llength $values]} {
+        return 0.0
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
 # Instances whose full name matches a glob pattern, by name
 proc find_instances {pattern} {
     set found {}
@@ -97,6 +137,162 @@ set upper_width 1.6
 set upper_pitch 21.6
 set upper_offset 5.0
 
+# Scan
+# Plain flops become scan flops of the same drive. Chains 0 to 7 lead the tile row's chains and
+# chain 8 holds the cfg_clk flops. Lanes of about 5 um keep each hop short.
+set scan_chains 8
+set cfg_chain 8
+set scan_flop_pattern {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$}
+set scan_flop_replacement {SDFH\1}
+set scan_plain_pattern {}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_lane_height 5.0
+
+# Synthesis keeps to the plain flops, so the scan flops come back into use for the repairs
+# after the swap.
+set scan_flop_sizes {SDFHx*_ASAP7_75t_R SDFHx*_ASAP7_75t_L}
+
 # Placement
 set place_density 0.62
 set place_seed 1
+
+# Clock spines
+# Root buffers in the east strip drive one spine a clock west over the tile row on M6. M6 takes
+# only the widths of its width table, so the spines are 0.544 um wide, the first width of at
+# least 0.5 um. Their centres lie on M6 tracks, 1.264 and 2.544 um below the die edge, inside
+# the corridor, and the core_clk spine drops onto every tile's clock pin by one M5 to M6 via.
+set spine_layer M6
+set spine_width 0.544
+set spine_clearance 0.2
+set spine_depth {core_clk 1.264 cfg_clk 2.544}
+set spine_track_offset 0.016
+set spine_track_pitch 0.064
+set spine_tap_via VIA56
+set spine_root_buffer BUFx16f_ASAP7_75t_L
+# Placement estimates do not follow the drawn spines, so each estimate is followed by a
+# distributed RC model of them. Its resistance is the platform's M6 value scaled to the spine's
+# width, and its capacitance the M6 value per length.
+set spine_resistance [expr {1.18619e-2 * 0.032 / 0.544}]
+set spine_capacitance 1.76146e-1
+set stub_resistance 1.93005e-2
+set stub_capacitance 1.71593e-1
+set branch_buffer BUFx12f_ASAP7_75t_L
+set branch_inset 4.0
+
+# Spine centre of a clock, on the M6 track nearest its depth below the die edge
+proc spine_center {clock} {
+    set die_height [to_microns [[[ord::get_db_block] getDieArea] yMax]]
+    set depth [dict get $::spine_depth $clock]
+    expr {round(($die_height - $depth - $::spine_track_offset) / $::spine_track_pitch) \
+        * $::spine_track_pitch + $::spine_track_offset}
+}
+
+# Spine parasitics
+# Each spine is a chain of RC sections between its root, its taps in order and its west end,
+# and each buffer pin reaches it by a stub of M5 as long as the pin lies from the spine.
+proc spef_name {name} {
+    return [string map {[ \\[ ] \\] / \\/} [string map {\\ {}} $name]]
+}
+proc write_spine_parasitics {file_name} {
+    set block [ord::get_db_block]
+    set tile_master [[lindex [find_instances "g_tile*u_tile"] 0] getMaster]
+    set file [open $file_name w]
+    puts $file "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"[$block getName]\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"\"\n*VERSION \"\"\n*DESIGN_FLOW \"\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[ \]\n*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n*L_UNIT 1 HENRY\n"
+    foreach clock {core_clk cfg_clk} {
+        set net [$block findNet ${clock}_spine]
+        set y [microns [spine_center $clock]]
+        set points {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set stub [expr {abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+            if {[[$iterm getInst] getMaster] eq $tile_master} {
+                set stub 0
+            }
+            lappend points [list $x $stub "[spef_name [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]" \
+                [expr {[$iterm isOutputSignal] ? "O" : "I"}]]
+        }
+        set points [lsort -integer -index 0 $points]
+        set node 0
+        set caps {}
+        set resistors {}
+        set previous ""
+        set previous_x 0
+        foreach point $points {
+            lassign $point x stub pin direction
+            incr node
+            set here "${clock}_spine:$node"
+            if {$previous ne ""} {
+                set length [to_microns [expr {$x - $previous_x}]]
+                lappend resistors [list $previous $here [expr {$length * $::spine_resistance}]]
+                lappend caps [list $previous [expr {$length * $::spine_capacitance / 2}]]
+                lappend caps [list $here [expr {$length * $::spine_capacitance / 2}]]
+            }
+            set stub_length [to_microns $stub]
+            lappend resistors [list $here $pin [expr {max(0.001, $stub_length * $::stub_resistance)}]]
+            lappend caps [list $here [expr {$stub_length * $::stub_capacitance}]]
+            set previous $here
+            set previous_x $x
+        }
+        set total [tcl::mathop::+ 0 {*}[lmap cap $caps { lindex $cap 1 }]]
+        puts $file "*D_NET ${clock}_spine [format %.4f $total]\n*CONN"
+        foreach point $points {
+            puts $file "*I [lindex $point 2] [lindex $point 3]"
+        }
+        puts $file "*CAP"
+        set index 0
+        foreach cap $caps {
+            puts $file "[incr index] [lindex $cap 0] [format %.5f [lindex $cap 1]]"
+        }
+        puts $file "*RES"
+        set index 0
+        foreach resistor $resistors {
+            puts $file "[incr index] [lindex $resistor 0] [lindex $resistor 1] [format %.6f [lindex $resistor 2]]"
+        }
+        puts $file "*END\n"
+    }
+    close $file
+}
+
+proc estimate_with_spines {{source placement}} {
+    estimate_parasitics -$source
+    write_spine_parasitics $::env(STAGE_OUT).spines.spef
+    read_spef $::env(STAGE_OUT).spines.spef
+}
+
+# Top trees
+# The top's trees start at the west end of the spines and are built on M5 estimates, like the
+# tile's. A chain of trunk buffers then brings the top's mean insertion delay up to the tiles'.
+set cts_wire_layer M5
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 12
+set cts_max_skew 25
+set trunk_buffer BUFx4_ASAP7_75t_L
+set trunk_limit 16
+set trunk_step 15
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Repair after the tree
+set repair_setup_margin 5
+set repair_hold_margin 10
+
+# Routing
+# The top's tree keeps to M4 and above, where it was estimated, and every layer keeps a quarter
+# of its tracks back, as on the platform.
+set clock_layers M4-M7
+set route_adjustments {M2-M7 0.25}
+set route_iterations 64
+
+# The last markers sit at tile pins that no route can reach cleanly (see the run records), and
+# a route that cannot close spends its time on new starts, so detailed routing is held to a
+# wall time and leaves what it could not mend.
+set route_time_limit 300
+
+# Finish
+# Only plain fillers go in after detailed routing, because decap cells draw M1 that can clash
+# with the router's ways into pins. Each threshold flavour needs its own, for its implant layer.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,35 @@
+Top runs
+========
+
+Each row is one run of the top at SS. Placement rows time ideal clocks on placement estimates
+with the placed tile's view. Later rows time propagated clocks with the tile's views at SS and
+FF, and the sign-off rows time the sign-off extraction. Hold is the worse of SS and FF (ideal
+clocks at placement). Overflow is that of global routing, DRC the router's markers left, and
+area the top's own cells without fillers and taps, with the top region's utilization.
+
+First top RTL (3,701 flops):
+
+=======================================  ========  =========  ========  ========  =====  ===================
+Stage                                    WNS (ps)  TNS (ps)   hold      overflow  DRC    area
+=======================================  ========  =========  ========  ========  =====  ===================
+placed, no scan                          +12.5     0          +4.2      n/a       n/a    2,570 um2 (55.4%)
+placed, scan stitched on untimed place   -128.5    -1,029.7   +14.2     n/a       n/a    2,902 um2 (62.5%)
+placed, scan on timed place              -85.6     -168.0     +18.8     n/a       n/a    2,881 um2 (62.1%)
+placed, scan flops sized, setup repair   +46.2     0          +15.8     n/a       n/a    2,907 um2 (62.6%)
+tree, spines at drawn width              +23.7     0          +10.7     n/a       n/a    3,117 um2 (67.1%)
+routed                                   +16.6     0          +10.2     0         24     3,127 um2 (67.3%)
+sign-off extraction of that layout       +17.6     0          -2.2      n/a       n/a    3,120 um2
+tree and route, spines as extracted      n/a       n/a        n/a       439% pk   n/a    not routed
+=======================================  ========  =========  ========  ========  =====  ===================
+
+Second top RTL (4,145 flops):
+
+=======================================  ========  =========  ========  ========  =====  ===================
+Stage                                    WNS (ps)  TNS (ps)   hold      overflow  DRC    area
+=======================================  ========  =========  ========  ========  =====  ===================
+placed                                   +10.1     0          +18.9     n/a       n/a    3,189 um2 (62.3%)
+routed, detailed route held to 300 s     +5.3      0          +11.2     0         12     n/a
+sign-off extraction of that layout       -0.7      -0.7       -1.5      n/a       n/a    n/a
+timing ECO on sign-off parasitics        +11.7     0          +3.1      n/a       9      n/a
+sign-off extraction after the ECO        +11.5     0          +3.0      n/a       n/a    n/a
+=======================================  ========  =========  ========  ========  =====  ===================
