@@ -19,8 +19,13 @@ Two levels
 
 The design has two levels. ``tiu_tile`` is hardened once and placed
 ``TILE_COUNT`` times in one row, every copy in R0. ``tiu`` is the top, with its
-own feeder logic, the nine SRAM macros and the tile row. We plan about 25,000
-cells per tile and 18,000 for the top's own logic, 218,000 cells in all.
+own feeder logic, the nine SRAM macros and the tile row. The plan started
+from about 25,000 cells per tile and 18,000 for the top's own logic, 218,000
+cells in all. The first full synthesis, with every register kept, gave 19,398
+cells per tile and 18,208 for the top (its strip head alone about 7,400), so
+the planned size is corrected to about 173,000 cells: 19,400 per tile and
+18,200 for the top. The tile outline follows the smaller tile (see
+`Floorplan`_).
 
 ``TILE_COUNT`` (N) is 8. It is also the segment length, and it is the only
 count that meets the throughput target (see `Schedule and throughput`_). The
