@@ -530,6 +530,19 @@ so a channel wire is straight. The west U-turn (36 wires from tile 0's hit
 return outputs back to its running-hit inputs) needs about 36 vertical tracks,
 under 2 um at the 48 nm pitch of M5, and fits in the 4 um channel.
 
+As built, the sizes follow the first synthesis rather than the estimate. The
+tile's 19,398 cells take 2,769 um2 (0.143 um2 a cell, since every register is
+kept and the registers are large). At 58 % over the 133.4 um of rows below the
+4.32 um clock corridor they need 35.8 um, and with 1.08 um of margin on each
+side the tile is 38.016 um wide, a multiple of the 0.432 um site and M5 pitch.
+Its height is 138.24 um, 512 rows, which also lies on the M4 and M6 pitches.
+The top region is 103.68 um wide: the area rule above gives about 104 um for
+the top's 2,400 um2 of cells, and the four record banks with their pin channels
+need about the same side by side. Each tile follows a 4.32 um channel, so the
+tile pitch is 42.336 um, and the east strip is 10.368 um. The die is then
+103.68 + 8 x 42.336 + 10.368 = 452.736 um wide and 138.24 um tall, 3.3 times
+wider than tall.
+
 The fill pins are on the south part of the west edge, near the record banks.
 The ray, hit, register and scan pins are on the north part.
 
@@ -542,7 +555,8 @@ Clock distribution
 
 Both clocks enter at the northeast corner, at the end of the core's clock
 spine. Root buffers in the east strip drive two spines, one per clock, that
-the top routes west over the whole row on 0.5 um wide M6, through a corridor
+the top routes west over the whole row on wide M6 (0.544 um, the first width
+of M6's width table at or above 0.5 um), through a corridor
 near the north edge that every tile keeps free of its own wiring and supply.
 Each tile has one ``core_clk`` input pin at the corridor, and it feeds the root
 buffer of the tile's own tree. The layout of that tree is the same in every
