@@ -70,7 +70,9 @@
       "+test=errors",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=repeats",
+      "+test=status"
     ]
   },
   "spec": "doc/interface.rst",

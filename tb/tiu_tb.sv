@@ -164,6 +164,7 @@ module tiu_tb;
   bit ports_blocked;
   longint batch_end_cycles[$];
   int seen_late_tiles[TILE_COUNT];
+  bit reset_history[64];
 
   function automatic void fail(string message);
     errors++;
@@ -336,6 +337,9 @@ module tiu_tb;
         fail($sformatf("first access after core reset not accepted at edge %0d (fill %0d/%0d ray %0d/%0d)",
                        FIRST_EDGE_AFTER_RESET, fill_valid, fill_ready, ray_valid, ray_ready));
     end
+
+    // internal core reset as the bench predicts it, from the cycle after X to edge 35
+    reset_history[cycle % 64] = in_reset || (core_release_edge >= 0 && core_release_edge <= 35);
 
     // CONTROL.enable 0 accepted at edge E: no transfer from edge E + 2 on
     if (judging && ports_blocked && cycle >= write_accept_cycle + 3 && (fill_ready || ray_ready))
@@ -858,6 +862,199 @@ module tiu_tb;
         fail($sformatf("no late ray hits a triangle of tile %0d", tile));
   endtask
 
+  // Strips separated by long runs of empty STARTs, so the strip builder falls behind the passes
+  // and a pass is repeated. The gaps are given before each strip and after the last.
+  task automatic test_repeats();
+    record_builder builder;
+    cluster_model cluster;
+    ray_t rays[$];
+    logic [1:0] kinds[$];
+    int lengths[$];
+    int gaps[$];
+    int strip_hits[$];
+    int target;
+    hit_t result;
+    set_knobs(10, 10, 90, 0);
+
+    for (int variant = 0; variant < 6; variant++) begin
+      case (variant)
+        0: begin lengths = '{3, 2, 20}; gaps = '{0, 0, 90, 0}; end
+        1: begin lengths = '{5, 4, 17}; gaps = '{0, 0, 88, 0}; end
+        2: begin lengths = '{2, 3, 12}; gaps = '{100, 0, 0, 0}; end
+        3: begin lengths = '{10, 3, 9}; gaps = '{0, 0, 0, 100}; end
+        4: begin lengths = '{2, 2, 2, 2}; gaps = '{0, 26, 28, 30, 0}; end
+        default: begin lengths = '{1, 9, 1, 8}; gaps = '{0, 31, 0, 29, 20}; end
+      endcase
+      if (variant == 5)
+        set_knobs(10, 10, 50, 1);
+      builder = new();
+      foreach (lengths[strip]) begin
+        for (int index = 0; index < gaps[strip]; index++)
+          builder.add_start(source.range(0, 1), source.range(0, 1));
+        kinds.delete();
+        for (int index = 0; index < lengths[strip]; index++)
+          kinds.push_back((variant % 2 == 1 && source.chance(40)) ? KIND_FAN : KIND_STRIP);
+        add_ribbon(builder, 300 + 50 * strip, 300 + 900 * strip, 1000 + 300 * strip, 36, kinds, 0);
+      end
+      for (int index = 0; index < gaps[lengths.size()]; index++)
+        builder.add_start(source.range(0, 1), source.range(0, 1));
+      builder.fit_blocks(variant % 3);
+      cluster = model_of(builder);
+
+      // 40 rays, two batches, over every triangle in turn
+      rays.delete();
+      strip_hits.delete();
+      foreach (lengths[strip])
+        strip_hits.push_back(0);
+      for (int index = 0; index < 40; index++) begin
+        target = (index * 7) % cluster.triangles.size();
+        rays.push_back(centroid_ray(cluster, target, 30 + index));
+        result = cluster.trace(rays[index]);
+        // empty STARTs count as strips in the model, so the strip is found by triangle order
+        if (result.hit) begin
+          target = int'(result.triangle);
+          foreach (lengths[strip]) begin
+            if (target >= 0 && target < lengths[strip])
+              strip_hits[strip]++;
+            target = target - lengths[strip];
+          end
+        end
+      end
+      foreach (strip_hits[strip])
+        if (strip_hits[strip] == 0)
+          fail($sformatf("repeat case %0d: no ray hits strip %0d", variant, strip));
+      $display("repeat case %0d: %0d codes, %0d triangles, %0d segments", variant, builder.codes.size(),
+               cluster.triangles.size(), cluster.segment_count);
+      send_cluster(builder, rays);
+    end
+    drain();
+  endtask
+
+  // STATUS.core_reset against the bench's own view of the reset, where that view is steady around
+  // the read, since the register sees the core a few cycles late
+  task automatic check_reset_status(ref int checked_high, ref int checked_low);
+    logic [31:0] value;
+    bit expected;
+    bit steady;
+    csr_read(ADDRESS_STATUS, value);
+    expected = reset_history[read_accept_cycle % 64];
+    steady = 1;
+    for (longint past = read_accept_cycle - 8; past <= read_accept_cycle + 2; past++)
+      if (reset_history[past % 64] != expected)
+        steady = 0;
+    if (steady) begin
+      if (expected)
+        checked_high++;
+      else
+        checked_low++;
+      if (value[1] != expected)
+        fail($sformatf("STATUS reads %08h, core reset bit expected %0d", value, expected));
+    end
+  endtask
+
+  // accepted transfers must not change while both ports are offered and blocked
+  task automatic expect_ports_blocked(string why);
+    int accepted_before;
+    accepted_before = accepted_rays + accepted_clusters;
+    if (fill_queue.size() == 0 || ray_queue.size() == 0)
+      fail($sformatf("%s: no traffic offered", why));
+    wait_cycles(200);
+    if (accepted_rays + accepted_clusters != accepted_before)
+      fail($sformatf("%s: transfer accepted", why));
+  endtask
+
+  task automatic test_status();
+    record_builder builder;
+    ray_t rays[$];
+    int checked_high;
+    int checked_low;
+    set_knobs(0, 0, 100, 0);
+    expect_register(ADDRESS_STATUS, 32'h0, 32'hF);
+
+    // a record alone, rays alone and hits alone keep the block busy
+    ray_hold = 1;
+    send_random_cluster(5, 5);
+    wait_cycles(300);
+    expect_register(ADDRESS_STATUS, 32'h1, 32'hF);
+    ray_hold = 0;
+    drain();
+    expect_register(ADDRESS_STATUS, 32'h0, 32'hF);
+    fill_hold = 1;
+    send_random_cluster(5, 5);
+    wait_cycles(300);
+    expect_register(ADDRESS_STATUS, 32'h1, 32'hF);
+    fill_hold = 0;
+    drain();
+    expect_register(ADDRESS_STATUS, 32'h0, 32'hF);
+    set_knobs(0, 0, 0, 0);
+    builder = random_builder(source.range(9, 64), source.range(4, 20), 10);
+    rays.delete();
+    for (int index = 0; index < 5; index++)
+      rays.push_back(cluster_ray(model_of(builder), 5));
+    send_cluster(builder, rays);
+    for (int index = 0; index < 3000 && !hit_valid; index++)
+      @(negedge core_clk);
+    wait_cycles(300);
+    if (!hit_valid)
+      fail("no hit offered while hit_ready is held low");
+    expect_register(ADDRESS_STATUS, 32'h1, 32'hF);
+    set_knobs(0, 0, 100, 0);
+    drain();
+    expect_register(ADDRESS_STATUS, 32'h0, 32'hF);
+
+    // records without rays fill both vertex buffers and then both record banks
+    ray_hold = 1;
+    for (int index = 0; index < 5; index++)
+      send_random_cluster(32, 5);
+    wait_cycles(600);
+    expect_register(ADDRESS_STATUS, 32'h5, 32'hF);
+    if (fill_ready)
+      fail("fill_ready high while STATUS shows both record banks full");
+
+    // hits held: both ray slots stay full as well, and both input ports stop
+    set_knobs(0, 0, 0, 0);
+    for (int index = 0; index < 2; index++)
+      send_random_cluster(32, 5);
+    ray_hold = 0;
+    wait_cycles(1500);
+    expect_register(ADDRESS_STATUS, 32'hD, 32'hF);
+    expect_ports_blocked("both banks and both slots full");
+    expect_register(ADDRESS_STATUS, 32'hD, 32'hF);
+    set_knobs(0, 0, 100, 0);
+    drain();
+    expect_register(ADDRESS_STATUS, 32'h0, 32'hF);
+    check_counters();
+
+    // CONTROL.enable 0 holds the ports but sets no STATUS bit
+    csr_write(ADDRESS_CONTROL, 32'h0);
+    send_random_cluster(8, 5);
+    wait_cycles(300);
+    expect_register(ADDRESS_STATUS, 32'h0, 32'hF);
+    csr_write(ADDRESS_CONTROL, 32'h1);
+    drain();
+
+    // core reset bit through a short and a long reset in mid-traffic
+    for (int round = 0; round < 2; round++) begin
+      set_knobs(10, 10, 80, 0);
+      for (int index = 0; index < 4; index++)
+        send_random_cluster(source.range(20, 40), 10);
+      while (received_hits < 20 + 100 * round)
+        @(negedge core_clk);
+      checked_high = 0;
+      checked_low = 0;
+      core_reset(round == 0 ? 1 : 20);
+      for (int index = 0; index < 20; index++)
+        check_reset_status(checked_high, checked_low);
+      if (checked_high == 0 || checked_low == 0)
+        fail($sformatf("core reset bit checked %0d times high and %0d low", checked_high, checked_low));
+      for (int index = 0; index < 3; index++)
+        send_random_cluster(source.range(10, 40), 10);
+      drain();
+      expect_register(ADDRESS_STATUS, 32'h0, 32'hF);
+      check_counters();
+    end
+  endtask
+
   // one malformed or empty record and its rays, then a normal cluster, then the error bits
   task automatic error_case(record_builder builder, int beats, logic [1:0] expected_bits, string name);
     ray_t rays[$];
@@ -896,6 +1093,8 @@ module tiu_tb;
 
   task automatic test_errors();
     record_builder builder;
+    cluster_model cluster;
+    ray_t rays[$];
     set_knobs(10, 10, 80, 0);
 
     builder = random_builder(source.range(1, 64), 0, 10);
@@ -947,6 +1146,25 @@ module tiu_tb;
     error_case(builder, 257, 2'b10, "overflow 257 beats");
     builder = normal_builder();
     error_case(builder, 256, 2'b00, "full 256 beats");
+
+    // a malformed record decoded while the good cluster before it still has batches to run
+    builder = normal_builder();
+    cluster = model_of(builder);
+    rays.delete();
+    for (int index = 0; index < 96; index++)
+      rays.push_back(cluster_ray(cluster, 5));
+    send_cluster(builder, rays);
+    builder = normal_builder();
+    builder.codes[source.range(1, builder.codes.size() - 1)][13:12] = 2'b00;
+    rays.delete();
+    for (int index = 0; index < 8; index++)
+      rays.push_back(random_ray());
+    send_cluster(builder, rays);
+    send_random_cluster(40, 5);
+    drain();
+    expect_register(ADDRESS_ERROR, 32'(expected_error), '1);
+    csr_write(ADDRESS_ERROR, 32'(expected_error));
+    expected_error = '0;
 
     // both bits, cleared one at a time
     builder = normal_builder();
@@ -1279,6 +1497,8 @@ module tiu_tb;
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "registers": test_registers();
+      "repeats": test_repeats();
+      "status": test_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_counters();
