@@ -37,7 +37,7 @@ without a failing case.
        pin, port buffer, in-edge register. The running hit closes its loop at
        both ends of the row in 4N = 32 cycles, so ``TILE_COUNT`` is fixed at
        8 and the latency becomes 4N + 5 + D, with D at most 23.
-     - flat timing script (hold at FF on every hop), and
+     - flat timing (``make check-flat-timing``, hold at FF on every hop), and
        ``+test=workload`` (``bench_batch_cycles``)
    * - 3
      - An unbuffered tile port or a bare clock feedthrough fails the
@@ -47,7 +47,7 @@ without a failing case.
      - One buffer on every tile port. The clock spines are top nets on
        0.5 um M6 in a corridor that each tile keeps free, and each tile has
        one clock pin there.
-     - tile sign-off (electrical), and the insertion delay and skew script
+     - tile sign-off (electrical), and the insertion delay and skew check (``make check-clocks``)
    * - 4
      - A record with an empty or rejected topology gives no segment, so its
        batch runs no pass and never drains, and ``ray_ready`` stays low for
@@ -62,7 +62,7 @@ without a failing case.
      - medium
      - ``scan_in[8:0]`` and ``scan_out[8:0]``, bit 8 for the ``cfg_clk``
        chain.
-     - scan shift simulation through every chain
+     - scan shift simulation through every chain (``make check-scan``)
    * - 6
      - Reset moves east and hits move west, so a one-cycle core reset meets
        every other return register only. Hits from tiles 1, 3, 5 and 7 reach
@@ -88,14 +88,15 @@ without a failing case.
      - medium
      - Banks along the south edge with the 64x64 macros above them, a top
        region of about 95 to 100 um and a die of about 410 x 140 um.
-     - floorplan check (utilization, macro orientation, keep-outs)
+     - floorplan and target checks (``make tile-check``, ``make check-targets``)
    * - 9
      - A minimum-width spine (11.9 ohm/um, 0.18 fF/um) has about 22 ps
        between neighbouring taps near the root, which makes the return-hop
        hold slack negative at FF.
      - medium
      - Spines on 0.5 um M6, about 4 ps between neighbouring taps.
-     - insertion delay and skew script, and flat timing at FF
+     - insertion delay and skew check (``make check-clocks``), and flat timing at
+       FF (``make check-flat-timing``)
    * - note
      - A full 256-beat record takes about 256 cycles to decode, not 140.
      - none
@@ -107,4 +108,5 @@ without a failing case.
      - none
      - Both dropped. Hold buffers at the SRAM inputs (about one per pin,
        under 4 % of the top's cell area) take their place.
-     - hold buffer area script, and flat timing at FF
+     - hold buffer area (``make check-targets``), and flat timing at FF
+       (``make check-flat-timing``)
