@@ -59,9 +59,23 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Register access: every response is OKAY, protection and byte strobes are ignored (every write
+# is a full-word write), and only data bits 1:0 land in a writable register (CONTROL.enable and the
+# two ERROR bits); the interface's register map says so.
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awprot", "csr_arprot", "csr_wstrb", "csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "protection and byte strobes are ignored, and no register holds write data above bit 1"
+
 # Scan flip-flops and chains come after synthesis
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_tile*.u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after global placement; a tile's scan inputs then come from the last top flop of its chain, and the tile reads them only in scan shift"
