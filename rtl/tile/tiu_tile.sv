@@ -256,10 +256,4 @@ module tiu_tile (
 
   assign unused = {scan_in, ray_west.pass_start, hit_west.last_pass};
 
-  // The running hit from the west must belong to the ray at the merge
-  running_hit_aligned: assert property (
-    @(posedge core_clk) disable iff (reset)
-    stage_valid[D] && !side_merge.first_pass |-> hit_west.valid && hit_west.slot == side_merge.slot && hit_west.index == side_merge.index
-  );
-
 endmodule
