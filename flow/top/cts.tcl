@@ -23,7 +23,9 @@ set die_height [to_microns [[$block getDieArea] yMax]]
 set corridor_bottom [expr {$die_height - $corridor_height}]
 
 # A cell put in by hand, on the row and site under the given point
-proc place_on_row {inst x y} {
+# The cell moves one site east where that brings the pin's M1 bar onto an M3 track, so that
+# the drawn way into the pin keeps to the tracks.
+proc place_on_row {inst x y pin} {
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
         if {[microns $y] < [$box yMin] || [microns $y] >= [$box yMax]} continue
@@ -32,10 +34,67 @@ proc place_on_row {inst x y} {
         set column [expr {([microns $x] - [$box xMin]) / $site}]
         $inst setOrient [$row getOrient]
         $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
+        set bar [pin_bar_x [$inst findITerm $pin]]
+        if {($bar - [microns $::stub_m3_offset]) % [microns $::stub_m3_pitch] != 0} {
+            $inst setLocation [expr {[$box xMin] + ($column + 1) * $site}] [$box yMin]
+        }
         $inst setPlacementStatus FIRM
         return
     }
     error "no row under ($x, $y) for [$inst getName]"
+}
+
+# Centre of the tallest M1 shape of a pin
+proc pin_bar_x {iterm} {
+    set tallest 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set height [expr {[$box yMax] - [$box yMin]}]
+            if {$height > $tallest} {
+                set tallest $height
+                set center [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    return [expr {[[[$iterm getInst] getBBox] xMin] + $center}]
+}
+
+# Nearest track of a layer at least a given distance away, all in database units
+proc track_near {value offset pitch {least 0}} {
+    set track [expr {round(double($value - $offset) / $pitch) * $pitch + $offset}]
+    if {abs($track - $value) < $least} {
+        set track [expr {$track + ($track >= $value ? $pitch : -$pitch)}]
+    }
+    return $track
+}
+
+# Drawn way from an end buffer's pin to the given straps
+# The M5 riser starts on the highest strap and takes a via onto each lower one on its way down.
+proc draw_stub {encoder iterm riser centers} {
+    set tech [[ord::get_db] getTech]
+    set x [pin_bar_x $iterm]
+    set y [expr {[[[$iterm getInst] getBBox] yMin] + [microns $::stub_row_track]}]
+    set m4 [track_near $y [microns $::stub_m4_offset] [microns $::stub_m4_pitch] 6]
+    set heights [lsort -integer -decreasing [lmap center $centers { microns $center }]]
+    $encoder newPath [layer M6] ROUTED
+    $encoder addPoint $riser [lindex $heights 0]
+    $encoder addTechVia [$tech findVia VIA56]
+    set junctions {}
+    foreach height [lrange $heights 1 end] {
+        lappend junctions [$encoder addPoint $riser $height]
+    }
+    $encoder addPoint $riser $m4
+    $encoder addTechVia [$tech findVia VIA45]
+    $encoder addPoint $x $m4
+    $encoder addTechVia [$tech findVia VIA34]
+    $encoder addPoint $x $y
+    $encoder addTechVia [$tech findVia VIA23]
+    $encoder addRect {*}$::stub_patch
+    $encoder addTechVia [$tech findVia VIA12]
+    foreach junction $junctions {
+        $encoder newPath $junction ROUTED
+        $encoder addTechVia [$tech findVia VIA56]
+    }
 }
 
 # East strip
@@ -66,14 +125,14 @@ foreach clock {core_clk cfg_clk} {
     $spine setSigType CLOCK
     [$root findITerm A] connect $port_net
     [$root findITerm Y] connect $spine
-    place_on_row $root $root_x $root_y
+    place_on_row $root $root_x $root_y Y
 
     set branch [odb::dbInst_create $block [$db findMaster $branch_buffer] ${clock}_branch]
     set top_net [odb::dbNet_create $block ${clock}_top]
     $top_net setSigType CLOCK
     [$branch findITerm A] connect $spine
     [$branch findITerm Y] connect $top_net
-    place_on_row $branch $branch_x $branch_y
+    place_on_row $branch $branch_x $branch_y A
 
     foreach iterm $loads {
         set inst [$iterm getInst]
@@ -95,8 +154,8 @@ foreach clock {core_clk cfg_clk} {
 global_connect
 
 # Spine wires
-# The corridor's routing blockage gives way to the two spines, and stays on the rest of the
-# band with some clearance on each side of them.
+# The corridor's routing blockage gives way to the straps, and stays on the rest of the band
+# with some clearance on each side of them.
 create_ndr -name clock_spine -width [list $spine_layer $spine_width]
 set spine_layer_db [layer $spine_layer]
 set rule [[$block findNonDefaultRule clock_spine] getLayerRule $spine_layer_db]
@@ -108,39 +167,63 @@ foreach obstruction [$block getObstructions] {
     }
 }
 set band_bottom $corridor_bottom
-foreach {clock depth} [lsort -stride 2 -index 1 -real -decreasing $spine_depth] {
-    set center [spine_center $clock]
-    set low [expr {$center - $spine_width / 2}]
-    set high [expr {$center + $spine_width / 2}]
-    odb::dbObstruction_create $block $spine_layer_db [microns $top_width] [microns $band_bottom] \
-        [microns $die_width] [microns [expr {$low - $spine_clearance}]]
-    set band_bottom [expr {$high + $spine_clearance}]
+set centers [lmap strap [concat [clock_straps core_clk] [clock_straps cfg_clk]] { lindex $strap 0 }]
+foreach center [lsort -real $centers] {
+    set low [expr {$center - $spine_width / 2 - $spine_clearance}]
+    if {$low > $band_bottom + 0.001} {
+        odb::dbObstruction_create $block $spine_layer_db [microns $top_width] [microns $band_bottom] \
+            [microns $die_width] [microns $low]
+    }
+    set band_bottom [expr {$center + $spine_width / 2 + $spine_clearance}]
+}
+odb::dbObstruction_create $block $spine_layer_db [microns $top_width] [microns $band_bottom] \
+    [microns $die_width] [microns $die_height]
 
+foreach clock {core_clk cfg_clk} {
     set spine [$block findNet ${clock}_spine]
+    set straps [clock_straps $clock]
+    set root_pin [[$block findInst ${clock}_root] findITerm Y]
+    set branch_pin [[$block findInst ${clock}_branch] findITerm A]
+    set m5_offset [microns $stub_m5_offset]
+    set m5_pitch [microns $stub_m5_pitch]
+    set east [track_near [expr {[pin_bar_x $root_pin] + [microns [dict get $root_riser $clock]]}] \
+        $m5_offset $m5_pitch]
+    set west [track_near [microns [expr {$top_width - [dict get $branch_riser $clock]}]] $m5_offset $m5_pitch]
     assign_ndr -ndr clock_spine -net ${clock}_spine
     set wire [odb::dbWire_create $spine]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
-    $encoder newPath $spine_layer_db ROUTED $rule
-    $encoder addPoint [microns $root_x] [microns $center]
+
+    # Straps, east to west, each ending at its last tap or at the branch riser
     set junctions {}
-    foreach tile [lreverse $tiles] {
-        set pin [$tile findITerm $clock]
-        if {$pin eq "NULL" || [$pin getNet] ne $spine} continue
-        set pin_box [$pin getBBox]
-        lappend junctions [$encoder addPoint [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [microns $center]]
+    set branch_centers {}
+    foreach strap $straps {
+        lassign $strap center taps reaches_branch
+        $encoder newPath $spine_layer_db ROUTED $rule
+        $encoder addPoint $east [microns $center]
+        foreach tile [lreverse $tiles] {
+            if {[tile_index $tile] ni $taps} continue
+            set pin_box [[$tile findITerm $clock] getBBox]
+            lappend junctions [$encoder addPoint [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [microns $center]]
+        }
+        if {$reaches_branch} {
+            $encoder addPoint $west [microns $center]
+            lappend branch_centers $center
+        }
+        puts [format "spine %s: M6 strap %.3f um wide at y %.3f, taps on tiles {%s}%s" $clock $spine_width \
+            $center [join $taps " "] [expr {$reaches_branch ? ", to the branch buffer" : ""}]]
     }
-    $encoder addPoint [microns $top_width] [microns $center]
     foreach junction $junctions {
         $encoder newPath $junction ROUTED $rule
         $encoder addTechVia $tap_via
     }
+
+    # Ways into the root and branch pins
+    draw_stub $encoder $root_pin $east [lmap strap $straps { lindex $strap 0 }]
+    draw_stub $encoder $branch_pin $west $branch_centers
     $encoder end
     set_dont_touch [list ${clock}_spine]
-    puts [format "spine %s: M6 %.3f um wide at y %.3f, %d tile taps" $clock $spine_width $center [llength $junctions]]
 }
-odb::dbObstruction_create $block $spine_layer_db [microns $top_width] [microns $band_bottom] \
-    [microns $die_width] [microns $die_height]
 
 # Top trees
 set_wire_rc -clock -layer $cts_wire_layer
@@ -151,7 +234,8 @@ clock_tree_synthesis -clk_nets {core_clk_top cfg_clk_top} -root_buf $cts_root_bu
 # SRAM clocks
 # Each SRAM gets a strong leaf buffer of its own on the parent net of the leaf nearest to its
 # clock pins, so that it is clocked with the registers around it. Its clock pins load about as
-# much as a whole leaf of registers.
+# much as a whole leaf of registers. The buffer and its net take different names, because a
+# netlist cannot give a cell and a wire the same name.
 set leaves {}
 foreach inst [dict get $sinks core_clk] {
     set net [[$inst findITerm CLK] getNet]
@@ -179,7 +263,7 @@ dict for {name iterms} $sram_groups {
             set nearest $driver
         }
     }
-    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] ${name}_clock]
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]

@@ -33,8 +33,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -droute_end_iter $route_iterations \
-    -droute_time_limit $route_time_limit
+detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -droute_end_iter $route_iterations
 check_legal
 check_supply {VDD VSS}
 

@@ -109,6 +109,22 @@ for {set k 1} {$k < [llength $tiles]} {incr k} {
         [microns [expr {$west_end + $channel}]] [microns $die_height]]
 }
 
+# Tile edges
+# The tile's abstract leaves its edge margin open on the lower layers and a pocket round each
+# pin, but the tile's own vias into its pins are not in it. Top wires on M2, M3 and M5 inside
+# a tile's edge margin put their vias next to those (V5 cuts 24 nm apart at tile 0's west
+# pins), so the top keeps out of the margin on these layers and reaches the M4 and M6 pins
+# on their own layer from outside.
+foreach tile $tiles {
+    set box [$tile getBBox]
+    foreach layer_name $tile_edge_layers {
+        foreach {low high} [list [$box xMin] [expr {[$box xMin] + [microns $tile_edge_keepout]}] \
+            [expr {[$box xMax] - [microns $tile_edge_keepout]}] [$box xMax]] {
+            odb::dbObstruction_create $block [layer $layer_name] $low [$box yMin] $high [$box yMax]
+        }
+    }
+}
+
 # Clock corridor
 # The spines will run on M6 along the tiles' north edge, so top wiring keeps off that band.
 set corridor_bottom [expr {$die_height - $corridor_height}]

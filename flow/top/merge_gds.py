@@ -1,5 +1,5 @@
 # GDS of the top from its DEF, the cells' GDS and the hardened tile's GDS (KLayout)
-#   klayout -zz -r merge_gds.py -rd layout_def=D -rd top=T -rd tech=LYT -rd tech_lef=LEF -rd cells="GDS..."
+#   klayout -zz -r merge_gds.py -rd layout_def=D -rd top=T -rd tech=LYT -rd lefs="LEF..." -rd cells="GDS..."
 #     -rd blocks="NAME=GDS ..." -rd abstract="NAME ..." -rd out=GDS
 
 import re
@@ -7,12 +7,13 @@ import sys
 
 import pya
 
-# The technology file names its LEF relative to the DEF's folder, so the stream takes an
-# absolute path in its place.
+# The technology file names its LEF relative to the DEF's folder, so the stream takes absolute
+# paths in its place. The cells' and blocks' LEF give each macro its size, without which every
+# flipped cell would land one row height off and every mirrored SRAM one width off.
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [tech_lef]
+options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

@@ -43,8 +43,8 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # row short of the row cut, so the last rail before a macro keeps its vias up to M5.
 define_pdn_grid -macro -name srams -cells {fakeram_256x128 fakeregfile_64x64} -voltage_domains CORE \
     -halo [expr {$macro_halo - $row_height}]
-add_pdn_stripe -grid srams -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
-add_pdn_stripe -grid srams -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid srams -layer M5 -width $sram_m5_width -pitch $sram_m5_pitch -offset $m5_offset
+add_pdn_stripe -grid srams -layer M6 -width $m6_width -pitch $sram_m6_pitch -offset $m6_offset
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078

@@ -41,8 +41,7 @@ check_legal
 check_supply {VDD VSS}
 
 # Detailed route
-detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -droute_end_iter $route_iterations \
-    -droute_time_limit $route_time_limit
+detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -droute_end_iter $route_iterations
 estimate_with_spines global_routing
 report_design_area
 report_top_utilization

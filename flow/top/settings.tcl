@@ -103,6 +103,8 @@ set channel_width 4.0
 set east_strip_width 10.0
 set corridor_height 4.32
 set signal_layers M2-M7
+set tile_edge_keepout 1.08
+set tile_edge_layers {M2 M3 M5}
 
 # Macros
 # The banks face each other in pairs across a pin channel that takes their hold buffers.
@@ -137,6 +139,14 @@ set upper_width 1.6
 set upper_pitch 21.6
 set upper_offset 5.0
 
+# The SRAMs draw their current through the M4 bars of their supply pins, and each bar reaches
+# the grid only where an M5 strap crosses it, so the straps over them are twice as dense as the
+# core's and wider, and their M6 straps twice as dense. Denser M6 or wider M5 there congested
+# the routes past the record banks.
+set sram_m5_width 0.216
+set sram_m5_pitch 1.08
+set sram_m6_pitch 2.7
+
 # Scan
 # Plain flops become scan flops of the same drive. Chains 0 to 7 lead the tile row's chains and
 # chain 8 holds the cfg_clk flops. Lanes of about 5 um keep each hop short.
@@ -159,20 +169,46 @@ set place_density 0.62
 set place_seed 1
 
 # Clock spines
-# Root buffers in the east strip drive one spine a clock west over the tile row on M6. M6 takes
-# only the widths of its width table, so the spines are 0.544 um wide, the first width of at
-# least 0.5 um. Their centres lie on M6 tracks, 1.264 and 2.544 um below the die edge, inside
-# the corridor, and the core_clk spine drops onto every tile's clock pin by one M5 to M6 via.
+# Root buffers in the east strip drive the spines west over the tile row on M6, in the
+# tiles' north corridor. M6 takes only the widths of its width table, so every strap is
+# 0.544 um wide, its widest entry. The sign-off extraction prices M6 at its minimum width
+# whatever the drawn width, and it keeps one path of any ring of wire, so straps joined in
+# parallel read worse there than one strap. The core_clk spine is instead three straps that
+# share the load without a ring: one taps the even tiles, one the odd tiles, and one runs to
+# the branch buffer alone. cfg_clk has no tile taps and keeps one strap to its branch.
+# Each strap is given as its depth below the die edge (its centre goes to the nearest M6
+# track), the tiles it taps and whether it ends at the branch buffer.
 set spine_layer M6
 set spine_width 0.544
-set spine_clearance 0.2
-set spine_depth {core_clk 1.264 cfg_clk 2.544}
+set spine_clearance 0.1
+set spine_straps {
+    core_clk {{0.752 {0 2 4 6} 0} {1.584 {1 3 5 7} 0} {2.416 {} 1}}
+    cfg_clk {{3.248 {} 1}}
+}
 set spine_track_offset 0.016
 set spine_track_pitch 0.064
 set spine_tap_via VIA56
 set spine_root_buffer BUFx16f_ASAP7_75t_L
+
+# Drawn ways from the root and branch pins to the straps
+# The router keeps only wire that lies between pins, so a strap without tile taps would be
+# taken up whole and routed again at minimum width. Each end buffer therefore gets a drawn
+# stack from its M1 pin to M4, an M4 jog and an M5 riser to its straps. Root risers stand
+# east of the root pin. Branch risers stand west of the tile row but east of the end of the
+# top region's M6 supply straps, which the lower straps would otherwise meet.
+set stub_row_track 0.153
+set stub_m3_offset 0.009
+set stub_m3_pitch 0.036
+set stub_m4_offset 0.012
+set stub_m4_pitch 0.048
+set stub_m5_offset 0.012
+set stub_m5_pitch 0.048
+set stub_patch {-14 -9 23 9}
+set root_riser {core_clk 0.6 cfg_clk 0.25}
+set branch_riser {core_clk 0.9 cfg_clk 1.3}
+
 # Placement estimates do not follow the drawn spines, so each estimate is followed by a
-# distributed RC model of them. Its resistance is the platform's M6 value scaled to the spine's
+# distributed RC model of them. Its resistance is the platform's M6 value scaled to the straps'
 # width, and its capacitance the M6 value per length.
 set spine_resistance [expr {1.18619e-2 * 0.032 / 0.544}]
 set spine_capacitance 1.76146e-1
@@ -181,66 +217,92 @@ set stub_capacitance 1.71593e-1
 set branch_buffer BUFx12f_ASAP7_75t_L
 set branch_inset 4.0
 
-# Spine centre of a clock, on the M6 track nearest its depth below the die edge
-proc spine_center {clock} {
+# Straps of a clock as centre, tapped tiles and branch flag, centres on the nearest M6 track
+proc clock_straps {clock} {
     set die_height [to_microns [[[ord::get_db_block] getDieArea] yMax]]
-    set depth [dict get $::spine_depth $clock]
-    expr {round(($die_height - $depth - $::spine_track_offset) / $::spine_track_pitch) \
-        * $::spine_track_pitch + $::spine_track_offset}
+    lmap strap [dict get $::spine_straps $clock] {
+        lassign $strap depth tiles branch
+        set center [expr {round(($die_height - $depth - $::spine_track_offset) / $::spine_track_pitch) \
+            * $::spine_track_pitch + $::spine_track_offset}]
+        list $center $tiles $branch
+    }
+}
+
+# Index of a tile instance in the row
+proc tile_index {inst} {
+    regexp {g_tile\D*(\d+)} [$inst getName] -> index
+    return $index
 }
 
 # Spine parasitics
-# Each spine is a chain of RC sections between its root, its taps in order and its west end,
-# and each buffer pin reaches it by a stub of M5 as long as the pin lies from the spine.
+# Each strap is a chain of RC sections from the root through its taps in order, and the
+# branch buffer closes the strap that reaches it. The root and branch pins reach their
+# straps by a stub of M5.
 proc spef_name {name} {
     return [string map {[ \\[ ] \\] / \\/} [string map {\\ {}} $name]]
 }
 proc write_spine_parasitics {file_name} {
     set block [ord::get_db_block]
-    set tile_master [[lindex [find_instances "g_tile*u_tile"] 0] getMaster]
     set file [open $file_name w]
     puts $file "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"[$block getName]\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"\"\n*VERSION \"\"\n*DESIGN_FLOW \"\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[ \]\n*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n*L_UNIT 1 HENRY\n"
     foreach clock {core_clk cfg_clk} {
         set net [$block findNet ${clock}_spine]
-        set y [microns [spine_center $clock]]
-        set points {}
+        set straps [clock_straps $clock]
+        set taps {}
+        set conn {}
         foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
             set box [$iterm getBBox]
+            set pin "[spef_name [$inst getName]]:[[$iterm getMTerm] getName]"
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set stub [expr {abs($y - ([$box yMin] + [$box yMax]) / 2)}]
-            if {[[$iterm getInst] getMaster] eq $tile_master} {
-                set stub 0
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend conn "*I $pin [expr {[$iterm isOutputSignal] ? "O" : "I"}]"
+            if {$inst eq [$block findInst ${clock}_root]} {
+                set root [list $x $y $pin]
+            } elseif {$inst eq [$block findInst ${clock}_branch]} {
+                set branch [list $x $y $pin]
+            } else {
+                dict set taps [tile_index $inst] [list $x $pin]
             }
-            lappend points [list $x $stub "[spef_name [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]" \
-                [expr {[$iterm isOutputSignal] ? "O" : "I"}]]
         }
-        set points [lsort -integer -index 0 $points]
-        set node 0
+
+        # Root node and its stub to the lowest strap
         set caps {}
         set resistors {}
-        set previous ""
-        set previous_x 0
-        foreach point $points {
-            lassign $point x stub pin direction
-            incr node
-            set here "${clock}_spine:$node"
-            if {$previous ne ""} {
-                set length [to_microns [expr {$x - $previous_x}]]
+        set lowest [microns [tcl::mathfunc::min {*}[lmap strap $straps { lindex $strap 0 }]]]
+        lassign $root root_x root_y root_pin
+        set stub [to_microns [expr {abs($lowest - $root_y)}]]
+        set node 1
+        set root_node "${clock}_spine:$node"
+        lappend resistors [list $root_node $root_pin [expr {max(0.001, $stub * $::stub_resistance)}]]
+        lappend caps [list $root_node [expr {$stub * $::stub_capacitance}]]
+
+        foreach strap $straps {
+            lassign $strap center tiles reaches_branch
+            set points [lmap index $tiles { concat [dict get $taps $index] 0 }]
+            if {$reaches_branch} {
+                lassign $branch branch_x branch_y branch_pin
+                lappend points [list $branch_x $branch_pin [to_microns [expr {abs([microns $center] - $branch_y)}]]]
+            }
+            set previous $root_node
+            set previous_x $root_x
+            foreach point [lsort -integer -decreasing -index 0 $points] {
+                lassign $point x pin stub
+                set here "${clock}_spine:[incr node]"
+                set length [to_microns [expr {$previous_x - $x}]]
                 lappend resistors [list $previous $here [expr {$length * $::spine_resistance}]]
                 lappend caps [list $previous [expr {$length * $::spine_capacitance / 2}]]
                 lappend caps [list $here [expr {$length * $::spine_capacitance / 2}]]
+                lappend resistors [list $here $pin [expr {max(0.001, $stub * $::stub_resistance)}]]
+                lappend caps [list $here [expr {$stub * $::stub_capacitance}]]
+                set previous $here
+                set previous_x $x
             }
-            set stub_length [to_microns $stub]
-            lappend resistors [list $here $pin [expr {max(0.001, $stub_length * $::stub_resistance)}]]
-            lappend caps [list $here [expr {$stub_length * $::stub_capacitance}]]
-            set previous $here
-            set previous_x $x
         }
+
         set total [tcl::mathop::+ 0 {*}[lmap cap $caps { lindex $cap 1 }]]
         puts $file "*D_NET ${clock}_spine [format %.4f $total]\n*CONN"
-        foreach point $points {
-            puts $file "*I [lindex $point 2] [lindex $point 3]"
-        }
+        puts $file [join $conn \n]
         puts $file "*CAP"
         set index 0
         foreach cap $caps {
@@ -286,11 +348,6 @@ set repair_hold_margin 10
 set clock_layers M4-M7
 set route_adjustments {M2-M7 0.25}
 set route_iterations 64
-
-# The last markers sit at tile pins that no route can reach cleanly (see the run records), and
-# a route that cannot close spends its time on new starts, so detailed routing is held to a
-# wall time and leaves what it could not mend.
-set route_time_limit 300
 
 # Finish
 # Only plain fillers go in after detailed routing, because decap cells draw M1 that can clash

@@ -94,13 +94,14 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP_ROUTED) $(TOP_FI
 # The SRAMs come as abstracts only, so their cells stay empty in the stream
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds $(TOP_GDS_STAMP)
 	$(KLAYOUT) -zz -r flow/top/merge_gds.py -rd layout_def=$< -rd top=tiu \
-	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd tech_lef=$(TECH_LEF) -rd cells='$(CELL_GDS)' \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TILE_LEF)' \
+	  -rd cells='$(CELL_GDS)' \
 	  -rd blocks='tiu_tile=$(TILE)/6_final.gds' -rd abstract='fakeram_256x128 fakeregfile_64x64' -rd out=$@
 
 # The picture keeps under 300 KB at this width
 runs/tiu/tiu.png: $(TOP)/6_final.def flow/top/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=600 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=700 \
 	  MACRO_LEFS='$(MACRO_LEFS)' TILE_LEF=$(TILE_LEF) $(OPENROAD) -no_splash -exit flow/top/picture.tcl
 
 # Sign-off of the top: slack and electrical between layouts, then the whole run

@@ -29,3 +29,6 @@ Router markers                  12              9
 
 The figures after the ECO come from the ECO's session, in which the nets that it changed
 carry estimates; the sign-off figures of the new layout are in the excerpt.
+
+The third layout, built on the tile's pocketed abstract with the shared clock straps, meets
+setup and hold in sign-off without this ECO, so the flow runs without it (TOP_ECO stays 0).

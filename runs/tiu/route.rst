@@ -1,49 +1,54 @@
 Top routing
 ===========
 
-The routed top keeps the spines as drawn between the taps, and the router adds the short ways
-from the root buffers and the branch buffers to the spine ends. Global routing reports no
-overflow (32 gcell edges over their adjusted capacity, all with free tracks), and detailed
-routing takes under a minute on 6 threads.
+The routed top keeps the clock straps exactly as drawn at the clock stage, root and branch
+risers included (see the record on the clock spines in the extraction), and the router routes
+every other net. On the tile's current abstract, whose pins each sit in a pocket 0.1 um clear
+of obstructions, detailed routing has no marker left from its fifth iteration on and takes 7.7
+s of wall time on 6 threads, and the wall-time cap of the earlier runs is gone. Global routing
+reports no overflow (5 gcell edges over their adjusted capacity, all with free tracks).
 
-Markers
--------
+=====================================  ===========  ===========  ===========
+Figure                                 first        second       third
+=====================================  ===========  ===========  ===========
+Router markers after detailed route    24           12           0
+Markers in sign-off's routing check    n/a          63           0
+Detailed route, wall time              under 1 min  300 s (cap)  7.7 s
+Setup WNS, SS (flow's timing)          +16.6 ps     +14.0 ps     +5.4 ps
+Hold WNS, FF (flow's timing)           +10.2 ps     +10.1 ps     +11.4 ps
+=====================================  ===========  ===========  ===========
 
-Every marker left sits at the same few west-edge pins of the tiles, in each copy of the tile::
+Markers on the earlier abstracts
+--------------------------------
+
+Every marker of the first two layouts sat at west-edge pins of the tiles, in each copy of the
+tile::
 
     violation type: Metal Spacing   srcs: net:_07787_ inst:g_tile\[0\].u_tile   (104.5440, 88.0960) - (104.6140, 88.1280) on Layer M6
     violation type: Short           srcs: net:_07818_ inst:g_tile\[0\].u_tile   (104.5440, 99.2640) - (104.6450, 99.2880) on Layer M4
-    violation type: Short           srcs: net:_07826_ inst:g_tile\[0\].u_tile   (104.5440, 102.0480) - (104.6450, 102.0720) on Layer M4
 
-The pins are ``ray_in[74]`` (M6, y 88.128 to 88.16 um), ``ray_in[105]`` (M4, y 99.264) and
-``ray_in[113]`` (M4, y 102.048), and the router also warns that ``scan_return_out[2]`` (M4,
-y 88.044) is reached by no wire that ends half a width inside it. The tile's abstract puts
-obstructions right beside these pins (M4 from x 0.084 to 0.101 and to 1.33 um, M6 from
-x 0.083 to 0.755 um at y 87.309 to 88.16), and a pin 0.084 um long leaves the top's wire no
-legal end. The first routed layout left 24 such markers, 3 in each tile. After the tile's
-abstract was rebuilt, the next layout left 7: 5 spacing markers at ``ray_in[74]`` and 2 M7
-shorts where the way out of that pin crossed ``hit_in[15]`` at the west edges of tiles 2
-and 4. The cure is in the tile's abstract (pins clear of obstructions by a wire end),
-not at the top.
+The tile's abstract put obstructions right beside these pins (on M4 from x 0.084 to 1.33 um,
+on M6 from x 0.083 to 0.755 um), and a pin 0.084 um long left the top's wire no legal end.
+On the second layout the router kept making new starts and was held to 300 s, and sign-off's
+routing check found 62 end-of-line keep-outs on M4 and one short on M6, every one between a
+top wire and a tile instance (for example ``_04182_ and inst:g_tile[1].u_tile at 150.428
+1.200 um``). The cure was in the tile's abstract, which now opens a pocket round every pin.
+The third layout was built again from its floorplan on that abstract.
 
-On the next top RTL (4,145 flops) the router did not close these places and kept making new
-starts: after 20 iterations and 10 minutes it still held 9 spacing markers on M6 and 10 shorts
-on M7. Detailed routing is now held to 300 s of wall time, and it leaves what it could not
-mend for the report.
+Vias inside the tiles' edges
+----------------------------
 
-Figures of the routed layout at both corners, spines modelled at their drawn width:
+The first whole sign-off of the third layout found two V5 cuts 24 nm from the tile's own, where
+33 nm is the least spacing::
 
-=====================  ==========  ==========
-Figure                 first       second
-=====================  ==========  ==========
-Setup WNS, SS          +16.6 ps    +14.0 ps
-Hold WNS, SS           +33.8 ps    +34.9 ps
-Hold WNS, FF           +10.2 ps    +10.1 ps
-Router markers         24          7
-=====================  ==========  ==========
+    fail rule/V5.S.1-2-3: 2 of 'Min. spacing between V5 : 33nm' at (108.04, 133.26) in tiu, (442.31, 117.84) in tiu
 
-Sign-off's routing check on the layout after the ECO finds 63 markers, every one between a
-top wire and a tile instance: 62 end-of-line keep-outs on M4 (for example
-``_04182_ and inst:g_tile[1].u_tile at 150.428 1.200 um``, where the tile's west-edge
-obstruction on M4 begins) and 1 short on M6 at ``g_tile[0]`` (108.072, 112.208) um. Opens,
-shorts between nets and wires outside the die pass.
+Both were top wires on M5 that ran inside a tile's outline along its edge (x 108.000 to
+108.024 um at tile 0's west edge, 442.320 to 442.344 um at tile 7's east edge) and dropped a
+via onto an M6 pin, next to the via by which the tile itself reaches that pin. The abstract
+leaves its pins' pockets and parts of its edge margin open and holds no cut shapes, so the router
+could not see the tile's via. The layout held 8 such VIA56, 55 VIA34 and 66 VIA23 within
+0.15 um of a tile edge. The floorplan now puts obstructions on M2, M3 and M5 over the outer
+1.08 um of each tile edge, and the router reaches the M4 and M6 pins on their own layer from
+outside. Only four VIA67 onto tile 0's M6 pins remain there, and the tile has no V6 of its
+own. Routing stays clean (no marker after detailed routing).

@@ -32,4 +32,18 @@ routed, detailed route held to 300 s     +5.3      0          +11.2     0       
 sign-off extraction of that layout       -0.7      -0.7       -1.5      n/a       n/a    n/a
 timing ECO on sign-off parasitics        +11.7     0          +3.1      n/a       9      n/a
 sign-off extraction after the ECO        +11.5     0          +3.0      n/a       n/a    n/a
+placed on the tile's pocketed abstract   +18.0     0          +18.7     n/a       n/a    3,182 um2 (62.1%)
+tree, shared straps with drawn ends      +7.4      0          +10.4     n/a       n/a    3,423 um2 (66.8%)
+routed, no wall-time cap                 +5.4      0          +11.4     0         0      3,438 um2 (67.1%)
+sign-off extraction of that layout       +17.4     0          +4.4      n/a       0      n/a
+placed, tile edges kept out, SRAM grid   +26.5     0          +18.8     n/a       n/a    3,201 um2 (62.5%)
+tree                                     +9.3      0          +10.6     n/a       n/a    3,441 um2 (67.2%)
+routed                                   +4.7      0          +12.3     0         0      3,472 um2 (67.8%)
+sign-off extraction of that layout       +17.7     0          +4.4      n/a       0      n/a
 =======================================  ========  =========  ========  ========  =====  ===================
+
+From "placed on the tile's pocketed abstract" on, the layout is built again from its floorplan
+on the tile's new abstract, with the clock straps that share the load out (see the record on
+the spines in the extraction), and needs no timing ECO. The last four rows add the keep-outs
+at the tile edges (see the routing record) and the denser grid over the SRAMs (see the
+sign-off record).
