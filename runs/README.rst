@@ -22,7 +22,7 @@ Top
 
 The same columns for the top's own logic; the top region's utilization in
 brackets. Records: ``tiu/scan.rst``, ``clock.rst``, ``spine_extraction.rst``,
-``route.rst``, ``eco.rst``.
+``route.rst``, ``eco.rst``, ``signoff.rst``.
 
 .. include:: tiu/table.rst
    :start-line: 3
