@@ -751,6 +751,10 @@ record with the model and runs the following cases:
    * - ``+test=registers``
      - every register, CONTROL.enable, and a read and a write of one
        register at one edge
+   * - ``+test=repeats``
+     - strips separated by many empty starts, which force repeated passes
+   * - ``+test=status``
+     - every STATUS bit where its value is certain
 
 The project's own scripts measure what the sign-off command does not: the
 utilization of each tile and of the top region, channel widths and facing pin
@@ -758,3 +762,13 @@ offsets (the floorplan check), insertion delay and skew across tiles and top,
 flat timing of the tile-to-tile and feedthrough paths at SS and FF, the SLVT
 share, the hold buffer area, a scan shift simulation through every chain, and
 a four-state simulation in which no control output is unknown after reset.
+
+RTL freeze
+----------
+
+The RTL was frozen at the commit that dropped the tile's running-hit
+alignment assertion (61b40f4), after the first whole sign-off runs of both
+levels. Coverage runs in CI with the other function checks. A later change to the RTL
+needs a reason from a report, a review or a failing test, and is made as an
+ECO: a patch in ``eco/`` that make applies to a copy, with its own sign-off
+configuration.
