@@ -72,7 +72,8 @@
       "+test=cfg_reset",
       "+test=registers",
       "+test=repeats",
-      "+test=status"
+      "+test=status",
+      "+test=arithmetic"
     ]
   },
   "spec": "doc/interface.rst",

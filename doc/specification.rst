@@ -755,6 +755,11 @@ record with the model and runs the following cases:
      - strips separated by many empty starts, which force repeated passes
    * - ``+test=status``
      - every STATUS bit where its value is certain
+   * - ``+test=arithmetic``
+     - saturated shears from origins outside the guaranteed range, tiny
+       triangles with every magnitude of det from 1 to 64, random shapes, and
+       mantissas next to a truncation step of the reciprocal, with t near
+       tmax
 
 The project's own scripts measure what the sign-off command does not: the
 utilization of each tile and of the top region, channel widths and facing pin

@@ -822,4 +822,245 @@ package tiu_model_pkg;
                      coordinate(r, axis) * weight_r) * 4 / 1024;
   endfunction
 
+  // Clusters and rays for arithmetic corners: tiny and large determinants, reciprocal
+  // truncations and saturated shears. A sized cluster keeps each triangle in its own quadrant of
+  // the ray frame, so a ray aimed at one triangle meets no other.
+
+  class corner_builder;
+    random_source source;
+    int axis;
+
+    function new(random_source shared_source);
+      source = shared_source;
+      axis = 2;
+    endfunction
+
+    // a vertex from coordinates along kx, ky and kz
+    function vertex_t frame_vertex(int along_x, int along_y, int along_z);
+      int world[3];
+      world[(axis + 1) % 3] = along_x;
+      world[(axis + 2) % 3] = along_y;
+      world[axis] = along_z;
+      return {12'(world[2]), 12'(world[1]), 12'(world[0])};
+    endfunction
+
+    function ray_t frame_ray(int along_x, int along_y, int along_z);
+      ray_t ray;
+      int world[3];
+      world[(axis + 1) % 3] = along_x;
+      world[(axis + 2) % 3] = along_y;
+      world[axis] = along_z;
+      ray = '0;
+      ray.origin_x = 16'(world[0]);
+      ray.origin_y = 16'(world[1]);
+      ray.origin_z = 16'(world[2]);
+      ray.axis = (axis == 2 && source.chance(30)) ? 2'd3 : 2'(axis);
+      ray.tmax = 20'(T_MAX_VALUE);
+      return ray;
+    endfunction
+
+    // a ray along the dominant axis through a vertex, which shears to (0, 0), so two edge
+    // functions are 0 and Tp is |det| times the vertex depth; a far ray has t above 2^19
+    function ray_t vertex_ray(vertex_t vertex, bit far);
+      ray_t ray;
+      int shear_z;
+      int depth;
+      if (far) begin
+        shear_z = source.range(5500, 8191);
+        depth = source.range(12000, 16383);
+      end else begin
+        shear_z = source.range(1, 8191);
+        depth = source.range(1, 16383);
+      end
+      // a negative direction looks at the vertex from beyond it
+      if (source.chance(25)) begin
+        shear_z = -shear_z;
+        depth = -depth;
+      end
+      ray = frame_ray(4 * int'(coordinate(vertex, (axis + 1) % 3)), 4 * int'(coordinate(vertex, (axis + 2) % 3)),
+                      4 * int'(coordinate(vertex, axis)) - depth);
+      ray.shear_z = 14'(shear_z);
+      return ray;
+    endfunction
+
+    // one strip of one triangle with corner P at (base_x, base_y) of the frame, whose sheared
+    // determinant has magnitude size, or a random shape for size 0
+    function void add_sized_triangle(record_builder builder, int base_x, int base_y, int size, int span);
+      int offset_x[3];
+      int offset_y[3];
+      int width;
+      int height;
+      int swap;
+      int first;
+      offset_x[0] = 0;
+      offset_y[0] = 0;
+      if (size > 0) begin
+        // Q = P + (width, 1) and R = P + (width * height - size, height)
+        width = 1;
+        while (width * width < size)
+          width++;
+        width = width * source.range(50, 200) / 100;
+        width = (width < 1) ? 1 : (width > span) ? span : width;
+        height = (size + width - 1) / width;
+        if (height > span) begin
+          width = (size + span - 1) / span;
+          height = (size + width - 1) / width;
+        end
+        offset_x[1] = width;
+        offset_y[1] = 1;
+        offset_x[2] = width * height - size;
+        offset_y[2] = height;
+      end else begin
+        do begin
+          for (int corner = 1; corner < 3; corner++) begin
+            offset_x[corner] = source.range(0, span);
+            offset_y[corner] = source.range(0, span);
+          end
+        end while (offset_x[1] * offset_y[2] == offset_y[1] * offset_x[2]);
+      end
+      if (source.chance(50))
+        for (int corner = 1; corner < 3; corner++) begin
+          swap = offset_x[corner];
+          offset_x[corner] = offset_y[corner];
+          offset_y[corner] = swap;
+        end
+      first = builder.vertices.size();
+      for (int corner = 0; corner < 3; corner++)
+        builder.vertices.push_back(frame_vertex(base_x + offset_x[corner], base_y + offset_y[corner],
+                                                source.range(0, 4095)));
+      if (source.chance(50)) begin
+        builder.add_start(first, first + 1);
+        builder.add_code(KIND_STRIP, 0, first + 2);
+      end else begin
+        builder.add_start(first, first + 2);
+        builder.add_code(KIND_STRIP, 0, first + 1);
+      end
+    endfunction
+
+    // up to four sized triangles and 32 vertex rays, a quarter with tmax at t or just below it
+    function void sized_cluster(int sizes[$], bit far, output record_builder builder, output ray_t rays[$]);
+      cluster_model cluster;
+      random_source scratch;
+      word_queue_t words;
+      triangle_t triangle;
+      vertex_t corner;
+      ray_t ray;
+      longint t;
+      int target;
+      axis = source.range(0, 2);
+      builder = new();
+      foreach (sizes[index])
+        add_sized_triangle(builder, 2048 * (index % 2), 2048 * (index / 2), sizes[index], 2047);
+      builder.fit_blocks(source.range(0, 1));
+      scratch = new(1);
+      words = builder.encode(scratch);
+      cluster = decode_record(words, words.size());
+      rays.delete();
+      for (int index = 0; index < 32; index++) begin
+        target = index % cluster.triangles.size();
+        triangle = cluster.triangles[target];
+        case (source.range(0, 2))
+          0: corner = cluster.vertices[triangle.p];
+          1: corner = cluster.vertices[triangle.q];
+          default: corner = cluster.vertices[triangle.r];
+        endcase
+        ray = vertex_ray(corner, far);
+        if (source.chance(30) && cluster.triangle_distance(ray, target, t) && t > 0)
+          ray.tmax = 20'(t - source.range(0, 1));
+        rays.push_back(ray);
+      end
+    endfunction
+
+    // A shear beyond the guaranteed range pushes the own vertex R past the 14-bit limit in x or y,
+    // while P and Q stay near the ray. The clamped R still encloses the ray and a wrapped one
+    // does not. Random rays from origins anywhere in the 16-bit range follow.
+    function void saturated_cluster(output record_builder builder, output ray_t rays[$], output int hits);
+      cluster_model cluster;
+      random_source scratch;
+      word_queue_t words;
+      triangle_t triangle;
+      ray_t ray;
+      longint origin[3];
+      longint target[3];
+      int weight_p;
+      int across;
+      int width;
+      int centre;
+      int lift;
+      int origin_z;
+      bit negative;
+      bit along_y;
+      axis = source.range(0, 2);
+      builder = new();
+      rays.delete();
+      for (int index = 0; index < 16; index++) begin
+        negative = source.chance(60);
+        along_y = source.chance(60);
+        width = source.range(1, 400);
+        centre = source.range(width, 4095 - width);
+        if (negative) begin
+          origin_z = source.range(4, 80);
+          lift = source.range(origin_z / 2 + 2, 600);
+        end else begin
+          origin_z = source.range(-8200, -7800);
+          lift = source.range(0, 100);
+        end
+        // R, then P and Q on either side of the ray
+        for (int corner = 0; corner < 3; corner++) begin
+          across = (corner == 0) ? centre : (corner == 1) ? centre - width : centre + width;
+          if (corner == 0)
+            builder.vertices.push_back(along_y ? frame_vertex(across, negative ? 0 : 4095, 0)
+                                               : frame_vertex(negative ? 0 : 4095, across, 0));
+          else
+            builder.vertices.push_back(along_y ? frame_vertex(across, lift, 4095)
+                                               : frame_vertex(lift, across, 4095));
+        end
+        builder.add_start(builder.vertices.size() - 2, builder.vertices.size() - 1);
+        builder.add_code(KIND_STRIP, 0, builder.vertices.size() - 3);
+        if (along_y) begin
+          ray = frame_ray(4 * centre, negative ? 32767 : -32768, origin_z);
+          ray.shear_y = negative ? -16'sd32768 : 16'sd32767;
+        end else begin
+          ray = frame_ray(negative ? 32767 : -32768, 4 * centre, origin_z);
+          ray.shear_x = negative ? -16'sd32768 : 16'sd32767;
+        end
+        ray.shear_z = 14'sd4096;
+        rays.push_back(ray);
+      end
+      builder.fit_blocks(0);
+      scratch = new(1);
+      words = builder.encode(scratch);
+      cluster = decode_record(words, words.size());
+      for (int index = 0; index < 16; index++) begin
+        triangle = cluster.triangles[source.range(0, cluster.triangles.size() - 1)];
+        weight_p = source.range(0, 1024);
+        triangle_point(cluster.vertices[triangle.p], cluster.vertices[triangle.q], cluster.vertices[triangle.r],
+                       weight_p, source.range(0, 1024 - weight_p), target);
+        for (int component = 0; component < 3; component++)
+          origin[component] = source.chance(50) ? source.range(-32768, 32767) : source.range(0, 16383);
+        rays.push_back(aim_ray(origin, target, T_MAX_VALUE, 0));
+      end
+      hits = 0;
+      foreach (rays[index])
+        if (cluster.trace(rays[index]).hit)
+          hits++;
+    endfunction
+
+    // mantissas whose refined reciprocal drops a fraction within 2^-8 of a unit, where an error
+    // in any low partial product bit moves r1
+    function void truncation_mantissas(output int mantissas[$]);
+      longint seed;
+      longint error_term;
+      longint fraction;
+      mantissas.delete();
+      for (int mantissa = 32768; mantissa < 65536; mantissa++) begin
+        seed = reciprocal_seed((mantissa >> 7) & 255);
+        error_term = (64'sd1 <<< 32) - longint'(mantissa) * seed;
+        fraction = (seed * error_term) & ((64'sd1 <<< 28) - 1);
+        if (fraction < (64'sd1 <<< 20) || fraction >= (64'sd1 <<< 28) - (64'sd1 <<< 20))
+          mantissas.push_back(mantissa);
+      end
+    endfunction
+  endclass
+
 endpackage

@@ -1413,6 +1413,53 @@ module tiu_tb;
     check_counters();
   endtask
 
+  // Arithmetic corners: saturated shears, tiny determinants, random shapes, and determinants
+  // whose reciprocal is close to a truncation step, each seen by rays at large t
+  task automatic test_arithmetic();
+    corner_builder corners;
+    record_builder builder;
+    ray_t rays[$];
+    int sizes[$];
+    int mantissas[$];
+    int lead;
+    int hits;
+    int saturated_hits;
+    set_knobs(0, 0, 100, 0);
+    corners = new(source);
+    corners.truncation_mantissas(mantissas);
+    $display("%0d mantissas near a truncation step of the reciprocal", mantissas.size());
+
+    // 4 saturated shear clusters, 24 of tiny determinants, 8 up to 400, 16 of random shapes,
+    // then the mantissas four at a time
+    saturated_hits = 0;
+    for (int index = 0; index < 52 + (mantissas.size() + 3) / 4; index++) begin
+      sizes.delete();
+      if (index < 4) begin
+        corners.saturated_cluster(builder, rays, hits);
+        saturated_hits += hits;
+      end else begin
+        for (int triangle = 0; triangle < 4; triangle++) begin
+          lead = source.range(15, 20);
+          if (index < 28)
+            sizes.push_back((4 * (index - 4) + triangle) % 64 + 1);
+          else if (index < 36)
+            sizes.push_back(source.range(65, 400));
+          else if (index < 52)
+            sizes.push_back(source.chance(50) ? 0 : source.range(1, 1 << source.range(1, 21)));
+          else if (4 * (index - 52) + triangle < mantissas.size())
+            sizes.push_back((mantissas[4 * (index - 52) + triangle] << (lead - 15)) |
+                            source.range(0, (1 << (lead - 15)) - 1));
+        end
+        corners.sized_cluster(sizes, index >= 52 || source.chance(50), builder, rays);
+      end
+      send_cluster(builder, rays);
+    end
+    $display("saturated shear clusters: %0d hits of 128 rays", saturated_hits);
+    if (saturated_hits < 64)
+      fail("too few hits in the saturated shear clusters");
+    drain();
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1499,6 +1546,7 @@ module tiu_tb;
       "registers": test_registers();
       "repeats": test_repeats();
       "status": test_status();
+      "arithmetic": test_arithmetic();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_counters();
