@@ -9,11 +9,15 @@ hit of every ray leaves on the hit port in arrival order.
 
 ![Top layout: SRAMs and feeder logic at the west end, eight tiles in a row](runs/tiu/tiu.png)
 
-**Status: not signed off.** Neither level has reached SIGNOFF PASS yet. The
-tile's last whole run is OPEN on the mutant score; the top has passed its
-timing, placement, grid, macro, clock and constraint checks in partial runs
-but has not had a whole run. Every open item stands in `signoff/pending`
-with its figure. The RTL is not frozen yet.
+**Status: the tile is signed off; the block is not.** The tile's whole run
+at 3d7ed73 gives SIGNOFF PASS (27 checks passed). The top's last whole run, on
+the layout of 5020ad4, passes timing, routing, DRC, LVS, equivalence,
+structure, constraints, power, testbench, coverage, mutants and gate-level
+simulation, and stays open on the static IR drop at the register files (VDD
+2.43% against 1.5%). It also stays open on its levels check, because it ran
+before the tile's passing run, and on its first record of figures. Every
+open item stands in `signoff/pending` with its figure. The RTL is frozen at
+61b40f4 (see the specification, section RTL freeze).
 
 ## Targets and results
 
@@ -21,21 +25,23 @@ with its figure. The RTL is not frozen yet.
 |---|---|---|---|
 | sustained workload, cycles per batch | at most 272 | 257 | testbench `+test=workload`, bd92d84 |
 | ray read to hit writeback | at most 60 cycles | 55 (4N + 5 + D, D = 18) | by construction, f75a10c |
-| tile setup / hold, SS and FF, extracted | 0 ps | +33.1 / +9.9 ps | tile whole sign-off run 3, ff718d5 |
-| top setup / hold, SS and FF, extracted | 0 ps | +11.5 / +3.0 ps | top quick sign-off after ECO, 4158263 |
-| flat hops, hold at FF (tile to tile, return, top to tile 0) | 0 ps | +32.5, +27.2, +11.0 ps | `make check-flat-timing` on the final layouts, 30f3c3c |
-| insertion delay / skew, tiles and top, SS | 595 / 100 ps | 346 / 36 ps | `make check-clocks`, 30f3c3c |
+| tile setup / hold, SS and FF, extracted | 0 ps | +33.1 / +9.9 ps | tile whole sign-off (PASS), 3d7ed73 |
+| top setup / hold, SS and FF, extracted | 0 ps | +17.7 / +4.4 ps | top whole sign-off, 5020ad4 |
+| flat hops, hold at FF (tile to tile, return, top to tile 0) | 0 ps | +12.7, +4.6, +12.4 ps | `make check-flat-timing` on the sign-off parasitics, 5020ad4 |
+| insertion delay / skew, tiles and top, SS | 595 / 100 ps | 362 / 73 ps | `make check-clocks`, 5020ad4 |
+| clock slew at the spines' taps, SS / FF | 320 ps | 228 / 215 ps | top whole sign-off, 5020ad4 |
 | start utilization, tile / top region | 58% / 52% | 57.9% / 51.4% | `make check-targets`, 30f3c3c |
 | channel width, facing pin offset | at most 8 um, 0 | 4.32 um, 0 on 2,646 pairs | `make check-targets`, 30f3c3c |
 | SLVT share of cells | at most 28% | 0% | `make check-targets`, 30f3c3c |
 | hold buffers, share of cell area | under 8% | tile 1.5%, top 5.8%, block 1.9% | `make check-targets`, 30f3c3c |
-| static IR drop per rail | 1.5% per level | tile passes; top not run | tile whole sign-off run 3 |
+| static IR drop per rail, tile | 1.5% | 0.38% | tile whole sign-off (PASS), 3d7ed73 |
+| static IR drop per rail, top | 1.5% | VDD 2.43%, VSS 1.57% (open) | top whole sign-off, 5020ad4 |
 | cells, tile / top own / block | 25,000 / 18,000 / 218,000 planned | 19,398 / 18,208 / 173,392 | synthesis with every register kept, 4158263 |
 
 Figures that depend on the SRAMs rest on the kit's typical-only fake macro
-views and are estimates. The flat timing and clock figures of the top were
-taken on the project's own extraction of the top, because the top's sign-off
-run had not yet written its parasitics.
+views and are estimates, power and IR drop among them. The whole runs were
+made on layouts that the committed scripts built; one `make signoff` from a
+clean checkout has not been run yet.
 
 ## Use
 
