@@ -8,7 +8,12 @@ tile route flat     routed (0.25 cuts)     +24.1     0         +10.3       0    
 tile signoff 1      full sign-off          +33.1     0         +9.9        0         30 rules   3,306
 tile signoff 2      full sign-off          +33.1     0         +9.9        0         0          3,306
 tile signoff 3      full sign-off          +33.1     0         +9.9        0         0          3,306
+tile signoff 4      full sign-off, PASS    +33.1     0         +9.9        0         0          3,306
 ==================  =====================  ========  ========  ==========  ========  =========  =========
 
 Area is the stage report's cell area with the taps. The sign-off rows give sign-off's cell area,
 which leaves the 36 um2 of taps out. Hold is at FF, the worst of both modes.
+
+Sign-off run 4 is the whole run at 3d7ed73, after the arithmetic testbench run raised the
+tile's mutant score to 27 of 30 (16 of 20 in control logic) and the port budgets were named
+for both modes: SIGNOFF PASS, with the layout unchanged since run 3.
