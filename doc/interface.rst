@@ -274,8 +274,10 @@ Cluster record
 ==============
 
 A record is the sequence of fill beats up to and including the one with
-``fill_last``. Beat i is record word i. A cluster holds at most 64 vertices
-and 128 topology codes, and a record at most 256 words.
+``fill_last``. Beat i is record word i. A cluster holds at most 66 vertices
+and 128 topology codes, and a record at most 256 words. The 66 vertices let one
+record carry a plain strip of 64 triangles, which has no shared vertex apart
+from its edges.
 
 Header
 ------
@@ -291,7 +293,7 @@ Word 0 is the header. Every bit not listed is reserved and ignored.
      - meaning
    * - [6:0]
      - NV
-     - vertex count, 0 to 64
+     - vertex count, 0 to 66
    * - [15:8]
      - NC
      - topology code count, 0 to 128
@@ -342,9 +344,9 @@ otherwise. The next block starts on the next word. A decoded coordinate is
 Topology codes
 --------------
 
-The codes start at word WT. Code i is bits [16 (i mod 16) + 13 : 16 (i mod
-16)] of word WT + i / 16, so a word holds 16 codes and the top two bits of
-each 16-bit slot are ignored. Codes i >= NC are ignored.
+The codes start at word WT. Code i is bits [16 (i mod 16) + 15 : 16 (i mod
+16)] of word WT + i / 16, so a word holds 16 codes. Codes i >= NC are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -352,11 +354,11 @@ each 16-bit slot are ignored. Codes i >= NC are ignored.
 
    * - code bits
      - field
-   * - [13:12]
+   * - [15:14]
      - kind
-   * - [11:6]
+   * - [13:7]
      - a (vertex index)
-   * - [5:0]
+   * - [6:0]
      - c (vertex index)
 
 .. list-table::
@@ -402,19 +404,19 @@ R-P. A plain strip over vertices 0 to 4 is therefore:
      - triangle
      - (P, Q, R)
    * - 0
-     - 0x1001
+     - 0x4001
      -
      - START (0, 1)
    * - 1
-     - 0x2002
+     - 0x8002
      - 0
      - (0, 1, 2)
    * - 2
-     - 0x2003
+     - 0x8003
      - 1
      - (1, 2, 3)
    * - 3
-     - 0x2004
+     - 0x8004
      - 2
      - (2, 3, 4)
 
@@ -430,23 +432,23 @@ edge of the previous triangle and the centre must stay on the kept edge:
      - triangle
      - (P, Q, R)
    * - 0
-     - 0x1001
+     - 0x4001
      -
      - START (0, 1)
    * - 1
-     - 0x2002
+     - 0x8002
      - 0
      - (0, 1, 2)
    * - 2
-     - 0x3003
+     - 0xc003
      - 1
      - (2, 0, 3)
    * - 3
-     - 0x2004
+     - 0x8004
      - 2
      - (0, 3, 4)
    * - 4
-     - 0x3005
+     - 0xc005
      - 3
      - (4, 0, 5)
 
@@ -575,7 +577,7 @@ shown are 0.
 
    word 0  0x20203
    word 1  0xca217280024418e7a841a
-   word 2  0x20021001
+   word 2  0x80024001
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +629,7 @@ Malformed records and overflow
 
 A record is malformed when any of these holds:
 
-* NV > 64 or NC > 128,
+* NV > 66 or NC > 128,
 * a width field of a decoded block is 12 to 15 (width 13 to 16),
 * the vertex blocks reach word WT (1 + the number of block words > WT),
 * the record has fewer than WT + ceil(NC / 16) words,
@@ -827,9 +829,9 @@ hit return path before traffic resumes.
      - dropped. Rays accepted up to edge X get no hit record unless it left
        by edge X.
    * - group and record pairing
-     - starts afresh. A record or group cut by the reset is dropped whole,
-       and the first record sent after the reset goes with the first group
-       sent after it.
+     - starts afresh. The first beat accepted after the reset is word 0 of
+       record 0, and the first ray accepted is the first ray of group 0.
+       What was accepted of a record or group cut by the reset is dropped.
    * - STATUS.core_reset
      - reads 1 during the internal reset
    * - ERROR and counters
@@ -838,6 +840,12 @@ hit return path before traffic resumes.
      - keeps its value
    * - AXI4-Lite slave
      - keeps working throughout
+
+Pairing goes by count alone, so both senders must be reset with the core and
+abandon any record or group that they had begun. A sender that went on with
+the rest of a cut record would have its tail taken as a new record, which is
+then paired with the first new group, and every later record would go with
+the wrong group.
 
 The readies rise in the cycle after edge 36, so the earliest transfer after a
 core reset is at edge 37. A source that offers a beat or a ray from the first

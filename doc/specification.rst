@@ -203,7 +203,8 @@ The 256 cycles hold only if fill, decode, ray loading and hit draining all
 overlap the passes. Every buffer on the way is doubled (record banks, vertex
 buffers, ray slots, the tiles' shadow triangles and the strip head's lead
 vertices), so each copy may be held for two batch times, 512 cycles. For the
-workload record (22 words, 64 vertices) the copies are held as follows:
+workload record (one plain strip over 66 vertices) the copies are held as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +214,9 @@ workload record (22 words, 64 vertices) the copies are held as follows:
      - held for
      - cycles
    * - record bank
-     - fill plus decode, about twice the record length
-     - about 50
+     - fill, one beat a cycle, and decode, one vertex or one pair of codes a
+       cycle
+     - about 20 + 110
    * - vertex buffer
      - decode plus the passes of its batches
      - about 140 + 256
@@ -439,8 +441,8 @@ Memories
    * - ``u_vertex_buf0``, ``u_vertex_buf1``
      - ``fakeregfile_64x64``
      - 8.36 x 28
-     - one vertex (36 bits) and two topology codes per word, decoded and
-       walked in turn
+     - vertices 0 to 63 (36 bits) and two topology codes per word,
+       decoded and walked in turn
    * - ``u_ray_sram0``, ``u_ray_sram1``
      - ``fakeregfile_64x64``
      - 8.36 x 28
@@ -451,6 +453,27 @@ Memories
      - 8.36 x 28
      - two slots of 32 hit words, the tag written at load and the final hit
        after the last pass
+
+A cluster can have 66 vertices, two more than a vertex buffer has words, so
+vertices 64 and 65 go to two 36-bit registers beside each buffer, and a read
+of vertex 64 or 65 takes the register in place of the buffer's data. The
+buffer keeps each topology code in 14 bits, because the word has 28 bits next
+to its vertex. The decoder recodes every code as it writes it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - buffer code
+     - meaning
+   * - ``1 f 00000 c[6:0]``
+     - STRIP (f = 0) or FAN (f = 1) with R = c
+   * - ``0 0 a[5:0] c[5:0]``
+     - START with a and c both below 64
+   * - ``0 1 0 000 a[0] c[6:0]``
+     - START with a = 64 or 65
+   * - ``0 1 1 000 c[0] a[6:0]``
+     - START with a below 64 and c = 64 or 65
 
 The fill port writes one record bank while the decoder reads the other. The
 vertex buffers, ray slots and hit slots alternate in the same way, so a read
@@ -730,21 +753,28 @@ record with the model and runs the following cases:
    * - ``+test=random``
      - random clusters, groups, gaps and ``hit_ready``
    * - ``+test=workload``
-     - 32 rays against a 64-triangle strip, repeated, for the batch interval
-       and the power activity
+     - 32 rays against a plain 64-triangle strip over 66 vertices,
+       repeated, for the batch interval and the power activity
    * - ``+test=backpressure``
      - long and toggling hit stalls
    * - ``+test=groups``
      - groups of 1, 32, 33 and 64 rays
    * - ``+test=strips``
      - restarts, fans, partial segments, late rays of a pass on every tile,
-       equal t, t equal to tmax, det near zero
+       equal t, t equal to tmax, det near zero, and START codes that name
+       vertices 64 and 65
+   * - ``+test=short_batches``
+     - a full batch, then a short batch and an idle gap, then a new batch in
+       the first batch's slot, with one hit record per ray and the ray port
+       ready through the gap
    * - ``+test=errors``
-     - empty topology, every kind of malformed record and an overflow,
-       each followed by a normal cluster
+     - empty topology, every kind of malformed record (NV of 67 and a vertex
+       index of 66 among them) and an overflow, each followed by a normal
+       cluster
    * - ``+test=core_reset``
-     - core reset alone in mid-traffic, one cycle and longer, and transfers
-       from the first cycle after it
+     - core reset alone in mid-traffic, one cycle and longer, with a record
+       and a group cut in mid-transfer and abandoned by their senders, and
+       transfers from the first cycle after it
    * - ``+test=cfg_reset``
      - configuration reset alone in mid-traffic, and requests from the
        first cycle after it

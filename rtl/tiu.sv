@@ -80,6 +80,8 @@ module tiu (
   logic [5:0]   vertex_write_address;
   logic [63:0]  vertex_write_data;
   logic [63:0]  vertex_write_mask;
+  logic [71:0]  high_vertices_0;
+  logic [71:0]  high_vertices_1;
   logic [1:0]   cluster_ready;
   logic [7:0]   cluster_codes_0;
   logic [7:0]   cluster_codes_1;
@@ -233,6 +235,8 @@ module tiu (
     .vertex_write_address (vertex_write_address),
     .vertex_write_data    (vertex_write_data),
     .vertex_write_mask    (vertex_write_mask),
+    .high_vertices_0      (high_vertices_0),
+    .high_vertices_1      (high_vertices_1),
     .cluster_ready        (cluster_ready),
     .cluster_codes_0      (cluster_codes_0),
     .cluster_codes_1      (cluster_codes_1),
@@ -321,6 +325,8 @@ module tiu (
     .vertex_read_address (vertex_read_address),
     .vertex_read_data_0  (vertex_read_data_0),
     .vertex_read_data_1  (vertex_read_data_1),
+    .high_vertices_0     (high_vertices_0),
+    .high_vertices_1     (high_vertices_1),
     .batch_close         (batch_close),
     .batch_group_last    (batch_group_last),
     .pass_issued         (pass_issued),

@@ -14,6 +14,8 @@ module strip_builder (
   output logic [5:0]                 vertex_read_address,
   input  logic [63:0]                vertex_read_data_0,
   input  logic [63:0]                vertex_read_data_1,
+  input  logic [71:0]                high_vertices_0,
+  input  logic [71:0]                high_vertices_1,
 
   input  logic [1:0]                 batch_close,
   input  logic [1:0]                 batch_group_last,
@@ -74,7 +76,14 @@ module strip_builder (
   logic [7:0]  codes;
   logic        malformed;
   logic [63:0] read_data;
+  logic [71:0] high_vertices;
+  logic [35:0] vertex_data;
+  logic        read_high;
+  logic        read_high_index;
   logic [13:0] head;
+  logic [6:0]  head_a;
+  logic [6:0]  head_c;
+  logic [6:0]  read_index;
   logic        head_triangle;
   logic        next_triangle;
   logic        next_known;
@@ -127,6 +136,8 @@ module strip_builder (
   tiu_pkg::load_bundle_t load;
 
   assign read_data = walk_buffer ? vertex_read_data_1 : vertex_read_data_0;
+  assign high_vertices = walk_buffer ? high_vertices_1 : high_vertices_0;
+  assign vertex_data = !read_high ? read_data[35:0] : read_high_index ? high_vertices[71:36] : high_vertices[35:0];
 
   // cluster size, taken when the walk starts
   always_ff @(posedge core_clk) begin
@@ -144,6 +155,27 @@ module strip_builder (
   assign next_known = !cursor[0] || word1_valid;
   assign next_end = cursor + 8'd1 == codes;
 
+  // vertex indices of the buffer code
+  always_comb begin
+    if (!head[12]) begin
+      head_a = {1'b0, head[11:6]};
+    end else if (head[11]) begin
+      head_a = head[6:0];
+    end else begin
+      head_a = {6'b100000, head[7]};
+    end
+  end
+
+  always_comb begin
+    if (head[13] || (head[12] && !head[11])) begin
+      head_c = head[6:0];
+    end else if (head[12]) begin
+      head_c = {6'b100000, head[7]};
+    end else begin
+      head_c = {1'b0, head[5:0]};
+    end
+  end
+
   // issue decision, with an empty strip skipped without reads
   assign active = walk_state == WALK_RUN && !halted;
   assign do_end = active && (malformed || cursor == codes);
@@ -160,14 +192,14 @@ module strip_builder (
     vertex_read_enable[walk_buffer] = do_fetch || do_head;
   end
 
-  always_comb begin
-    if (do_fetch) begin
-      vertex_read_address = fetch_word[5:0];
-    end else if (!head_triangle && !start_phase) begin
-      vertex_read_address = head[11:6];
-    end else begin
-      vertex_read_address = head[5:0];
-    end
+  // Vertices 64 and 65 come from the registers beside the buffer, one cycle
+  // after the read like the buffer's data.
+  assign read_index = (!head_triangle && !start_phase) ? head_a : head_c;
+  assign vertex_read_address = do_fetch ? fetch_word[5:0] : read_index[5:0];
+
+  always_ff @(posedge core_clk) begin
+    read_high <= !do_fetch && read_index[6];
+    read_high_index <= read_index[0];
   end
 
   // code words, two codes each, in a two-entry queue
@@ -307,15 +339,15 @@ module strip_builder (
 
   always_ff @(posedge core_clk) begin
     if (action == ACTION_START_A) begin
-      start_a <= read_data[35:0];
+      start_a <= vertex_data;
     end
     if (action == ACTION_START_C) begin
-      start_c <= read_data[35:0];
+      start_c <= vertex_data;
     end
     if (action == ACTION_TRIANGLE) begin
       pend_p <= triangle_p;
       pend_q <= triangle_q;
-      pend_r <= read_data[35:0];
+      pend_r <= vertex_data;
       pend_index <= action_index;
     end
   end

@@ -4,9 +4,10 @@
 // buffer, one vertex or one pair of topology codes per cycle. The header is read
 // first, then every vertex block is loaded into a two-word block register and its
 // vertices are cut out in three stages (32-bit window, fine shift and mask, base
-// add). The topology words follow, two codes per buffer word, and every code is
-// checked as it goes by, so the cluster is handed over with its malformed flag
-// and the bank is released in the same cycle.
+// add). Vertices 64 and 65 go to two registers beside the buffer. The topology
+// words follow, two codes per buffer word, recoded from 16 to 14 bits, and every
+// code is checked as it goes by, so the cluster is handed over with its malformed
+// flag and the bank is released in the same cycle.
 
 module vertex_decoder (
   input  logic         core_clk,
@@ -24,6 +25,8 @@ module vertex_decoder (
   output logic [5:0]   vertex_write_address,
   output logic [63:0]  vertex_write_data,
   output logic [63:0]  vertex_write_mask,
+  output logic [71:0]  high_vertices_0,
+  output logic [71:0]  high_vertices_1,
   output logic [1:0]   cluster_ready,
   output logic [7:0]   cluster_codes_0,
   output logic [7:0]   cluster_codes_1,
@@ -76,7 +79,7 @@ module vertex_decoder (
   logic       header_bad;
 
   // Vertex walk
-  logic [5:0] vertex;
+  logic [6:0] vertex;
   logic [2:0] slot;
   logic [7:0] bit_offset;
   logic [7:0] block_start;
@@ -103,7 +106,7 @@ module vertex_decoder (
 
   // Window stage
   logic        window_valid;
-  logic [5:0]  window_address;
+  logic [6:0]  window_address;
   logic [67:0] window;
   logic [5:0]  window_shift_x;
   logic [5:0]  window_shift_y;
@@ -115,7 +118,7 @@ module vertex_decoder (
 
   // Offset stage
   logic        offset_valid;
-  logic [5:0]  offset_address;
+  logic [6:0]  offset_address;
   logic [35:0] offset;
   logic [35:0] offset_base;
   logic [11:0] shifted_x;
@@ -125,16 +128,18 @@ module vertex_decoder (
   // Code stage
   logic        code_valid;
   logic [5:0]  code_address;
-  logic [27:0] code_pair;
+  logic [31:0] code_pair;
   logic        code_second;
-  logic [13:0] first_code;
-  logic [13:0] second_code;
+  logic [15:0] first_code;
+  logic [15:0] second_code;
   logic        first_error;
   logic        second_error;
   logic        first_started;
 
   // Buffer write register
   logic        write_valid;
+  logic [6:0]  write_address;
+  logic        write_high;
   logic [35:0] write_vertex;
   logic [27:0] write_codes;
   logic        write_vertex_mask;
@@ -153,14 +158,32 @@ module vertex_decoder (
     return mask;
   endfunction
 
-  function automatic logic code_error(input logic [13:0] code, input logic [6:0] vertices, input logic started);
+  function automatic logic code_error(input logic [15:0] code, input logic [6:0] vertices, input logic started);
     logic [1:0] kind;
     logic       bad;
-    kind = code[13:12];
-    bad = (kind == 2'b00) | ({1'b0, code[5:0]} >= vertices);
-    bad = bad | ((kind == 2'b01) & ({1'b0, code[11:6]} >= vertices));
+    kind = code[15:14];
+    bad = (kind == 2'b00) | (code[6:0] >= vertices);
+    bad = bad | ((kind == 2'b01) & (code[13:7] >= vertices));
     bad = bad | (kind[1] & ~started);
     return bad;
+  endfunction
+
+  // Buffer code of 14 bits. A START with a of 64 or 65 keeps a as one bit and c
+  // whole, and one with only c of 64 or 65 keeps c as one bit and a whole.
+  function automatic logic [13:0] buffer_code(input logic [15:0] code);
+    logic [6:0] a;
+    logic [6:0] c;
+    a = code[13:7];
+    c = code[6:0];
+    if (code[15]) begin
+      return {1'b1, code[14], 5'd0, c};
+    end else if (a[6]) begin
+      return {3'b010, 3'd0, a[0], c};
+    end else if (c[6]) begin
+      return {3'b011, 3'd0, c[0], a};
+    end else begin
+      return {2'b00, a[5:0], c[5:0]};
+    end
   endfunction
 
   assign start = (state == IDLE) & record_ready[bank] & ~cluster_ready[buffer];
@@ -170,7 +193,7 @@ module vertex_decoder (
   assign header_codes = record_low[15:8];
   assign header_topology = record_low[23:16];
   assign header_code_words = {1'b0, header_topology} + {5'd0, header_codes[7:4]} + {8'd0, |header_codes[3:0]};
-  assign header_bad = (header_vertices > 7'd64) | (header_codes > 8'd128) | (record_words < header_code_words);
+  assign header_bad = (header_vertices > 7'd66) | (header_codes > 8'd128) | (record_words < header_code_words);
 
   // Block fields
   assign width_field_x = record_low[39:36];
@@ -185,8 +208,8 @@ module vertex_decoder (
 
   // Walk positions
   assign slot = vertex[2:0];
-  assign last_vertex = ({1'b0, vertex} + 7'd1 == vertex_count);
-  assign next_block = ({1'b0, vertex[5:3], 3'b000} + 7'd8 < vertex_count);
+  assign last_vertex = (vertex + 7'd1 == vertex_count);
+  assign next_block = ({1'b0, vertex[6:3], 3'b000} + 8'd8 < {1'b0, vertex_count});
   assign last_pair = ({2'b00, pair, 1'b0} + 9'd2 >= {1'b0, code_count});
   assign next_topology_word = ({2'b00, pair[5:3], 4'b0000} + 9'd16 < {1'b0, code_count});
 
@@ -346,13 +369,13 @@ module vertex_decoder (
   // Vertex walk, one vertex per cycle
   always_ff @(posedge core_clk) begin
     if (state == HEADER) begin
-      vertex <= 6'd0;
+      vertex <= 7'd0;
       bit_offset <= 8'd0;
       block_start <= 8'd1;
       block_words_total <= 5'd0;
       width_error <= 1'b0;
     end else if (state == VERTICES) begin
-      vertex <= vertex + 6'd1;
+      vertex <= vertex + 7'd1;
       bit_offset <= (slot == 3'd7) ? 8'd0 : bit_offset + {2'd0, vertex_width};
       if (slot == 3'd0) begin
         next_block_start <= block_start + {6'd0, block_words};
@@ -431,15 +454,15 @@ module vertex_decoder (
 
   always_ff @(posedge core_clk) begin
     code_address <= pair;
-    code_pair <= {record_low[{pair[2:0], 5'd16} +: 14], record_low[{pair[2:0], 5'd0} +: 14]};
+    code_pair <= {record_low[{pair[2:0], 5'd16} +: 16], record_low[{pair[2:0], 5'd0} +: 16]};
     code_second <= ({2'b00, pair, 1'b1} < {1'b0, code_count});
   end
 
   // Topology checks in code order
-  assign first_code = code_pair[13:0];
-  assign second_code = code_pair[27:14];
+  assign first_code = code_pair[15:0];
+  assign second_code = code_pair[31:16];
   assign first_error = code_error(first_code, vertex_count, start_seen);
-  assign first_started = start_seen | (first_code[13:12] == 2'b01);
+  assign first_started = start_seen | (first_code[15:14] == 2'b01);
   assign second_error = code_second & code_error(second_code, vertex_count, first_started);
 
   always_ff @(posedge core_clk) begin
@@ -447,7 +470,7 @@ module vertex_decoder (
       start_seen <= 1'b0;
       topology_error <= 1'b0;
     end else if (code_valid) begin
-      start_seen <= first_started | (code_second & (second_code[13:12] == 2'b01));
+      start_seen <= first_started | (code_second & (second_code[15:14] == 2'b01));
       topology_error <= topology_error | first_error | second_error;
     end
   end
@@ -463,7 +486,7 @@ module vertex_decoder (
 
   always_ff @(posedge core_clk) begin
     if (offset_valid) begin
-      vertex_write_address <= offset_address;
+      write_address <= offset_address;
       write_vertex[11:0] <= offset_base[11:0] + offset[11:0];
       write_vertex[23:12] <= offset_base[23:12] + offset[23:12];
       write_vertex[35:24] <= offset_base[35:24] + offset[35:24];
@@ -471,18 +494,36 @@ module vertex_decoder (
       write_first_mask <= 1'b0;
       write_second_mask <= 1'b0;
     end else if (code_valid) begin
-      vertex_write_address <= code_address;
-      write_codes <= code_pair;
+      write_address <= {1'b0, code_address};
+      write_codes <= {buffer_code(second_code), buffer_code(first_code)};
       write_vertex_mask <= 1'b0;
       write_first_mask <= 1'b1;
       write_second_mask <= code_second;
     end
   end
 
-  assign vertex_write_enable[0] = write_valid & ~buffer;
-  assign vertex_write_enable[1] = write_valid & buffer;
+  assign write_high = write_address[6];
+  assign vertex_write_enable[0] = write_valid & ~write_high & ~buffer;
+  assign vertex_write_enable[1] = write_valid & ~write_high & buffer;
+  assign vertex_write_address = write_address[5:0];
   assign vertex_write_data = {write_codes, write_vertex};
   assign vertex_write_mask = {{14{write_second_mask}}, {14{write_first_mask}}, {36{write_vertex_mask}}};
+
+  // Vertices 64 and 65
+  always_ff @(posedge core_clk) begin
+    if (write_valid && write_high && !buffer && !write_address[0]) begin
+      high_vertices_0[35:0] <= write_vertex;
+    end
+    if (write_valid && write_high && !buffer && write_address[0]) begin
+      high_vertices_0[71:36] <= write_vertex;
+    end
+    if (write_valid && write_high && buffer && !write_address[0]) begin
+      high_vertices_1[35:0] <= write_vertex;
+    end
+    if (write_valid && write_high && buffer && write_address[0]) begin
+      high_vertices_1[71:36] <= write_vertex;
+    end
+  end
 
   // Hand-over
   assign content_error = header_error | width_error | topology_error | ({3'd0, block_words_total} >= topology_word);
