@@ -136,8 +136,12 @@ set m7_width 0.544
 set m7_pitch 5.4
 set m7_offset 2.0
 set upper_width 1.6
-set upper_pitch 21.6
 set upper_offset 5.0
+
+# M8 and M9 carry only the supply, so their pitch follows the drop at the register files. At
+# 21.6 um the current of each one came down through a single M8 strap and dropped 2.4% of VDD,
+# and at 10.8 um it dropped 1.05% on the same layout.
+set upper_pitch 10.8
 
 # The SRAMs draw their current through the M4 bars of their supply pins, and each bar reaches
 # the grid only where an M5 strap crosses it, so the straps over them are twice as dense as the
