@@ -51,7 +51,8 @@ layout_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_OUT=$(2) PIC
 
 # Content stamps
 # $(call stamp,FILE,INPUTS,WORDS) rewrites FILE only when the inputs' content or the words change,
-# so a fresh checkout does not rerun stages whose inputs are the same.
+# so a fresh checkout does not rerun stages whose inputs are the same. The sums are taken when make
+# starts, so a file that the same run builds is a plain prerequisite and never an input here.
 stamp = $(shell mkdir -p $(dir $(1)); \
   sum=$$( { echo '$(strip $(3))'; sha256sum $(2) 2>&1; } | sha256sum | cut -c1-64); \
   [ "$$(cat $(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(1); echo $(1))

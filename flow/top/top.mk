@@ -24,7 +24,7 @@ TOP_FLOORPLAN_STAMP := $(call stamp,$(TOP)/stamps/floorplan,\
 TOP_SCAN_STAMP := $(call stamp,$(TOP)/stamps/scan,\
   flow/top/scan.tcl flow/top/settings.tcl $(COMMON_TCL) $(TOP_SDC),$(DONT_USE))
 TOP_PLACE_STAMP := $(call stamp,$(TOP)/stamps/place,\
-  flow/top/place.tcl flow/top/settings.tcl $(COMMON_TCL) $(TOP_SDC) $(TILE_LIB),$(DONT_USE) $(TOP_MACRO_LIBS))
+  flow/top/place.tcl flow/top/settings.tcl $(COMMON_TCL) $(TOP_SDC),$(DONT_USE) $(TOP_MACRO_LIBS))
 TOP_CTS_STAMP := $(call stamp,$(TOP)/stamps/cts,\
   flow/top/cts.tcl flow/top/settings.tcl $(COMMON_TCL) $(TOP_SDC) $(PNR_HOOKS),$(DONT_USE) $(TOP_MACRO_LIBS) $(FAST_LIBS))
 TOP_ROUTE_STAMP := $(call stamp,$(TOP)/stamps/route,\
@@ -70,7 +70,7 @@ $(TOP)/3_scan.odb $(TOP)/3_scan.def $(TOP)/3_scan.chains &: $(TOP)/2_floorplan.o
 	STAGE_IN=$< STAGE_OUT=$(TOP)/3_scan $(top_files) \
 	  $(call pnr_run,flow/top/scan.tcl,$(TOP)/3_scan.log)
 
-$(TOP)/4_place.odb $(TOP)/4_place.def $(TOP)/4_place.v &: $(TOP)/3_scan.odb $(TOP_PLACE_STAMP)
+$(TOP)/4_place.odb $(TOP)/4_place.def $(TOP)/4_place.v &: $(TOP)/3_scan.odb $(TILE_LIB) $(TOP_PLACE_STAMP)
 	STAGE_IN=$< STAGE_OUT=$(TOP)/4_place $(top_files) \
 	  $(call pnr_run,flow/top/place.tcl,$(TOP)/4_place.log)
 
