@@ -82,6 +82,8 @@ module vertex_decoder (
   logic [6:0] vertex;
   logic [2:0] slot;
   logic [7:0] bit_offset;
+  logic [7:0] next_bit_offset;
+  logic [7:0] window_word;
   logic [7:0] block_start;
   logic [7:0] next_block_start;
   logic [4:0] block_words_total;
@@ -108,6 +110,7 @@ module vertex_decoder (
   logic        window_valid;
   logic [6:0]  window_address;
   logic [67:0] window;
+  logic [67:0] window_select;
   logic [5:0]  window_shift_x;
   logic [5:0]  window_shift_y;
   logic [5:0]  window_shift_z;
@@ -367,16 +370,22 @@ module vertex_decoder (
   end
 
   // Vertex walk, one vertex per cycle
+  // window_word is bit_offset[7:5] in one-hot form, so the 68-bit window select
+  // needs no decode behind a register with a fanout of several hundred.
+  assign next_bit_offset = (slot == 3'd7) ? 8'd0 : bit_offset + {2'd0, vertex_width};
+
   always_ff @(posedge core_clk) begin
     if (state == HEADER) begin
       vertex <= 7'd0;
       bit_offset <= 8'd0;
+      window_word <= 8'd1;
       block_start <= 8'd1;
       block_words_total <= 5'd0;
       width_error <= 1'b0;
     end else if (state == VERTICES) begin
       vertex <= vertex + 7'd1;
-      bit_offset <= (slot == 3'd7) ? 8'd0 : bit_offset + {2'd0, vertex_width};
+      bit_offset <= next_bit_offset;
+      window_word <= 8'd1 << next_bit_offset[7:5];
       if (slot == 3'd0) begin
         next_block_start <= block_start + {6'd0, block_words};
         block_words_total <= block_words_total + {3'd0, block_words};
@@ -410,9 +419,18 @@ module vertex_decoder (
     end
   end
 
+  always_comb begin
+    window_select = '0;
+    for (int word = 0; word < 8; word++) begin
+      if (window_word[word]) begin
+        window_select = window_select | block_bits[32 * word +: 68];
+      end
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     window_address <= vertex;
-    window <= block_bits[{1'b0, bit_offset[7:5], 5'd0} +: 68];
+    window <= window_select;
     window_shift_x <= {1'b0, bit_offset[4:0]};
     window_shift_y <= {1'b0, bit_offset[4:0]} + {1'b0, width_x};
     window_shift_z <= {1'b0, bit_offset[4:0]} + {1'b0, width_x} + {1'b0, width_y};
