@@ -67,12 +67,12 @@
       "+test=backpressure",
       "+test=groups",
       "+test=strips",
+      "+test=short_batches",
       "+test=errors",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=registers",
+      "+test=registers,status",
       "+test=repeats",
-      "+test=status",
       "+test=arithmetic"
     ]
   },

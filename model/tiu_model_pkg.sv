@@ -3,7 +3,7 @@ package tiu_model_pkg;
 
   localparam int TILE_COUNT = 8;
   localparam int RECORD_WORDS = 256;
-  localparam int MAX_VERTICES = 64;
+  localparam int MAX_VERTICES = 66;
   localparam int MAX_CODES = 128;
   localparam int T_MAX_VALUE = (1 << 20) - 1;
 
@@ -365,158 +365,165 @@ package tiu_model_pkg;
     return value & 12'((1 << width) - 1);
   endfunction
 
-  function automatic cluster_model decode_record(word_t words[$], int beats);
-    cluster_model cluster;
-    int word_index;
-    logic [511:0] bits;
-    int block_count;
-    int base[3];
-    int width[3];
-    int width_sum;
-    int offset;
-    int vertex;
-    int decoded;
-    int code_words;
-    logic [13:0] code;
-    logic [1:0] kind;
-    int field_a;
-    int field_c;
-    bit strip_open;
-    int strip;
-    int position;
-    int previous_p;
-    int previous_q;
-    int previous_r;
-    int lead_p;
-    int lead_q;
-    int triangle_count;
-    triangle_t triangle;
+  // The decoder is a class so that the simulator builds it once for all its callers
+  class record_decoder;
+    static function cluster_model decode(word_t words[$], int beats);
+      cluster_model cluster;
+      int word_index;
+      logic [511:0] bits;
+      int block_count;
+      int base[3];
+      int width[3];
+      int width_sum;
+      int offset;
+      int vertex;
+      int decoded;
+      int code_words;
+      logic [15:0] code;
+      logic [1:0] kind;
+      int field_a;
+      int field_c;
+      bit strip_open;
+      int strip;
+      int position;
+      int previous_p;
+      int previous_q;
+      int previous_r;
+      int lead_p;
+      int lead_q;
+      int triangle_count;
+      triangle_t triangle;
 
-    cluster = new();
-    cluster.overflow = beats > RECORD_WORDS;
-    cluster.record_words = (beats > RECORD_WORDS) ? RECORD_WORDS : beats;
-    if (words.size() > RECORD_WORDS)
-      words = words[0:RECORD_WORDS-1];
+      cluster = new();
+      cluster.overflow = beats > RECORD_WORDS;
+      cluster.record_words = (beats > RECORD_WORDS) ? RECORD_WORDS : beats;
+      if (words.size() > RECORD_WORDS)
+        words = words[0:RECORD_WORDS-1];
 
-    cluster.vertex_count = int'(words[0][6:0]);
-    cluster.code_count = int'(words[0][15:8]);
-    cluster.topology_word = int'(words[0][23:16]);
+      cluster.vertex_count = int'(words[0][6:0]);
+      cluster.code_count = int'(words[0][15:8]);
+      cluster.topology_word = int'(words[0][23:16]);
 
-    if (cluster.vertex_count > MAX_VERTICES)
-      cluster.mark("vertex count");
-    if (cluster.code_count > MAX_CODES)
-      cluster.mark("code count");
-    if (cluster.malformed)
-      return cluster;
+      if (cluster.vertex_count > MAX_VERTICES)
+        cluster.mark("vertex count");
+      if (cluster.code_count > MAX_CODES)
+        cluster.mark("code count");
+      if (cluster.malformed)
+        return cluster;
 
-    // vertex blocks
-    word_index = 1;
-    block_count = (cluster.vertex_count + 7) / 8;
-    for (int block = 0; block < block_count; block++) begin
-      bits = block_string(words, word_index);
-      for (int axis = 0; axis < 3; axis++) begin
-        base[axis] = int'(bits[12 * axis +: 12]);
-        width[axis] = int'(bits[36 + 4 * axis +: 4]) + 1;
-        if (width[axis] > 12)
-          cluster.mark("width");
-      end
-      width_sum = width[0] + width[1] + width[2];
-      decoded = cluster.vertex_count - 8 * block;
-      if (decoded > 8)
-        decoded = 8;
-      if (!cluster.malformed) begin
-        for (int slot = 0; slot < decoded; slot++) begin
-          vertex = 8 * block + slot;
-          offset = 48 + slot * width_sum;
-          cluster.vertices[vertex].x = 12'(base[0]) + offset_field(bits, offset, width[0]);
-          offset = offset + width[0];
-          cluster.vertices[vertex].y = 12'(base[1]) + offset_field(bits, offset, width[1]);
-          offset = offset + width[1];
-          cluster.vertices[vertex].z = 12'(base[2]) + offset_field(bits, offset, width[2]);
+      // vertex blocks
+      word_index = 1;
+      block_count = (cluster.vertex_count + 7) / 8;
+      for (int block = 0; block < block_count; block++) begin
+        bits = block_string(words, word_index);
+        for (int axis = 0; axis < 3; axis++) begin
+          base[axis] = int'(bits[12 * axis +: 12]);
+          width[axis] = int'(bits[36 + 4 * axis +: 4]) + 1;
+          if (width[axis] > 12)
+            cluster.mark("width");
         end
+        width_sum = width[0] + width[1] + width[2];
+        decoded = cluster.vertex_count - 8 * block;
+        if (decoded > 8)
+          decoded = 8;
+        if (!cluster.malformed) begin
+          for (int slot = 0; slot < decoded; slot++) begin
+            vertex = 8 * block + slot;
+            offset = 48 + slot * width_sum;
+            cluster.vertices[vertex].x = 12'(base[0]) + offset_field(bits, offset, width[0]);
+            offset = offset + width[0];
+            cluster.vertices[vertex].y = 12'(base[1]) + offset_field(bits, offset, width[1]);
+            offset = offset + width[1];
+            cluster.vertices[vertex].z = 12'(base[2]) + offset_field(bits, offset, width[2]);
+          end
+        end
+        word_index = word_index + ((48 + 8 * width_sum <= 256) ? 1 : 2);
       end
-      word_index = word_index + ((48 + 8 * width_sum <= 256) ? 1 : 2);
-    end
-    if (word_index > cluster.topology_word)
-      cluster.mark("blocks beyond topology");
-    code_words = (cluster.code_count + 15) / 16;
-    if (cluster.record_words < cluster.topology_word + code_words)
-      cluster.mark("short record");
-    if (cluster.malformed)
-      return cluster;
+      if (word_index > cluster.topology_word)
+        cluster.mark("blocks beyond topology");
+      code_words = (cluster.code_count + 15) / 16;
+      if (cluster.record_words < cluster.topology_word + code_words)
+        cluster.mark("short record");
+      if (cluster.malformed)
+        return cluster;
 
-    // topology
-    strip_open = 0;
-    strip = -1;
-    position = 0;
-    previous_p = 0;
-    previous_q = 0;
-    previous_r = 0;
-    lead_p = 0;
-    lead_q = 0;
-    triangle_count = 0;
-    for (int index = 0; index < cluster.code_count; index++) begin
-      code = words[cluster.topology_word + index / 16][16 * (index % 16) +: 14];
-      kind = code[13:12];
-      field_a = int'(code[11:6]);
-      field_c = int'(code[5:0]);
-      if (kind == 2'b00) begin
-        cluster.mark("kind 00");
-      end else if (kind == KIND_START) begin
-        if (field_a >= cluster.vertex_count || field_c >= cluster.vertex_count)
-          cluster.mark("start index");
-        strip_open = 1;
-        strip = strip + 1;
-        position = 0;
-        lead_p = field_a;
-        lead_q = field_c;
-      end else begin
-        if (!strip_open)
-          cluster.mark("triangle before start");
-        if (field_c >= cluster.vertex_count)
-          cluster.mark("triangle index");
-        if (position == 0) begin
-          triangle.p = lead_p;
-          triangle.q = lead_q;
-        end else if (kind == KIND_STRIP) begin
-          triangle.p = previous_q;
-          triangle.q = previous_r;
+      // topology
+      strip_open = 0;
+      strip = -1;
+      position = 0;
+      previous_p = 0;
+      previous_q = 0;
+      previous_r = 0;
+      lead_p = 0;
+      lead_q = 0;
+      triangle_count = 0;
+      for (int index = 0; index < cluster.code_count; index++) begin
+        code = words[cluster.topology_word + index / 16][16 * (index % 16) +: 16];
+        kind = code[15:14];
+        field_a = int'(code[13:7]);
+        field_c = int'(code[6:0]);
+        if (kind == 2'b00) begin
+          cluster.mark("kind 00");
+        end else if (kind == KIND_START) begin
+          if (field_a >= cluster.vertex_count || field_c >= cluster.vertex_count)
+            cluster.mark("start index");
+          strip_open = 1;
+          strip = strip + 1;
+          position = 0;
+          lead_p = field_a;
+          lead_q = field_c;
         end else begin
-          triangle.p = previous_r;
-          triangle.q = previous_p;
+          if (!strip_open)
+            cluster.mark("triangle before start");
+          if (field_c >= cluster.vertex_count)
+            cluster.mark("triangle index");
+          if (position == 0) begin
+            triangle.p = lead_p;
+            triangle.q = lead_q;
+          end else if (kind == KIND_STRIP) begin
+            triangle.p = previous_q;
+            triangle.q = previous_r;
+          end else begin
+            triangle.p = previous_r;
+            triangle.q = previous_p;
+          end
+          triangle.r = field_c;
+          triangle.index = triangle_count;
+          triangle.sel = 0;
+          triangle.strip = strip;
+          triangle.position = position;
+          triangle.segment = 0;
+          triangle.tile = position % TILE_COUNT;
+          if (position > 0 && kind == KIND_FAN)
+            cluster.triangles[cluster.triangles.size() - 1].sel = 1;
+          cluster.triangles.push_back(triangle);
+          previous_p = triangle.p;
+          previous_q = triangle.q;
+          previous_r = triangle.r;
+          position = position + 1;
+          triangle_count = triangle_count + 1;
         end
-        triangle.r = field_c;
-        triangle.index = triangle_count;
-        triangle.sel = 0;
-        triangle.strip = strip;
-        triangle.position = position;
-        triangle.segment = 0;
-        triangle.tile = position % TILE_COUNT;
-        if (position > 0 && kind == KIND_FAN)
-          cluster.triangles[cluster.triangles.size() - 1].sel = 1;
-        cluster.triangles.push_back(triangle);
-        previous_p = triangle.p;
-        previous_q = triangle.q;
-        previous_r = triangle.r;
-        position = position + 1;
-        triangle_count = triangle_count + 1;
       end
-    end
-    if (cluster.malformed) begin
-      cluster.triangles.delete();
-      return cluster;
-    end
+      if (cluster.malformed) begin
+        cluster.triangles.delete();
+        return cluster;
+      end
 
-    // segments, for coverage reports only
-    cluster.segment_count = 0;
-    foreach (cluster.triangles[index]) begin
-      if (cluster.triangles[index].tile == 0)
-        cluster.segment_count = cluster.segment_count + 1;
-      cluster.triangles[index].segment = cluster.segment_count - 1;
-    end
-    if (cluster.segment_count == 0)
-      cluster.segment_count = 1;
-    return cluster;
+      // segments, for coverage reports only
+      cluster.segment_count = 0;
+      foreach (cluster.triangles[index]) begin
+        if (cluster.triangles[index].tile == 0)
+          cluster.segment_count = cluster.segment_count + 1;
+        cluster.triangles[index].segment = cluster.segment_count - 1;
+      end
+      if (cluster.segment_count == 0)
+        cluster.segment_count = 1;
+      return cluster;
+    endfunction
+  endclass
+
+  function automatic cluster_model decode_record(word_t words[$], int beats);
+    return record_decoder::decode(words, beats);
   endfunction
 
   // Pseudo-random source, independent of the simulator's own generator
@@ -566,7 +573,7 @@ package tiu_model_pkg;
     int width_x[$];
     int width_y[$];
     int width_z[$];
-    logic [13:0] codes[$];
+    logic [15:0] codes[$];
 
     // layout options and deliberate faults
     int gap_words;
@@ -592,7 +599,7 @@ package tiu_model_pkg;
     endfunction
 
     function void add_code(logic [1:0] kind, int a, int c);
-      codes.push_back({kind, 6'(a), 6'(c)});
+      codes.push_back({kind, 7'(a), 7'(c)});
     endfunction
 
     function void add_start(int a, int c);
@@ -682,7 +689,7 @@ package tiu_model_pkg;
       int count;
       count = 0;
       foreach (codes[index])
-        if (codes[index][13])
+        if (codes[index][15])
           count++;
       return count;
     endfunction
@@ -756,7 +763,7 @@ package tiu_model_pkg;
         header = junk ? source.word() : '0;
         for (int slot = 0; slot < 16; slot++)
           if (first + slot < codes.size())
-            header[16 * slot +: 14] = codes[first + slot];
+            header[16 * slot +: 16] = codes[first + slot];
         if (words.size() == topology + first / 16)
           words.push_back(header);
         else

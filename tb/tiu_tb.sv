@@ -146,8 +146,16 @@ module tiu_tb;
   bit fill_pending;
   bit ray_pending;
 
+  // Record and group cuts at a core reset, as counts of accepted beats and rays, and the idle
+  // gap check
+  int fill_stop_at;
+  int ray_stop_at;
+  bit offer_at_reset;
+  bit idle_ready_check;
+
   // Counts of the port traffic, as the registers should see them
   int accepted_clusters;
+  int accepted_beats;
   int accepted_rays;
   int sent_hits;
   int stall_cycles;
@@ -189,7 +197,20 @@ module tiu_tb;
     if (core_reset_request) begin
       // the reset drops everything in flight, so the bench forgets it too
       in_reset = !core_rst_n;
+      fill_valid = 1'b0;
+      ray_valid = 1'b0;
       if (core_rst_n) begin
+        // a beat or ray offered at edge X completes there and is dropped with the rest
+        if (offer_at_reset && fill_queue.size() > 0) begin
+          fill_valid = 1'b1;
+          fill_data = fill_queue[0];
+          fill_last = fill_last_queue[0];
+        end
+        if (offer_at_reset && ray_queue.size() > 0) begin
+          ray_valid = 1'b1;
+          ray_data = ray_queue[0];
+          ray_last = ray_last_queue[0];
+        end
         fill_queue.delete();
         fill_last_queue.delete();
         ray_queue.delete();
@@ -198,21 +219,20 @@ module tiu_tb;
         expected_ray_queue.delete();
         expected_batch_end.delete();
         expected_cluster_queue.delete();
+        expected_error = '0;
       end
       core_rst_n = 1'b0;
       core_reset_cycles = core_reset_cycles - 1;
       if (core_reset_cycles <= 0)
         core_reset_request = 0;
-      fill_valid = 1'b0;
-      ray_valid = 1'b0;
       hit_ready = 1'b0;
       fill_pending = 0;
       ray_pending = 0;
       accepted_clusters = 0;
+      accepted_beats = 0;
       accepted_rays = 0;
       sent_hits = 0;
       stall_cycles = 0;
-      expected_error = '0;
       core_release_edge = -1;
     end else begin
       in_reset = 0;
@@ -225,7 +245,8 @@ module tiu_tb;
       // fill port
       if (!fill_pending) begin
         fill_valid = 1'b0;
-        if (fill_queue.size() > 0 && !fill_hold && !source.chance(fill_gap_percent)) begin
+        if (fill_queue.size() > 0 && !fill_hold && accepted_beats != fill_stop_at &&
+            !source.chance(fill_gap_percent)) begin
           fill_valid = 1'b1;
           fill_data = fill_queue[0];
           fill_last = fill_last_queue[0];
@@ -234,6 +255,7 @@ module tiu_tb;
       if (fill_valid && fill_ready) begin
         if (fill_last)
           accepted_clusters++;
+        accepted_beats++;
         void'(fill_queue.pop_front());
         void'(fill_last_queue.pop_front());
         fill_pending = 0;
@@ -244,7 +266,8 @@ module tiu_tb;
       // ray port
       if (!ray_pending) begin
         ray_valid = 1'b0;
-        if (ray_queue.size() > 0 && !ray_hold && !source.chance(ray_gap_percent)) begin
+        if (ray_queue.size() > 0 && !ray_hold && accepted_rays != ray_stop_at &&
+            !source.chance(ray_gap_percent)) begin
           ray_valid = 1'b1;
           ray_data = ray_queue[0];
           ray_last = ray_last_queue[0];
@@ -337,6 +360,11 @@ module tiu_tb;
         fail($sformatf("first access after core reset not accepted at edge %0d (fill %0d/%0d ray %0d/%0d)",
                        FIRST_EDGE_AFTER_RESET, fill_valid, fill_ready, ray_valid, ray_ready));
     end
+
+    // with both slots drained and no ray offered, nothing may hold the ray port
+    if (judging && idle_ready_check)
+      assert (ray_ready)
+      else fail("ray_ready low in an idle gap with both ray slots drained");
 
     // internal core reset as the bench predicts it, from the cycle after X to edge 35
     reset_history[cycle % 64] = in_reset || (core_release_edge >= 0 && core_release_edge <= 35);
@@ -444,63 +472,261 @@ module tiu_tb;
       fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, value, expected, mask));
   endtask
 
-  // Stimulus builders
+  // Stimulus builders, kept in a class so that the simulator builds each of them once
+  class stimulus_builder;
+    random_source source;
 
-  function automatic ray_t random_ray();
-    ray_t ray;
-    ray = '0;
-    ray.origin_x = 16'(source.next());
-    ray.origin_y = 16'(source.next());
-    ray.origin_z = 16'(source.next());
-    ray.shear_x = 16'(source.next());
-    ray.shear_y = 16'(source.next());
-    ray.shear_z = 14'(source.next());
-    ray.axis = 2'(source.next());
-    ray.tmax = 20'(source.next());
-    return ray;
-  endfunction
+    function new(random_source shared_source);
+      source = shared_source;
+    endfunction
 
-  // a ray towards a point of one triangle, or a stray ray
-  function automatic ray_t cluster_ray(cluster_model cluster, int stray_percent);
-    ray_t ray;
-    longint origin[3];
-    longint target[3];
-    triangle_t triangle;
-    int weight_p;
-    int weight_q;
-    longint t;
-    for (int axis = 0; axis < 3; axis++) begin
-      origin[axis] = source.range(0, 16383);
-      target[axis] = source.range(0, 16383);
-    end
-    if (cluster.triangles.size() > 0 && !source.chance(stray_percent)) begin
-      triangle = cluster.triangles[source.range(0, cluster.triangles.size() - 1)];
-      weight_p = source.range(0, 1024);
-      weight_q = source.range(0, 1024 - weight_p);
-      triangle_point(cluster.vertices[triangle.p], cluster.vertices[triangle.q],
-                     cluster.vertices[triangle.r], weight_p, weight_q, target);
-    end
-    ray = aim_ray(origin, target, T_MAX_VALUE, 0);
-    case (source.range(0, 9))
-      0: ray.tmax = 20'(source.next());
-      1: begin
-        if (cluster.triangles.size() > 0 && cluster.triangle_distance(ray, 0, t))
-          ray.tmax = 20'(t - source.range(0, 1));
+    function ray_t random_ray();
+      ray_t ray;
+      ray = '0;
+      ray.origin_x = 16'(source.next());
+      ray.origin_y = 16'(source.next());
+      ray.origin_z = 16'(source.next());
+      ray.shear_x = 16'(source.next());
+      ray.shear_y = 16'(source.next());
+      ray.shear_z = 14'(source.next());
+      ray.axis = 2'(source.next());
+      ray.tmax = 20'(source.next());
+      return ray;
+    endfunction
+
+    // a ray towards a point of one triangle, or a stray ray
+    function ray_t cluster_ray(cluster_model cluster, int stray_percent);
+      ray_t ray;
+      longint origin[3];
+      longint target[3];
+      triangle_t triangle;
+      int weight_p;
+      int weight_q;
+      longint t;
+      for (int axis = 0; axis < 3; axis++) begin
+        origin[axis] = source.range(0, 16383);
+        target[axis] = source.range(0, 16383);
       end
-      2: ray.axis = 2'd3 ^ 2'(source.range(0, 1));
-      default: ;
-    endcase
-    return ray;
-  endfunction
+      if (cluster.triangles.size() > 0 && !source.chance(stray_percent)) begin
+        triangle = cluster.triangles[source.range(0, cluster.triangles.size() - 1)];
+        weight_p = source.range(0, 1024);
+        weight_q = source.range(0, 1024 - weight_p);
+        triangle_point(cluster.vertices[triangle.p], cluster.vertices[triangle.q],
+                       cluster.vertices[triangle.r], weight_p, weight_q, target);
+      end
+      ray = aim_ray(origin, target, T_MAX_VALUE, 0);
+      case (source.range(0, 9))
+        0: ray.tmax = 20'(source.next());
+        1: begin
+          if (cluster.triangles.size() > 0 && cluster.triangle_distance(ray, 0, t))
+            ray.tmax = 20'(t - source.range(0, 1));
+        end
+        2: ray.axis = 2'd3 ^ 2'(source.range(0, 1));
+        default: ;
+      endcase
+      return ray;
+    endfunction
+
+    function cluster_model model_of(record_builder builder);
+      word_queue_t words;
+      random_source scratch;
+      scratch = new(1);
+      words = builder.encode(scratch);
+      return decode_record(words, words.size());
+    endfunction
+
+    // random vertex blocks and a random topology of strips, fans and restarts
+    function record_builder random_builder(int vertex_count, int code_count, int start_percent);
+      record_builder builder;
+      int span;
+      builder = new();
+      span = source.range(1, 12);
+      for (int first = 0; first < vertex_count; first += 8)
+        builder.add_random_block(source, (vertex_count - first > 8) ? 8 : vertex_count - first,
+                                 source.range(1, span), source.range(1, span), source.range(1, span));
+      if (vertex_count > 0)
+        for (int index = 0; index < code_count; index++) begin
+          if (index == 0 || source.chance(start_percent))
+            builder.add_start(source.range(0, vertex_count - 1), source.range(0, vertex_count - 1));
+          else
+            builder.add_code(source.chance(65) ? KIND_STRIP : KIND_FAN, source.range(0, 127),
+                             source.range(0, vertex_count - 1));
+        end
+      builder.gap_words = source.chance(20) ? source.range(1, 3) : 0;
+      builder.tail_words = source.chance(20) ? source.range(1, 3) : 0;
+      return builder;
+    endfunction
+
+    // a zigzag ribbon: one strip of the given codes over new vertices, placed from a corner
+    function void add_ribbon(record_builder builder, int x, int y, int z, int step,
+                                       logic [1:0] kinds[$], int jitter);
+      vertex_t corner[3];
+      vertex_t next_vertex;
+      int first;
+      first = builder.vertices.size();
+      corner[0] = {12'(z), 12'(y), 12'(x)};
+      corner[1] = {12'(z), 12'(y + step), 12'(x + step / 2)};
+      corner[2] = {12'(z), 12'(y), 12'(x + step)};
+      builder.vertices.push_back(corner[0]);
+      builder.vertices.push_back(corner[1]);
+      builder.add_start(first, first + 1);
+      // each new vertex mirrors the opposite corner over the shared edge
+      foreach (kinds[index]) begin
+        if (index == 0) begin
+          next_vertex = corner[2];
+        end else if (kinds[index] == KIND_STRIP) begin
+          next_vertex.x = corner[1].x + corner[2].x - corner[0].x;
+          next_vertex.y = corner[1].y + corner[2].y - corner[0].y;
+          next_vertex.z = 12'(z + source.range(0, jitter));
+          corner[0] = corner[1];
+          corner[1] = corner[2];
+        end else begin
+          next_vertex.x = corner[2].x + corner[0].x - corner[1].x;
+          next_vertex.y = corner[2].y + corner[0].y - corner[1].y;
+          next_vertex.z = 12'(z + source.range(0, jitter));
+          corner[1] = corner[0];
+          corner[0] = corner[2];
+        end
+        corner[2] = next_vertex;
+        builder.vertices.push_back(next_vertex);
+        builder.add_code(kinds[index], source.range(0, 127), builder.vertices.size() - 1);
+      end
+    endfunction
+
+    // a ray along +z through the centroid of one triangle, from a quarter-unit origin
+    function ray_t centroid_ray(cluster_model cluster, int triangle, int depth);
+      return point_ray(cluster, triangle, 341, 341, depth);
+    endfunction
+
+    // the same through a point given by weights of P and Q out of 1024
+    function ray_t point_ray(cluster_model cluster, int triangle, int weight_p, int weight_q, int depth);
+      ray_t ray;
+      longint point[3];
+      triangle_t chosen;
+      chosen = cluster.triangles[triangle];
+      triangle_point(cluster.vertices[chosen.p], cluster.vertices[chosen.q], cluster.vertices[chosen.r],
+                     weight_p, weight_q, point);
+      ray = '0;
+      ray.origin_x = 16'(point[0]);
+      ray.origin_y = 16'(point[1]);
+      ray.origin_z = 16'(point[2] - depth);
+      ray.shear_z = 14'sd4096;
+      ray.axis = 2'd2;
+      ray.tmax = 20'(T_MAX_VALUE);
+      return ray;
+    endfunction
+
+    // Rays through random points of one triangle that the model says end on it; returns how many
+    function int add_triangle_rays(cluster_model cluster, int triangle, int wanted, ref ray_t rays[$]);
+      ray_t ray;
+      hit_t result;
+      int weight_p;
+      int found;
+      found = 0;
+      for (int tries = 0; tries < 60 && found < wanted; tries++) begin
+        weight_p = source.range(0, 1024);
+        ray = point_ray(cluster, triangle, weight_p, source.range(0, 1024 - weight_p), source.range(20, 400));
+        result = cluster.trace(ray);
+        if (result.hit && int'(result.triangle) == triangle) begin
+          rays.push_back(ray);
+          found++;
+        end
+      end
+      return found;
+    endfunction
+
+    // Vertices 0 to 23 form a square ring around vertices 64 and 65, and 24 to 63 a ribbon of their
+    // own. The codes use every START form that names 64 or 65 and STRIP and FAN codes with R = 64
+    // and 65. Each triangle reaches out to ring vertices of its own, so it can be seen from below.
+    function record_builder high_vertex_builder(int centre_x, int centre_y, bit ribbon_last);
+      record_builder builder;
+      logic [15:0] ribbon_codes[$];
+      logic [1:0] kinds[$];
+      int along;
+      int x;
+      int y;
+      builder = new();
+
+      // ring, six vertices a side
+      for (int index = 0; index < 24; index++) begin
+        along = -700 + 233 * (index % 6);
+        case (index / 6)
+          0: begin x = along; y = -700; end
+          1: begin x = 700; y = along; end
+          2: begin x = -along; y = 700; end
+          default: begin x = -700; y = -along; end
+        endcase
+        builder.vertices.push_back({12'(1000 + source.range(0, 60)), 12'(centre_y + y), 12'(centre_x + x)});
+      end
+
+      // ribbon over vertices 24 to 63
+      for (int index = 0; index < 38; index++)
+        kinds.push_back(source.chance(70) ? KIND_STRIP : KIND_FAN);
+      add_ribbon(builder, 3000, 3300, 1500, 30, kinds, 20);
+      ribbon_codes = builder.codes;
+      builder.codes.delete();
+
+      // vertices 64 and 65 near the centre
+      builder.vertices.push_back({12'(1000 + source.range(0, 60)), 12'(centre_y + 10), 12'(centre_x - 120)});
+      builder.vertices.push_back({12'(1000 + source.range(0, 60)), 12'(centre_y - 10), 12'(centre_x + 120)});
+
+      if (!ribbon_last)
+        builder.codes = ribbon_codes;
+      builder.add_start(64, 0);
+      builder.add_code(KIND_STRIP, source.range(0, 127), 1);
+      builder.add_start(65, 2);
+      builder.add_code(KIND_FAN, source.range(0, 127), 3);
+      builder.add_start(4, 64);
+      builder.add_code(KIND_STRIP, source.range(0, 127), 5);
+      builder.add_start(6, 65);
+      builder.add_code(KIND_FAN, source.range(0, 127), 7);
+      builder.add_start(64, 65);
+      builder.add_code(KIND_STRIP, source.range(0, 127), 8);
+      builder.add_start(65, 64);
+      builder.add_code(KIND_FAN, source.range(0, 127), 14);
+      builder.add_start(10, 11);
+      builder.add_code(KIND_STRIP, source.range(0, 127), 64);
+      builder.add_code(KIND_STRIP, source.range(0, 127), 65);
+      builder.add_code(KIND_FAN, source.range(0, 127), 12);
+      builder.add_start(16, 17);
+      builder.add_code(KIND_FAN, source.range(0, 127), 65);
+      builder.add_code(KIND_FAN, source.range(0, 127), 64);
+      builder.add_code(KIND_STRIP, source.range(0, 127), 18);
+      builder.add_start(20, 21);
+      builder.add_code(KIND_STRIP, source.range(0, 127), 64);
+      builder.add_code(KIND_STRIP, source.range(0, 127), 22);
+      if (ribbon_last)
+        foreach (ribbon_codes[index])
+          builder.codes.push_back(ribbon_codes[index]);
+      builder.fit_blocks(source.range(0, 1));
+      return builder;
+    endfunction
+
+    // 66 vertices, a START first and a STRIP second, so single codes can be spoiled
+    function record_builder full_vertex_builder();
+      record_builder builder;
+      builder = random_builder(MAX_VERTICES, source.range(20, 60), 10);
+      builder.codes[1] = {KIND_STRIP, 7'(source.range(0, 127)), 7'(source.range(0, 65))};
+      return builder;
+    endfunction
+
+    function record_builder normal_builder();
+      return random_builder(source.range(9, MAX_VERTICES), source.range(20, 60), 10);
+    endfunction
+  endclass
+
+  stimulus_builder stimulus;
 
   // queue one record and its ray group, with the model's hits
   task automatic send_cluster(record_builder builder, ray_t rays[$], int beats = -1);
-    word_queue_t words;
-    cluster_model cluster;
-    ray_t ray;
     if (beats >= 0)
       builder.total_beats = beats;
-    words = builder.encode(source);
+    send_words(builder.encode(source), rays);
+  endtask
+
+  task automatic send_words(word_queue_t words, ray_t rays[$]);
+    cluster_model cluster;
+    ray_t ray;
     cluster = decode_record(words, words.size());
     if (cluster.overflow)
       expected_error[1] = 1'b1;
@@ -523,100 +749,16 @@ module tiu_tb;
     end
   endtask
 
-  function automatic cluster_model model_of(record_builder builder);
-    word_queue_t words;
-    random_source scratch;
-    scratch = new(1);
-    words = builder.encode(scratch);
-    return decode_record(words, words.size());
-  endfunction
-
-  // random vertex blocks and a random topology of strips, fans and restarts
-  function automatic record_builder random_builder(int vertex_count, int code_count, int start_percent);
-    record_builder builder;
-    int span;
-    builder = new();
-    span = source.range(1, 12);
-    for (int first = 0; first < vertex_count; first += 8)
-      builder.add_random_block(source, (vertex_count - first > 8) ? 8 : vertex_count - first,
-                               source.range(1, span), source.range(1, span), source.range(1, span));
-    if (vertex_count > 0)
-      for (int index = 0; index < code_count; index++) begin
-        if (index == 0 || source.chance(start_percent))
-          builder.add_start(source.range(0, vertex_count - 1), source.range(0, vertex_count - 1));
-        else
-          builder.add_code(source.chance(65) ? KIND_STRIP : KIND_FAN, source.range(0, 63),
-                           source.range(0, vertex_count - 1));
-      end
-    builder.gap_words = source.chance(20) ? source.range(1, 3) : 0;
-    builder.tail_words = source.chance(20) ? source.range(1, 3) : 0;
-    return builder;
-  endfunction
-
   task automatic send_random_cluster(int ray_count, int stray_percent);
     record_builder builder;
     cluster_model cluster;
     ray_t rays[$];
-    builder = random_builder(source.range(0, 64), source.range(0, 128), source.range(2, 25));
-    cluster = model_of(builder);
+    builder = stimulus.random_builder(source.range(0, MAX_VERTICES), source.range(0, 128), source.range(2, 25));
+    cluster = stimulus.model_of(builder);
     for (int index = 0; index < ray_count; index++)
-      rays.push_back(source.chance(3) ? random_ray() : cluster_ray(cluster, stray_percent));
+      rays.push_back(source.chance(3) ? stimulus.random_ray() : stimulus.cluster_ray(cluster, stray_percent));
     send_cluster(builder, rays);
   endtask
-
-  // a zigzag ribbon: one strip of the given codes over new vertices, placed from a corner
-  function automatic void add_ribbon(record_builder builder, int x, int y, int z, int step,
-                                     logic [1:0] kinds[$], int jitter);
-    vertex_t corner[3];
-    vertex_t next_vertex;
-    int first;
-    first = builder.vertices.size();
-    corner[0] = {12'(z), 12'(y), 12'(x)};
-    corner[1] = {12'(z), 12'(y + step), 12'(x + step / 2)};
-    corner[2] = {12'(z), 12'(y), 12'(x + step)};
-    builder.vertices.push_back(corner[0]);
-    builder.vertices.push_back(corner[1]);
-    builder.add_start(first, first + 1);
-    // each new vertex mirrors the opposite corner over the shared edge
-    foreach (kinds[index]) begin
-      if (index == 0) begin
-        next_vertex = corner[2];
-      end else if (kinds[index] == KIND_STRIP) begin
-        next_vertex.x = corner[1].x + corner[2].x - corner[0].x;
-        next_vertex.y = corner[1].y + corner[2].y - corner[0].y;
-        next_vertex.z = 12'(z + source.range(0, jitter));
-        corner[0] = corner[1];
-        corner[1] = corner[2];
-      end else begin
-        next_vertex.x = corner[2].x + corner[0].x - corner[1].x;
-        next_vertex.y = corner[2].y + corner[0].y - corner[1].y;
-        next_vertex.z = 12'(z + source.range(0, jitter));
-        corner[1] = corner[0];
-        corner[0] = corner[2];
-      end
-      corner[2] = next_vertex;
-      builder.vertices.push_back(next_vertex);
-      builder.add_code(kinds[index], source.range(0, 63), builder.vertices.size() - 1);
-    end
-  endfunction
-
-  // a ray along +z through the centroid of one triangle, from a quarter-unit origin
-  function automatic ray_t centroid_ray(cluster_model cluster, int triangle, int depth);
-    ray_t ray;
-    longint point[3];
-    triangle_t chosen;
-    chosen = cluster.triangles[triangle];
-    triangle_point(cluster.vertices[chosen.p], cluster.vertices[chosen.q], cluster.vertices[chosen.r],
-                   341, 341, point);
-    ray = '0;
-    ray.origin_x = 16'(point[0]);
-    ray.origin_y = 16'(point[1]);
-    ray.origin_z = 16'(point[2] - depth);
-    ray.shear_z = 14'sd4096;
-    ray.axis = 2'd2;
-    ray.tmax = 20'(T_MAX_VALUE);
-    return ray;
-  endfunction
 
   // Waiting
 
@@ -689,7 +831,8 @@ module tiu_tb;
     drain();
   endtask
 
-  // 64-triangle strips over at most 64 vertices, 32 rays each, ports never stalled
+  // plain 64-triangle strips over 66 vertices (START (0, 1), STRIP 2 to STRIP 65), 32 rays each,
+  // ports never stalled
   task automatic test_workload();
     record_builder builder;
     cluster_model cluster;
@@ -702,18 +845,17 @@ module tiu_tb;
     for (int index = 0; index < 20; index++) begin
       builder = new();
       kinds.delete();
-      for (int triangle = 0; triangle < 62; triangle++)
-        kinds.push_back(source.chance(80) || triangle == 0 ? KIND_STRIP : KIND_FAN);
-      add_ribbon(builder, source.range(100, 1500), source.range(100, 3000), source.range(500, 3000),
+      for (int triangle = 0; triangle < 64; triangle++)
+        kinds.push_back(KIND_STRIP);
+      stimulus.add_ribbon(builder, source.range(100, 1500), source.range(100, 3000), source.range(500, 3000),
                  source.range(10, 40), kinds, source.range(0, 60));
-      // two more triangles close the strip on its first vertices
-      builder.add_code(KIND_STRIP, 0, 0);
-      builder.add_code(KIND_FAN, 0, 1);
       builder.fit_blocks(source.range(0, 2));
-      cluster = model_of(builder);
+      cluster = stimulus.model_of(builder);
+      if (cluster.vertex_count != 66 || cluster.triangles.size() != 64 || cluster.rejected())
+        fail($sformatf("workload record is not a plain strip over 66 vertices: %s", cluster.summary()));
       rays.delete();
       for (int ray = 0; ray < 32; ray++)
-        rays.push_back(cluster_ray(cluster, 10));
+        rays.push_back(stimulus.cluster_ray(cluster, 10));
       send_cluster(builder, rays);
     end
     drain();
@@ -774,12 +916,12 @@ module tiu_tb;
         kinds.delete();
         for (int index = 0; index < lengths[strip]; index++)
           kinds.push_back((variant >= 2 && source.chance(40)) ? KIND_FAN : KIND_STRIP);
-        add_ribbon(builder, 200 + 60 * strip, 300 + 900 * strip, 1000 + 400 * strip + 50 * variant, 36, kinds, 0);
+        stimulus.add_ribbon(builder, 200 + 60 * strip, 300 + 900 * strip, 1000 + 400 * strip + 50 * variant, 36, kinds, 0);
         if (strip == 1)
           builder.add_start(0, 1);
       end
       builder.fit_blocks(variant);
-      cluster = model_of(builder);
+      cluster = stimulus.model_of(builder);
       chosen_segments = cluster.segment_count;
       rays.delete();
       for (int index = 0; index < 32; index++) begin
@@ -794,7 +936,7 @@ module tiu_tb;
         end
         if (target < 0)
           target = index % cluster.triangles.size();
-        ray = centroid_ray(cluster, target, 40 + index);
+        ray = stimulus.centroid_ray(cluster, target, 40 + index);
         ray.origin_x = ray.origin_x + 16'(source.range(-1, 1));
         ray.origin_y = ray.origin_y + 16'(source.range(-1, 1));
         rays.push_back(ray);
@@ -807,17 +949,17 @@ module tiu_tb;
     // equal t on duplicated triangles, t equal to tmax, and one below
     builder = new();
     kinds = '{KIND_STRIP, KIND_STRIP, KIND_FAN, KIND_STRIP, KIND_STRIP, KIND_FAN, KIND_STRIP, KIND_STRIP, KIND_STRIP};
-    add_ribbon(builder, 500, 500, 2000, 40, kinds, 0);
+    stimulus.add_ribbon(builder, 500, 500, 2000, 40, kinds, 0);
     builder.add_start(0, 1);
     foreach (kinds[index])
-      builder.add_code(kinds[index], 0, builder.codes[index + 1][5:0]);
-    add_ribbon(builder, 500, 500, 2000, 40, kinds, 0);
+      builder.add_code(kinds[index], 0, builder.codes[index + 1][6:0]);
+    stimulus.add_ribbon(builder, 500, 500, 2000, 40, kinds, 0);
     builder.fit_blocks(1);
-    cluster = model_of(builder);
+    cluster = stimulus.model_of(builder);
     rays.delete();
     for (int index = 0; index < 40; index++) begin
       target = index % cluster.triangles.size();
-      ray = centroid_ray(cluster, target, 100 + 3 * index);
+      ray = stimulus.centroid_ray(cluster, target, 100 + 3 * index);
       if (index % 4 == 1 && cluster.triangle_distance(ray, target, t))
         ray.tmax = 20'(t);
       if (index % 4 == 2 && cluster.triangle_distance(ray, target, t))
@@ -841,7 +983,7 @@ module tiu_tb;
     for (int index = 4; index < 24; index++)
       builder.add_code(source.chance(50) ? KIND_STRIP : KIND_FAN, 0, index);
     builder.fit_blocks(0);
-    cluster = model_of(builder);
+    cluster = stimulus.model_of(builder);
     rays.delete();
     for (int index = 0; index < 64; index++) begin
       ray = '0;
@@ -856,6 +998,25 @@ module tiu_tb;
       rays.push_back(ray);
     end
     send_cluster(builder, rays);
+
+    // four records in a row, so each vertex buffer holds two of them
+    for (int variant = 0; variant < 4; variant++) begin
+      builder = stimulus.high_vertex_builder(800 + 250 * variant, 900 + 300 * variant, variant % 2 == 1);
+      cluster = stimulus.model_of(builder);
+      if (cluster.vertex_count != 66 || cluster.rejected())
+        fail($sformatf("vertex 64 and 65 case %0d: %s", variant, cluster.summary()));
+      rays.delete();
+      foreach (cluster.triangles[triangle])
+        if (cluster.triangles[triangle].p >= 64 || cluster.triangles[triangle].q >= 64 ||
+            cluster.triangles[triangle].r >= 64)
+          if (stimulus.add_triangle_rays(cluster, triangle, 2, rays) == 0)
+            fail($sformatf("vertex 64 and 65 case %0d: no ray ends on %s", variant, cluster.triangle_text(triangle)));
+      $display("vertex 64 and 65 case %0d: %0d triangles, %0d rays aimed at those with vertex 64 or 65",
+               variant, cluster.triangles.size(), rays.size());
+      while (rays.size() < 40)
+        rays.push_back(stimulus.cluster_ray(cluster, 10));
+      send_cluster(builder, rays);
+    end
     drain();
     for (int tile = 0; tile < TILE_COUNT; tile++)
       if (seen_late_tiles[tile] == 0)
@@ -894,12 +1055,12 @@ module tiu_tb;
         kinds.delete();
         for (int index = 0; index < lengths[strip]; index++)
           kinds.push_back((variant % 2 == 1 && source.chance(40)) ? KIND_FAN : KIND_STRIP);
-        add_ribbon(builder, 300 + 50 * strip, 300 + 900 * strip, 1000 + 300 * strip, 36, kinds, 0);
+        stimulus.add_ribbon(builder, 300 + 50 * strip, 300 + 900 * strip, 1000 + 300 * strip, 36, kinds, 0);
       end
       for (int index = 0; index < gaps[lengths.size()]; index++)
         builder.add_start(source.range(0, 1), source.range(0, 1));
       builder.fit_blocks(variant % 3);
-      cluster = model_of(builder);
+      cluster = stimulus.model_of(builder);
 
       // 40 rays, two batches, over every triangle in turn
       rays.delete();
@@ -908,7 +1069,7 @@ module tiu_tb;
         strip_hits.push_back(0);
       for (int index = 0; index < 40; index++) begin
         target = (index * 7) % cluster.triangles.size();
-        rays.push_back(centroid_ray(cluster, target, 30 + index));
+        rays.push_back(stimulus.centroid_ray(cluster, target, 30 + index));
         result = cluster.trace(rays[index]);
         // empty STARTs count as strips in the model, so the strip is found by triangle order
         if (result.hit) begin
@@ -987,10 +1148,10 @@ module tiu_tb;
     drain();
     expect_register(ADDRESS_STATUS, 32'h0, 32'hF);
     set_knobs(0, 0, 0, 0);
-    builder = random_builder(source.range(9, 64), source.range(4, 20), 10);
+    builder = stimulus.random_builder(source.range(9, 64), source.range(4, 20), 10);
     rays.delete();
     for (int index = 0; index < 5; index++)
-      rays.push_back(cluster_ray(model_of(builder), 5));
+      rays.push_back(stimulus.cluster_ray(stimulus.model_of(builder), 5));
     send_cluster(builder, rays);
     for (int index = 0; index < 3000 && !hit_valid; index++)
       @(negedge core_clk);
@@ -1061,9 +1222,9 @@ module tiu_tb;
     cluster_model cluster;
     logic [31:0] value;
     int first_hit;
-    cluster = model_of(builder);
+    cluster = stimulus.model_of(builder);
     for (int index = 0; index < source.range(1, 40); index++)
-      rays.push_back(cluster_ray(cluster, 0));
+      rays.push_back(stimulus.cluster_ray(cluster, 0));
     first_hit = received_hits + expected_queue.size() + 1;
     send_cluster(builder, rays, beats);
     send_random_cluster(source.range(1, 40), 5);
@@ -1087,78 +1248,88 @@ module tiu_tb;
     expect_register(ADDRESS_ERROR, 32'h0, '1);
   endtask
 
-  function automatic record_builder normal_builder();
-    return random_builder(source.range(9, 64), source.range(20, 60), 10);
-  endfunction
-
   task automatic test_errors();
     record_builder builder;
     cluster_model cluster;
     ray_t rays[$];
     set_knobs(10, 10, 80, 0);
 
-    builder = random_builder(source.range(1, 64), 0, 10);
+    builder = stimulus.random_builder(source.range(1, 64), 0, 10);
     error_case(builder, -1, 2'b00, "empty topology");
-    builder = random_builder(0, 0, 10);
+    builder = stimulus.random_builder(0, 0, 10);
     error_case(builder, -1, 2'b00, "no vertices");
-    builder = normal_builder();
+    builder = stimulus.random_builder(0, 0, 10);
+    builder.add_start(0, 0);
+    builder.add_code(KIND_STRIP, 0, 0);
+    error_case(builder, -1, 2'b01, "no vertices, two codes");
+    builder = stimulus.normal_builder();
     builder.codes.delete();
     for (int index = 0; index < 9; index++)
       builder.add_start(0, 1);
     error_case(builder, -1, 2'b00, "starts only");
 
-    builder = normal_builder();
-    builder.header_vertex_count = 65;
-    error_case(builder, -1, 2'b01, "vertex count 65");
-    builder = normal_builder();
+    builder = stimulus.normal_builder();
+    builder.header_vertex_count = 67;
+    error_case(builder, -1, 2'b01, "vertex count 67");
+    builder = stimulus.normal_builder();
     builder.header_vertex_count = 127;
     error_case(builder, -1, 2'b01, "vertex count 127");
-    builder = normal_builder();
+    builder = stimulus.normal_builder();
     builder.header_code_count = 129;
     builder.tail_words = 8;
     error_case(builder, -1, 2'b01, "code count 129");
-    builder = normal_builder();
+    builder = stimulus.normal_builder();
     builder.bad_width_block = source.range(0, builder.width_x.size() - 1);
     error_case(builder, -1, 2'b01, "width 13 to 16");
-    builder = normal_builder();
+    builder = stimulus.normal_builder();
     builder.drop_words = 1;
     error_case(builder, -1, 2'b01, "too short");
-    builder = normal_builder();
+    builder = stimulus.normal_builder();
     builder.header_topology_word = builder.vertex_words();
     error_case(builder, -1, 2'b01, "blocks beyond topology");
-    builder = normal_builder();
-    builder.codes[source.range(1, builder.codes.size() - 1)][13:12] = 2'b00;
+    builder = stimulus.normal_builder();
+    builder.codes[source.range(1, builder.codes.size() - 1)][15:14] = 2'b00;
     error_case(builder, -1, 2'b01, "kind 00");
-    // a 6-bit index can only exceed NV when NV is below 64
-    builder = random_builder(source.range(9, 63), source.range(20, 60), 10);
-    builder.codes[source.range(1, builder.codes.size() - 1)][5:0] = 6'(builder.vertices.size());
+    builder = stimulus.random_builder(source.range(9, 65), source.range(20, 60), 10);
+    builder.codes[source.range(1, builder.codes.size() - 1)][6:0] = 7'(builder.vertices.size());
     error_case(builder, -1, 2'b01, "index equal to NV");
-    builder = random_builder(source.range(9, 62), source.range(20, 60), 10);
-    builder.codes[0] = {KIND_START, 6'(source.range(builder.vertices.size(), 63)), 6'd0};
+    builder = stimulus.random_builder(source.range(9, 65), source.range(20, 60), 10);
+    builder.codes[0] = {KIND_START, 7'(source.range(builder.vertices.size(), 127)), 7'd0};
     error_case(builder, -1, 2'b01, "start index beyond NV");
-    builder = normal_builder();
-    builder.codes[0][13:12] = KIND_FAN;
+
+    // index 66 with NV at its maximum, in a START's a and c and in a STRIP's c
+    builder = stimulus.full_vertex_builder();
+    builder.codes[0] = {KIND_START, 7'd66, 7'(source.range(0, 65))};
+    error_case(builder, -1, 2'b01, "NV 66, START a 66");
+    builder = stimulus.full_vertex_builder();
+    builder.codes[0] = {KIND_START, 7'(source.range(0, 65)), 7'd66};
+    error_case(builder, -1, 2'b01, "NV 66, START c 66");
+    builder = stimulus.full_vertex_builder();
+    builder.codes[1] = {KIND_STRIP, 7'(source.range(0, 127)), 7'd66};
+    error_case(builder, -1, 2'b01, "NV 66, STRIP c 66");
+    builder = stimulus.normal_builder();
+    builder.codes[0][15:14] = KIND_FAN;
     error_case(builder, -1, 2'b01, "triangle before start");
 
-    builder = normal_builder();
+    builder = stimulus.normal_builder();
     error_case(builder, 300, 2'b10, "overflow 300 beats");
-    builder = normal_builder();
+    builder = stimulus.normal_builder();
     error_case(builder, 257, 2'b10, "overflow 257 beats");
-    builder = normal_builder();
+    builder = stimulus.normal_builder();
     error_case(builder, 256, 2'b00, "full 256 beats");
 
     // a malformed record decoded while the good cluster before it still has batches to run
-    builder = normal_builder();
-    cluster = model_of(builder);
+    builder = stimulus.normal_builder();
+    cluster = stimulus.model_of(builder);
     rays.delete();
     for (int index = 0; index < 96; index++)
-      rays.push_back(cluster_ray(cluster, 5));
+      rays.push_back(stimulus.cluster_ray(cluster, 5));
     send_cluster(builder, rays);
-    builder = normal_builder();
-    builder.codes[source.range(1, builder.codes.size() - 1)][13:12] = 2'b00;
+    builder = stimulus.normal_builder();
+    builder.codes[source.range(1, builder.codes.size() - 1)][15:14] = 2'b00;
     rays.delete();
     for (int index = 0; index < 8; index++)
-      rays.push_back(random_ray());
+      rays.push_back(stimulus.random_ray());
     send_cluster(builder, rays);
     send_random_cluster(40, 5);
     drain();
@@ -1167,11 +1338,11 @@ module tiu_tb;
     expected_error = '0;
 
     // both bits, cleared one at a time
-    builder = normal_builder();
+    builder = stimulus.normal_builder();
     builder.header_code_count = 200;
-    send_cluster(builder, '{random_ray()});
-    builder = normal_builder();
-    send_cluster(builder, '{random_ray(), random_ray()}, 280);
+    send_cluster(builder, '{stimulus.random_ray()});
+    builder = stimulus.normal_builder();
+    send_cluster(builder, '{stimulus.random_ray(), stimulus.random_ray()}, 280);
     send_random_cluster(8, 5);
     drain();
     expect_register(ADDRESS_ERROR, 32'h3, '1);
@@ -1182,6 +1353,72 @@ module tiu_tb;
     csr_write(ADDRESS_ERROR, 32'h2);
     expect_register(ADDRESS_ERROR, 32'h0, '1);
     expected_error = '0;
+  endtask
+
+  // A record and a group cut by a core reset. Earlier traffic is still running when the senders
+  // stop at beat 10 of an 18-beat record or at ray 7 of a 20-ray group, and each offers its next
+  // transfer in the cycle that ends at edge X. The senders then abandon what they had begun,
+  // unless keep_tail is set, in which case the fill sender goes on with beats 10 onwards.
+  task automatic cut_reset(bit cut_record, bit cut_group, bit keep_tail, int low_cycles);
+    record_builder builder;
+    cluster_model cluster;
+    word_queue_t words;
+    word_queue_t tail;
+    ray_t rays[$];
+    longint start;
+
+    for (int index = 0; index < 3; index++)
+      send_random_cluster(source.range(20, 40), 10);
+
+    builder = stimulus.random_builder(MAX_VERTICES, source.range(20, 60), 10);
+    words = builder.encode(source);
+    while (words.size() < 18)
+      words.push_back(source.word());
+    cluster = decode_record(words, words.size());
+    for (int index = 0; index < 20; index++)
+      rays.push_back(stimulus.cluster_ray(cluster, 10));
+    if (cut_record)
+      fill_stop_at = accepted_beats + fill_queue.size() + 10;
+    if (cut_group)
+      ray_stop_at = accepted_rays + ray_queue.size() + 7;
+    send_words(words, rays);
+
+    start = cycle;
+    while ((cut_record && (accepted_beats != fill_stop_at || !core_rst_n)) ||
+           (cut_group && (accepted_rays != ray_stop_at || !core_rst_n))) begin
+      @(negedge core_clk);
+      if (cycle - start > 20000) begin
+        fail("cut reset: the senders never reached their stop points");
+        finish_run();
+      end
+    end
+    wait_cycles(source.range(0, 20));
+    $display("cut reset (record %0d, group %0d, tail %0d) at cycle %0d: %0d beats, %0d rays, %0d hits outstanding",
+             cut_record, cut_group, keep_tail, cycle, fill_queue.size(), ray_queue.size(), expected_queue.size());
+    offer_at_reset = !keep_tail;
+    check_first_access = 1;
+    core_reset(low_cycles);
+    offer_at_reset = 0;
+    fill_stop_at = -1;
+    ray_stop_at = -1;
+
+    // the tail becomes record 0 and goes with the first new group
+    if (keep_tail) begin
+      for (int index = 10; index < words.size(); index++)
+        tail.push_back(words[index]);
+      cluster = decode_record(tail, tail.size());
+      $display("record tail taken as a record: %s", cluster.summary());
+      rays.delete();
+      for (int index = 0; index < 12; index++)
+        rays.push_back(stimulus.cluster_ray(cluster, 10));
+      send_words(tail, rays);
+    end
+    for (int index = 0; index < 3; index++)
+      send_random_cluster(source.range(10, 40), 10);
+    drain();
+    check_counters();
+    if (check_first_access)
+      fail("first access after the cut reset never checked");
   endtask
 
   task automatic test_core_reset();
@@ -1210,6 +1447,61 @@ module tiu_tb;
       if (check_first_access)
         fail("first access after core reset never checked");
     end
+
+    // a record cut, a group cut and both, then a record tail sent on after the reset
+    for (int variant = 0; variant < 4; variant++)
+      cut_reset(variant != 1, variant != 0, variant == 3, 1 + variant);
+  endtask
+
+  // A full batch, a short batch and then a new batch in the first batch's slot, either at once,
+  // so that it loads while the short batch runs, or after an idle gap. Every ray must get one hit
+  // record and no other may appear, and the ray port must stay ready through the gap.
+  task automatic send_aimed_cluster(int ray_count);
+    record_builder builder;
+    cluster_model cluster;
+    ray_t rays[$];
+    builder = stimulus.random_builder(source.range(24, MAX_VERTICES), source.range(20, 60), 5);
+    cluster = stimulus.model_of(builder);
+    for (int index = 0; index < ray_count; index++)
+      rays.push_back(stimulus.cluster_ray(cluster, 5));
+    send_cluster(builder, rays);
+  endtask
+
+  task automatic test_short_batches();
+    int short_sizes[$];
+    int last_hit;
+    short_sizes = '{8, 1, 31};
+    set_knobs(0, 0, 100, 0);
+    foreach (short_sizes[round])
+      for (int gap = 0; gap < 2; gap++) begin
+        send_aimed_cluster(32);
+        send_aimed_cluster(short_sizes[round]);
+        if (gap) begin
+          last_hit = received_hits + expected_queue.size();
+          while (received_hits < last_hit)
+            @(negedge core_clk);
+          @(negedge core_clk);
+          idle_ready_check = 1;
+          // in every other gap the next record arrives while its rays wait
+          if (round % 2 == 0) begin
+            ray_hold = 1;
+            send_aimed_cluster(32);
+          end
+          wait_cycles(1000 + source.range(0, 100));
+          idle_ready_check = 0;
+          if (round % 2 == 0)
+            ray_hold = 0;
+          else
+            send_aimed_cluster(32);
+        end else begin
+          send_aimed_cluster(32);
+        end
+        $display("short batch of %0d rays, %s, queued at cycle %0d", short_sizes[round],
+                 gap ? "gap before the next batch" : "next batch at once", cycle);
+      end
+    drain();
+    // any hit record from here on is unexpected
+    wait_cycles(1000);
   endtask
 
   task automatic test_cfg_reset();
@@ -1386,10 +1678,10 @@ module tiu_tb;
     fill_hold = 1;
     builders.delete();
     for (int index = 0; index < 5; index++)
-      builders.push_back(normal_builder());
+      builders.push_back(stimulus.normal_builder());
     rays.delete();
     for (int index = 0; index < 64; index++)
-      rays.push_back(cluster_ray(model_of(builders[0]), 10));
+      rays.push_back(stimulus.cluster_ray(stimulus.model_of(builders[0]), 10));
     send_cluster(builders[0], rays);
     wait_cycles(200);
     expect_register(ADDRESS_STATUS, 32'h9, 32'hF);
@@ -1399,7 +1691,7 @@ module tiu_tb;
     for (int index = 1; index < 5; index++) begin
       rays.delete();
       for (int ray = 0; ray < 8; ray++)
-        rays.push_back(cluster_ray(model_of(builders[index]), 10));
+        rays.push_back(stimulus.cluster_ray(stimulus.model_of(builders[index]), 10));
       send_cluster(builders[index], rays);
     end
     fill_hold = 0;
@@ -1494,7 +1786,12 @@ module tiu_tb;
     ray_hold = 0;
     fill_pending = 0;
     ray_pending = 0;
+    fill_stop_at = -1;
+    ray_stop_at = -1;
+    offer_at_reset = 0;
+    idle_ready_check = 0;
     accepted_clusters = 0;
+    accepted_beats = 0;
     accepted_rays = 0;
     sent_hits = 0;
     stall_cycles = 0;
@@ -1520,6 +1817,7 @@ module tiu_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     source = new(longint'(seed) * 1000 + longint'(test_name.len()) + 64'(test_name[0]));
+    stimulus = new(source);
     $display("test %s seed %0d", test_name, seed);
 
     // both resets together at start; nothing is judged before they have acted
@@ -1534,12 +1832,30 @@ module tiu_tb;
       @(negedge core_clk);
     wait_cycles(FIRST_EDGE_AFTER_RESET + 2);
 
-    case (test_name)
+    // a comma-separated list runs its tests one after the other
+    begin
+      string name;
+      name = "";
+      for (int index = 0; index <= test_name.len(); index++)
+        if (index == test_name.len() || test_name[index] == ",") begin
+          run_test(name);
+          name = "";
+        end else begin
+          name = {name, string'(test_name[index])};
+        end
+    end
+    check_counters();
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "random": test_random();
       "workload": test_workload();
       "backpressure": test_backpressure();
       "groups": test_groups();
       "strips": test_strips();
+      "short_batches": test_short_batches();
       "errors": test_errors();
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
@@ -1547,11 +1863,9 @@ module tiu_tb;
       "repeats": test_repeats();
       "status": test_status();
       "arithmetic": test_arithmetic();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    check_counters();
-    finish_run();
-  end
+  endtask
 
   // Watchdog
   initial begin
