@@ -110,3 +110,62 @@ without a failing case.
        under 4 % of the top's cell area) take their place.
      - hold buffer area (``make check-targets``), and flat timing at FF
        (``make check-flat-timing``)
+
+Second review
+=============
+
+A second review of the plan worked three more cases through it. Each held
+for the plan as written, and each is now settled in the specification or the
+interface and run by the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 10
+     - A full batch A in slot 0 is followed by a batch B of 8 rays in
+       slot 1, so positions 8 to 31 of B's passes are bubbles. If a tile
+       took the outgoing hit's valid bit from the incoming hit, A's final
+       hits would keep circulating at those positions with valid and
+       last-pass set. The hit collector would write them every 32 cycles,
+       take the write port of the hit memory in every cycle once the block
+       is idle, and hand them to the next batch loaded into slot 0.
+     - high
+     - None needed in the design. Every tile takes valid, slot, index and
+       last-pass of the outgoing hit from its own copy of the ray, so a
+       bubble always sends an invalid hit and every ray causes exactly one
+       final write.
+     - ``+test=short_batches``, with short batches after full ones, a new
+       batch in the same slot at once and after an idle gap, and the ray
+       port held ready through the gap
+   * - 11
+     - A plain strip of 64 triangles has 66 vertices, and a cluster held 64.
+       The strip had to be split into clusters of 62 and 2 triangles, whose
+       9 passes take 288 cycles for 32 rays against 272, and the rays had
+       to be sent twice. The workload run used strips that reuse vertices,
+       so it reported 256 cycles.
+     - high
+     - A cluster holds 66 vertices. Codes are 16 bits with 7-bit vertex
+       indices, vertices 64 and 65 go to two registers beside each vertex
+       buffer, and the decoder recodes each code into the 14 bits that the
+       buffer word has next to its vertex.
+     - ``+test=workload`` on a plain strip over 66 distinct vertices,
+       ``+test=strips`` with START codes that name vertices 64 and 65, and
+       ``+test=errors`` with NV of 67 and an index of 66
+   * - 12
+     - A core reset cuts a record after 10 of its 18 beats. A fill sender
+       that reads "dropped whole" as leave to finish the record sends beats
+       10 to 17, which the block takes as record 0 and pairs with the first
+       new ray group. Pairing goes by count, so every later group meets the
+       record before its own.
+     - medium
+     - The interface states that the first beat and the first ray accepted
+       after a core reset start record 0 and group 0, and that both senders
+       must abandon a record or group that they had begun.
+     - ``+test=core_reset``, with a record and a group cut in mid-transfer
+       and abandoned, and a tail that is sent on and taken as record 0

@@ -158,3 +158,8 @@ to 36 cycles after it rises, which lets the reset reach every register of the
 tile row and its return path. The exact outcome of each reset, and of an
 access in the first cycle after it ends, is in the TIU interface, section
 Resets.
+
+Records and ray groups pair up by count alone. The L1 fill sender and the
+traversal ray sender must therefore be reset with ``core_rst_n`` and must drop
+any record or group that they had begun, so that the first beat and the first
+ray after the reset start a new record and a new group.

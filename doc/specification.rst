@@ -791,6 +791,9 @@ record with the model and runs the following cases:
        mantissas next to a truncation step of the reciprocal, with t near
        tmax
 
+A plusarg may name several tests, which then run in turn. The sign-off command
+takes at most twelve runs, so ``+test=registers,status`` is one of them.
+
 The project's own scripts measure what the sign-off command does not: the
 utilization of each tile and of the top region, channel widths and facing pin
 offsets (the floorplan check), insertion delay and skew across tiles and top,
@@ -801,9 +804,13 @@ a four-state simulation in which no control output is unknown after reset.
 RTL freeze
 ----------
 
-The RTL was frozen at the commit that dropped the tile's running-hit
+The RTL was first frozen at the commit that dropped the tile's running-hit
 alignment assertion (61b40f4), after the first whole sign-off runs of both
-levels. Coverage runs in CI with the other function checks. A later change to the RTL
-needs a reason from a report, a review or a failing test, and is made as an
-ECO: a patch in ``eco/`` that make applies to a copy, with its own sign-off
-configuration.
+levels. A second review of the plan then showed that a plain 64-triangle
+strip did not fit one cluster, so the top's decoder and strip builder were
+reopened for clusters of 66 vertices, together with a one-hot window select
+in the decoder that the top's placement timing asked for. The tile RTL did not
+change. Coverage runs in CI with the other function checks. A later change to
+the RTL needs a reason from a report, a review or a failing test, and is made
+as an ECO: a patch in ``eco/`` that make applies to a copy, with its own
+sign-off configuration.
