@@ -24,8 +24,8 @@ from about 25,000 cells per tile and 18,000 for the top's own logic, 218,000
 cells in all. The first full synthesis, with every register kept, gave 19,398
 cells per tile and 18,208 for the top (its strip head alone about 7,400), so
 the planned size is corrected to about 173,000 cells: 19,400 per tile and
-18,200 for the top. The tile outline follows the smaller tile (see
-`Floorplan`_).
+18,200 for the top. The 66-vertex clusters later took the top to 18,473
+cells. The tile outline follows the smaller tile (see `Floorplan`_).
 
 ``TILE_COUNT`` (N) is 8. It is also the segment length, and it is the only
 count that meets the throughput target (see `Schedule and throughput`_). The

@@ -1,6 +1,20 @@
 name,figure,value
+tiu,bench_batch_cycles,257
+tiu,bench_cycles,5521
+tiu,cell_area_um2,3570.96
+tiu,core_area_um2,62705.7
+tiu,die_area_um2,62705.7
+tiu,excepted_endpoints,0
+tiu,exceptions,2
+tiu,hold_slack_ns,0.003668
+tiu,period_ns,0.833
+tiu,power_mw,246.909
+tiu,setup_slack_ns,0.022953
+tiu,synth_cells,18473
+tiu,timed_endpoints,25504
+tiu,wire_length_um,239693
 tiu_tile,bench_batch_cycles,257
-tiu_tile,bench_cycles,5518
+tiu_tile,bench_cycles,5521
 tiu_tile,cell_area_um2,3305.69
 tiu_tile,core_area_um2,4782.47
 tiu_tile,die_area_um2,5255.33
@@ -8,7 +22,7 @@ tiu_tile,excepted_endpoints,0
 tiu_tile,exceptions,2
 tiu_tile,hold_slack_ns,0.009912
 tiu_tile,period_ns,0.833
-tiu_tile,power_mw,17.8235
+tiu_tile,power_mw,17.8052
 tiu_tile,setup_slack_ns,0.033099
 tiu_tile,synth_cells,19398
 tiu_tile,timed_endpoints,14468

@@ -1,12 +1,33 @@
 Whole sign-off of the top
 =========================
 
-The whole run of ``signoff/tiu.toml`` judges the fourth layout (the tile's pocketed abstract,
-shared clock straps, keep-outs at the tile edges and the denser grid over the SRAMs). Its
-verdict lines are in ``signoff_excerpt.txt``. Timing, electrical, routing, DRC apart from the
-stock rules, LVS, equivalence with the synthesised netlist and the RTL, structure, crossings,
-constraints, power, bench, coverage and mutants pass. What stays open is listed under
-Remaining.
+The last whole run of ``signoff/tiu.toml`` judges the layout that the committed scripts build
+at 839bd29 (clusters of 66 vertices, the one-hot window select, M8 and M9 at 10.8 um), with
+the testbench of 03b260b, right after the tile's own whole run on the same tile GDS. It gives
+SIGNOFF PASS with 29 checks passed, and it wrote the top's rows of ``runs/signoff.csv``. The
+verdict lines are in ``signoff_excerpt.txt``.
+
+=====================  ==================  ==================
+Figure                 5020ad4             839bd29
+=====================  ==================  ==================
+setup, SS              +17.7 ps            +23.0 ps
+hold, FF               +4.4 ps             +3.7 ps
+IR drop, VDD / VSS     2.43% / 1.57%       1.04% / 0.88%
+verdict                open: ir, levels,   PASS
+                       record
+=====================  ==================  ==================
+
+The line coverage misses only the decoder's ``default`` state, which no input can reach, and
+the coverage check passes. The mutants that survive are 27 (the strip builder's lead-vertex
+write enable stuck at 1, which only changes the lead pair of a segment with no triangle, and
+that pair is never loaded), 93 (the reset of tile 3's pass-start input register, which the
+36-cycle reset refills from its west neighbour) and 95 (the strip builder's code-word limit
+never loaded, which only lets the walk fetch words past the last code, and the walk still ends
+at the code count). No test at the ports can tell any of them from the design.
+
+The hold figure is the return hop from tile 1 to tile 0 at FF, timed on the tile's views. Flat
+timing of both netlists gives that hop +3.9 ps (``make check-flat-timing``). It is the thinnest
+margin of the block, and it comes from the zigzag in which the spine's straps reach the tiles.
 
 Fixed on the way
 ----------------
@@ -38,42 +59,10 @@ last top flop of each chain and the tile reads them only in scan shift.
 IR drop
 -------
 
-The supply is taken at the default sources, the block's VDD and VSS pins, which are the M9
-straps (1.6 um every 21.6 um over the whole block). The integration notes require the
-integrator's grid to feed each of them, so that is what the block will be given. The drop
-that fails lies inside the block, next to the register-file SRAMs, so the choice of sources
-does not move it.
+The earlier run's IR drop at the register files, its cause and the fix are in ``ir.rst``.
 
-The worst drop sits over the five 64x64 register files, which the limits take at 3 mW each.
-Their supply pins are thin M4 bars (0.096 um), which reach the grid only where an M5 strap
-crosses them, through one row of V4 cuts. With the core's M5 pitch (0.12 um every 2.16 um)
-the drop was 27.1 mV on VDD at ``u_ray_sram1.u_macro``. The grid over the SRAMs now has M5
-straps of 0.216 um every 1.08 um and M6 straps every 2.7 um. M5 straps of 0.408 um with M6
-every 1.35 um crowded the routes past the record banks so much that setup fell to -124.5 ps,
-and was taken back.
+Not checked
+-----------
 
-========================  ======================  ======================
-Rail (limit 1.5%)         core grid over SRAMs    denser grid over SRAMs
-========================  ======================  ======================
-VDD                       3.88% (27.1 mV)         2.43% (17.0 mV)
-VSS                       2.30% (16.1 mV)         1.57% (11.0 mV)
-========================  ======================  ======================
-
-Both worst points are register files (``u_ray_sram1`` for VDD and ``u_ray_sram0`` for VSS),
-and the average drop over the block is 2 mV.
-
-Remaining
----------
-
-Each item below stands in ``signoff/pending`` with its figure.
-
-- ir: the drop at the register files, above.
-- gatesim: an assertion of the tile's RTL (``running_hit_aligned``) fires at the first clock
-  edge from a random start state, in every test and seed, before the reset has travelled down
-  the row. The top simulates the tiles as RTL, so the tile's own run, which simulates its
-  netlist, does not see it.
-- levels: the tile's whole run is still open.
-- record: ``runs/signoff.csv`` has no figures of the top yet.
-
-Not checked here: the drop with feed points sparser than the M9 straps, and the V5 spacing
-in the DRC windows that the deck did not draw (it ran on 129 of the die's 644 windows).
+The drop with feed points sparser than the M9 straps, and the V5 spacing in the DRC windows
+that the deck did not draw.

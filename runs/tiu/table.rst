@@ -42,8 +42,27 @@ routed                                   +4.7      0          +12.3     0       
 sign-off extraction of that layout       +17.7     0          +4.4      n/a       0      n/a
 =======================================  ========  =========  ========  ========  =====  ===================
 
+Third top RTL (66-vertex clusters and the one-hot window select, 18,490 cells), with the M8
+and M9 straps at half the pitch:
+
+=======================================  ========  =========  ========  ========  =====  ===================
+Stage                                    WNS (ps)  TNS (ps)   hold      overflow  DRC    area
+=======================================  ========  =========  ========  ========  =====  ===================
+routed, before the one-hot select        -15.7     n/a        +12.2     0         0      n/a
+sign-off extraction of that layout       +38.9     0          +3.7      n/a       n/a    n/a
+placed                                   +44.9     0          +18.7     n/a       n/a    3,310 um2 (63.2%)
+tree                                     +14.3     0          +10.2     n/a       n/a    3,560 um2 (67.9%)
+routed                                   +6.3      0          +10.6     0         0      3,570 um2 (68.1%)
+sign-off extraction of that layout       +23.0     0          +3.7      n/a       n/a    n/a
+=======================================  ========  =========  ========  ========  =====  ===================
+
 From "placed on the tile's pocketed abstract" on, the layout is built again from its floorplan
 on the tile's new abstract, with the clock straps that share the load out (see the record on
 the spines in the extraction), and needs no timing ECO. The last four rows add the keep-outs
 at the tile edges (see the routing record) and the denser grid over the SRAMs (see the
 sign-off record).
+
+The third RTL's first two rows are the layout of 2bf5d0e and the others that of 839bd29, each
+built from a clean build folder, and their sign-off rows come from the slack and electrical
+checks alone (``--only slack,electrical``). The flow's estimate at routing was 55 ps below the
+extraction on the first of them, where a high-fanout select ran through five buffer levels.

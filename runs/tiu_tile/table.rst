@@ -9,6 +9,7 @@ tile signoff 1      full sign-off          +33.1     0         +9.9        0    
 tile signoff 2      full sign-off          +33.1     0         +9.9        0         0          3,306
 tile signoff 3      full sign-off          +33.1     0         +9.9        0         0          3,306
 tile signoff 4      full sign-off, PASS    +33.1     0         +9.9        0         0          3,306
+tile signoff 5      full sign-off, PASS    +33.1     0         +9.9        0         0          3,306
 ==================  =====================  ========  ========  ==========  ========  =========  =========
 
 Area is the stage report's cell area with the taps. The sign-off rows give sign-off's cell area,
@@ -17,3 +18,8 @@ which leaves the 36 um2 of taps out. Hold is at FF, the worst of both modes.
 Sign-off run 4 is the whole run at 3d7ed73, after the arithmetic testbench run raised the
 tile's mutant score to 27 of 30 (16 of 20 in control logic) and the port budgets were named
 for both modes: SIGNOFF PASS, with the layout unchanged since run 3.
+
+Sign-off run 5 is the whole run with the testbench of 03b260b (66-vertex records and the
+short-batch run) on the tile layout that the committed scripts build, whose slack, area and
+wire length equal run 4's: SIGNOFF PASS with 26 checks, mutants 27
+of 30 and 16 of 20, and it renewed the tile's rows of ``runs/signoff.csv``.
