@@ -4,8 +4,13 @@ Whole sign-off of the top
 The last whole run of ``signoff/tiu.toml`` judges the layout that the committed scripts build
 at 839bd29 (clusters of 66 vertices, the one-hot window select, M8 and M9 at 10.8 um), with
 the testbench of 03b260b, right after the tile's own whole run on the same tile GDS. It gives
-SIGNOFF PASS with 29 checks passed, and it wrote the top's rows of ``runs/signoff.csv``. The
-verdict lines are in ``signoff_excerpt.txt``.
+SIGNOFF PASS with 29 checks passed, and it wrote the top's rows of ``runs/signoff.csv``.
+
+One ``make signoff`` from a clean clone of 4042995, which holds those rows, then rebuilt both
+levels from an empty build folder and ran both whole sign-offs and the project's own checks
+in 47 min 54 s: SIGNOFF PASS for the tile (27 checks) and the top (30 checks, the record
+check among them, with every figure as recorded), and every own check passed. Its verdict
+lines are in ``signoff_excerpt.txt`` and ``../tiu_tile/signoff_excerpt.txt``.
 
 =====================  ==================  ==================
 Figure                 5020ad4             839bd29
@@ -25,9 +30,11 @@ that pair is never loaded), 93 (the reset of tile 3's pass-start input register,
 never loaded, which only lets the walk fetch words past the last code, and the walk still ends
 at the code count). No test at the ports can tell any of them from the design.
 
-The hold figure is the return hop from tile 1 to tile 0 at FF, timed on the tile's views. Flat
-timing of both netlists gives that hop +3.9 ps (``make check-flat-timing``). It is the thinnest
-margin of the block, and it comes from the zigzag in which the spine's straps reach the tiles.
+The hold figure is a hop from tile 1 to tile 0 at FF, timed on the tile's views. Flat timing
+of both netlists (``make check-flat-timing``) puts the thinnest hop on the scan return from
+tile 1 to tile 0 at +3.9 ps, and the hit return there at +18.4 ps. The odd hops of the return
+are the thin ones (3.9, 5.4, 8.9 and 14.6 ps against 27.5 to 40.8 ps for the even ones),
+because the spine's odd and even straps reach the tiles at different times.
 
 Fixed on the way
 ----------------

@@ -9,12 +9,13 @@ hit of every ray leaves on the hit port in arrival order.
 
 ![Top layout: SRAMs and feeder logic at the west end, eight tiles in a row](runs/tiu/tiu.png)
 
-**Status: both levels are signed off.** The whole sign-off runs of the
-layout that the scripts of 839bd29 build give SIGNOFF PASS for the tile (26
-checks passed) and for the top (29 checks passed), and the project's own
-checks pass on it (`make own-checks`). `signoff/pending` is empty. The RTL was
-reopened after a second review of the plan, for clusters of 66 vertices, and
-is frozen again (see the specification, section RTL freeze).
+**Status: both levels are signed off.** One `make signoff` from a clean clone
+of 4042995, with an empty build folder, rebuilt both levels to GDS in 48
+minutes and gave SIGNOFF PASS for the tile (27 checks passed) and for the top
+(30 checks passed), and the project's own checks passed (`make own-checks`).
+`signoff/pending` is empty. The RTL was reopened after a second review of the
+plan, for clusters of 66 vertices, and is frozen again (see the
+specification, section RTL freeze).
 
 ## Targets and results
 
@@ -22,22 +23,23 @@ is frozen again (see the specification, section RTL freeze).
 |---|---|---|---|
 | sustained workload, cycles per batch | at most 272 | 257 (plain strip over 66 vertices) | testbench `+test=workload`, 03b260b |
 | ray read to hit writeback | at most 60 cycles | 55 (4N + 5 + D, D = 18) | by construction, f75a10c |
-| tile setup / hold, SS and FF, extracted | 0 ps | +33.1 / +9.9 ps | tile whole sign-off (PASS), 839bd29 |
-| top setup / hold, SS and FF, extracted | 0 ps | +23.0 / +3.7 ps | top whole sign-off (PASS), 839bd29 |
-| flat hops, hold at FF (tile to tile, return, top to tile 0) | 0 ps | +11.9, +3.9, +9.5 ps | `make check-flat-timing` on the sign-off parasitics, 839bd29 |
-| insertion delay / skew, tiles and top, SS | 595 / 100 ps | 363 / 73 ps | `make check-clocks`, 839bd29 |
-| start utilization, tile / top region | 58% / 52% | 57.9% / 51.9% | `make check-targets`, 839bd29 |
-| channel width, facing pin offset | at most 8 um, 0 | 4.32 um, 0 on 2,646 pairs | `make check-targets`, 839bd29 |
-| SLVT share of cells | at most 28% | 0% | `make check-targets`, 839bd29 |
-| hold buffers, share of cell area | under 8% | tile 1.5%, top 5.9%, block 2.0% | `make check-targets`, 839bd29 |
-| static IR drop per rail, tile | 1.5% | 0.38% | tile whole sign-off (PASS), 839bd29 |
-| static IR drop per rail, top | 1.5% | VDD 1.04%, VSS 0.88% | top whole sign-off (PASS), 839bd29 |
+| tile setup / hold, SS and FF, extracted | 0 ps | +33.1 / +9.9 ps | `make signoff` (PASS), 4042995 |
+| top setup / hold, SS and FF, extracted | 0 ps | +23.0 / +3.7 ps | `make signoff` (PASS), 4042995 |
+| flat hops, hold at FF (tile to tile, hit and scan return, top to tile 0) | 0 ps | +11.9, +3.9, +9.5 ps | `make check-flat-timing` on the sign-off parasitics, 4042995 |
+| insertion delay / skew, tiles and top, SS | 595 / 100 ps | 363 / 73 ps | `make check-clocks`, 4042995 |
+| start utilization, tile / top region | 58% / 52% | 57.9% / 51.9% | `make check-targets`, 4042995 |
+| channel width, facing pin offset | at most 8 um, 0 | 4.32 um, 0 on 2,646 pairs | `make check-targets`, 4042995 |
+| SLVT share of cells | at most 28% | 0% | `make check-targets`, 4042995 |
+| hold buffers, share of cell area | under 8% | tile 1.5%, top 5.9%, block 2.0% | `make check-targets`, 4042995 |
+| static IR drop per rail, tile | 1.5% | 0.38% | `make signoff` (PASS), 4042995 |
+| static IR drop per rail, top | 1.5% | VDD 1.04%, VSS 0.88% | `make signoff` (PASS), 4042995 |
 | cells, tile / top own / block | 25,000 / 18,000 / 218,000 planned | 19,398 / 18,473 / 173,657 | synthesis with every register kept, 839bd29 |
 
 Figures that depend on the SRAMs rest on the kit's typical-only fake macro
 views and are estimates, power and IR drop among them. The thinnest margin is
-the hold of the return hop from tile 1 to tile 0 at FF (+3.7 ps on the tile's
-views, +3.9 ps flat). The run records in `runs/` give the history.
+the hold of the scan return hop from tile 1 to tile 0 at FF (+3.7 ps on the
+tile's views, +3.9 ps flat), which the odd and even straps of the clock spine
+set. The run records in `runs/` give the history.
 
 ## Use
 
