@@ -810,7 +810,7 @@ levels. A second review of the plan then showed that a plain 64-triangle
 strip did not fit one cluster, so the top's decoder and strip builder were
 reopened for clusters of 66 vertices, together with a one-hot window select
 in the decoder that the top's placement timing asked for. The tile RTL did not
-change. Coverage runs in CI with the other function checks. A later change to
+change, and the RTL is frozen again at 839bd29. Coverage runs in CI with the other function checks. A later change to
 the RTL needs a reason from a report, a review or a failing test, and is made
 as an ECO: a patch in ``eco/`` that make applies to a copy, with its own
 sign-off configuration.
