@@ -75,3 +75,9 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_batch_cycles"
 max = 272
+
+# Outline at RTL freeze: ten tiles at 58% and the top region at 52% starting utilization,
+# with their channels and the east strip, about 74,500 um2
+[[goal]]
+figure = "die_area_um2"
+max = 78000

@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 58% starting utilization with the clock corridor, about 5,250 um2
+[[goal]]
+figure = "die_area_um2"
+max = 5500
