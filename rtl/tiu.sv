@@ -147,7 +147,17 @@ module tiu (
   logic              scan_en_link     [TILE_COUNT+1];
   logic [SCAN_CHAINS-1:0] scan_link        [TILE_COUNT+1];
   logic [SCAN_CHAINS-1:0] scan_return_link [TILE_COUNT+1];
+  logic              turn_valid;
+  logic [HIT_W-2:0]  turn_fields;
+  logic              loop_valid;
+  logic [HIT_W-2:0]  loop_fields;
   logic              unused;
+
+  // A running hit must meet its ray again one pass later.
+  if (tiu_pkg::LOOP_CYCLES != tiu_pkg::PASS_SLOTS) begin : g_loop_check
+    $error("running-hit loop of %0d cycles does not match the %0d-slot pass",
+           tiu_pkg::LOOP_CYCLES, tiu_pkg::PASS_SLOTS);
+  end
 
   // resets and registers
   core_reset u_core_reset (
@@ -418,7 +428,7 @@ module tiu (
   hit_collector u_hit_collector (
     .core_clk          (core_clk),
     .reset             (core_reset),
-    .return_in         (return_link[0]),
+    .return_in         (hit_link[0]),
     .hit_write_enable  (hit_write_enable),
     .hit_write_address (hit_write_address),
     .hit_write_data    (hit_write_data),
@@ -470,8 +480,25 @@ module tiu (
     reset_link[0] <= core_reset;
   end
 
-  // U-turns at both ends of the row
-  assign hit_link[0] = return_link[0];
+  // West U-turn, two registers from tile 0's hit return back into its running-hit input
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      turn_valid <= 1'b0;
+      loop_valid <= 1'b0;
+    end else begin
+      turn_valid <= return_link[0][HIT_W-1];
+      loop_valid <= turn_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    turn_fields <= return_link[0][HIT_W-2:0];
+    loop_fields <= turn_fields;
+  end
+
+  assign hit_link[0] = {loop_valid, loop_fields};
+
+  // East U-turn, a wire in the east strip
   assign return_link[TILE_COUNT] = hit_link[TILE_COUNT];
   assign scan_return_link[TILE_COUNT] = scan_link[TILE_COUNT];
 

@@ -2,18 +2,31 @@
 package tiu_pkg;
 
   // Array size
-  localparam int TILE_COUNT = 8;
+  localparam int TILE_COUNT = 10;
   localparam int SCAN_CHAINS = 8;
+
+  // Load word hop count and segment fill count
+  localparam int HOP_W = $clog2(TILE_COUNT);
+  localparam int FILL_W = $clog2(TILE_COUNT + 1);
 
   // Tile pipeline stages, counted from the ray in-edge register (stage 0)
   localparam int S_V = 4;
   localparam int S_E = 6;
   localparam int D = 18;
 
+  // Running-hit loop: two registers a tile east, one a tile back west and the two U-turn
+  // registers in the top. A ray's hit must meet the same ray one pass later, so the loop
+  // equals the 32-slot pass.
+  localparam int PASS_SLOTS = 32;
+  localparam int LOOP_CYCLES = 3 * TILE_COUNT + 2;
+
+  // The core reset outlasts a whole trip round the loop and the links into it.
+  localparam int RESET_STRETCH = LOOP_CYCLES + 4;
+
   // Bundle widths
   localparam int RAY_W = 126;
   localparam int HIT_W = 36;
-  localparam int LOAD_W = 49;
+  localparam int LOAD_W = 46 + HOP_W;
   localparam int VERTEX_W = 84;
   localparam int EDGE_W = 29;
 
@@ -60,7 +73,7 @@ package tiu_pkg;
   // Segment load word, vertex as {z, y, x}
   typedef struct packed {
     logic        valid;
-    logic [2:0]  hop;
+    logic [HOP_W-1:0] hop;
     logic [35:0] vertex;
     logic [6:0]  triangle;
     logic        tri_valid;

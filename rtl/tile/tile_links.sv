@@ -1,8 +1,9 @@
 // Edge registers of the tile and its own triangle.
-// Every bundle enters through an in-edge register and leaves from an out-edge register,
-// and the load chain and the hit and scan returns pass straight through. The triangle
-// loaded for the next segment waits in a shadow register until the first slot of the next
-// pass reaches stage 0, so rays still in the pipeline keep the triangle they started with.
+// Forward bundles enter through an in-edge register and leave from an out-edge register. The
+// load chain and the scan return pass straight through with two registers, the hit return with
+// one. The triangle loaded for the next segment waits in a shadow register until the first slot
+// of the next pass reaches stage 0, so rays still in the pipeline keep the triangle they started
+// with.
 module tile_links
   import tiu_pkg::*;
 (
@@ -138,40 +139,24 @@ module tile_links
 
   assign hit_out = {hit_valid_east, hit_fields_east};
 
-  // Hit return
-  logic             return_valid_east;
-  logic [HIT_W-2:0] return_fields_east;
-  logic             return_valid_west;
-  logic [HIT_W-2:0] return_fields_west;
-  logic             return_clock;
+  // Hit return, one register a tile
+  logic             return_valid;
+  logic [HIT_W-2:0] return_fields;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      return_valid_east <= 1'b0;
-      return_valid_west <= 1'b0;
+      return_valid <= 1'b0;
     end
     else begin
-      return_valid_east <= return_in[HIT_W-1];
-      return_valid_west <= return_valid_east;
+      return_valid <= return_in[HIT_W-1];
     end
   end
 
   always_ff @(posedge core_clk) begin
-    return_fields_east <= return_in[HIT_W-2:0];
+    return_fields <= return_in[HIT_W-2:0];
   end
 
-  clock_gate u_return_gate (
-    .clk         (core_clk),
-    .enable      (return_valid_east),
-    .test_enable (test_enable),
-    .gated_clk   (return_clock)
-  );
-
-  always_ff @(posedge return_clock) begin
-    return_fields_west <= return_fields_east;
-  end
-
-  assign return_out = {return_valid_west, return_fields_west};
+  assign return_out = {return_valid, return_fields};
 
   // Shared vertices
   logic [VERTEX_W-1:0] vertex_east;
@@ -228,8 +213,8 @@ module tile_links
   end
 
   assign load_west = {load_valid_west, load_fields_west};
-  assign load_take = load_west.valid && load_west.hop == 3'd0;
-  assign load_pass = load_west.valid && load_west.hop != 3'd0;
+  assign load_take = load_west.valid && load_west.hop == '0;
+  assign load_pass = load_west.valid && load_west.hop != '0;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -248,7 +233,7 @@ module tile_links
   );
 
   always_ff @(posedge load_clock) begin
-    load_fields_east <= {load_west.hop - 3'd1, load_west[LOAD_W-5:0]};
+    load_fields_east <= {load_west.hop - 1'b1, load_west[LOAD_W-HOP_W-2:0]};
   end
 
   assign load_out = {load_valid_east, load_fields_east};

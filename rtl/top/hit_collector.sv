@@ -28,7 +28,8 @@ module hit_collector (
   output logic                      holding
 );
 
-  // The tap register copies the running hits that leave tile 0 and writes those of the last pass
+  // The tap register copies the running hits that the U-turn hands back to tile 0 and writes those
+  // of the last pass
   // into the hit memory. A batch whose final hits are all written is read out in index order into
   // a three-entry output queue, which keeps one read in flight so that a steady hit_ready sees no
   // bubble. The slot is freed when its last read has been issued.

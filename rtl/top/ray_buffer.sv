@@ -29,8 +29,8 @@ module ray_buffer (
   // Rays fill slots 0 and 1 alternately, one batch of at most 32 rays per slot. The tag
   // shares the hit memory write port with the final hits, which win, so ray_ready is dropped in
   // the cycle before each final write. Final writes are predicted from the last-pass issue stream,
-  // which reaches the hit collector a fixed number of cycles after the issue register.
-  localparam int FINAL_LAG = 32 + tiu_pkg::D;
+  // which reaches the hit collector one trip round the loop and D cycles after the issue register.
+  localparam int FINAL_LAG = tiu_pkg::LOOP_CYCLES + tiu_pkg::D;
 
   logic         accept;
   logic         close_now;

@@ -38,6 +38,8 @@ module strip_builder (
   // shared-edge select and whether the segment is the last. The buffer leaves on the load chain in
   // a burst of TILE_COUNT words after the pass before it has reached the issue register.
   localparam int TILE_COUNT = tiu_pkg::TILE_COUNT;
+  localparam int HOP_W = tiu_pkg::HOP_W;
+  localparam int FILL_W = tiu_pkg::FILL_W;
 
   typedef enum logic [1:0] {
     WALK_WAIT,
@@ -70,7 +72,7 @@ module strip_builder (
   logic        word0_valid;
   logic        word1_valid;
   logic        start_phase;
-  logic [3:0]  segment_count;
+  logic [FILL_W-1:0] segment_count;
   logic        strip_break;
 
   logic [7:0]  codes;
@@ -122,14 +124,14 @@ module strip_builder (
   logic [35:0] entry_vertex   [TILE_COUNT];
   logic [6:0]  entry_triangle [TILE_COUNT];
   logic        entry_sel      [TILE_COUNT];
-  logic [3:0]  filled;
+  logic [FILL_W-1:0] filled;
   logic [35:0] buffer_p;
   logic [35:0] buffer_q;
   logic        buffer_full;
   logic        buffer_last;
   logic        window_open;
   logic        bursting;
-  logic [2:0]  burst_hop;
+  logic [HOP_W-1:0] burst_hop;
   logic        burst_start;
   logic        burst_end;
 
@@ -185,7 +187,7 @@ module strip_builder (
                    && (next_end || (next_known && !next_triangle));
   assign do_head = active && !do_end && !do_fetch && !do_skip && word0_valid;
   assign consume = do_skip || (do_head && (head_triangle || start_phase));
-  assign new_segment = segment_count == 4'(TILE_COUNT) || strip_break;
+  assign new_segment = segment_count == FILL_W'(TILE_COUNT) || strip_break;
 
   always_comb begin
     vertex_read_enable = 2'b00;
@@ -239,7 +241,7 @@ module strip_builder (
       triangle_count <= 7'd0;
       fetch_word <= 7'd0;
       start_phase <= 1'b0;
-      segment_count <= 4'd0;
+      segment_count <= '0;
       strip_break <= 1'b0;
       halted <= 1'b0;
     end else begin
@@ -252,12 +254,12 @@ module strip_builder (
       if (do_head && !head_triangle) begin
         start_phase <= !start_phase;
       end
-      if ((do_skip || (do_head && !head_triangle && !start_phase)) && segment_count != 4'd0) begin
+      if ((do_skip || (do_head && !head_triangle && !start_phase)) && segment_count != '0) begin
         strip_break <= 1'b1;
       end
       if (do_head && head_triangle) begin
         triangle_count <= triangle_count + 7'd1;
-        segment_count <= new_segment ? 4'd1 : segment_count + 4'd1;
+        segment_count <= new_segment ? FILL_W'(1) : segment_count + 1'b1;
         if (new_segment) begin
           strip_break <= 1'b0;
         end
@@ -355,21 +357,21 @@ module strip_builder (
   // segment buffer
   always_ff @(posedge core_clk) begin
     if (reset || walk_restart || burst_end) begin
-      filled <= 4'd0;
+      filled <= '0;
     end else if (write) begin
-      filled <= filled + 4'd1;
+      filled <= filled + 1'b1;
     end
   end
 
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < TILE_COUNT; e++) begin
-      if (write && filled[2:0] == 3'(e)) begin
+      if (write && filled == FILL_W'(e)) begin
         entry_vertex[e] <= pend_r;
         entry_triangle[e] <= pend_index;
         entry_sel[e] <= write_sel;
       end
     end
-    if (write && filled == 4'd0) begin
+    if (write && filled == '0) begin
       buffer_p <= pend_p;
       buffer_q <= pend_q;
     end
@@ -381,13 +383,13 @@ module strip_builder (
   // A burst starts only after the previous pass has reached the issue register, and never so late
   // that a repeated pass could start before the burst ends.
   assign burst_start = buffer_full && window_open && !load_closed && !bursting;
-  assign burst_end = bursting && burst_hop == 3'(TILE_COUNT - 1);
+  assign burst_end = bursting && burst_hop == HOP_W'(TILE_COUNT - 1);
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
       buffer_full <= 1'b0;
       bursting <= 1'b0;
-      burst_hop <= 3'd0;
+      burst_hop <= '0;
       window_open <= 1'b1;
       segment_ready <= 1'b0;
     end else begin
@@ -401,8 +403,10 @@ module strip_builder (
       end else if (burst_end) begin
         bursting <= 1'b0;
       end
-      if (bursting) begin
-        burst_hop <= burst_hop + 3'd1;
+      if (burst_end) begin
+        burst_hop <= '0;
+      end else if (bursting) begin
+        burst_hop <= burst_hop + 1'b1;
       end
       if (pass_issued) begin
         window_open <= 1'b1;
@@ -430,7 +434,7 @@ module strip_builder (
       lead_load <= 1'b0;
     end else begin
       load.valid <= bursting;
-      lead_load <= bursting && burst_hop == 3'd0 && filled != 4'd0;
+      lead_load <= bursting && burst_hop == '0 && filled != '0;
     end
   end
 
@@ -438,7 +442,7 @@ module strip_builder (
     load.hop <= burst_hop;
     load.vertex <= entry_vertex[burst_hop];
     load.triangle <= entry_triangle[burst_hop];
-    load.tri_valid <= {1'b0, burst_hop} < filled;
+    load.tri_valid <= FILL_W'(burst_hop) < filled;
     load.sel <= entry_sel[burst_hop];
     lead_p <= buffer_p;
     lead_q <= buffer_q;
