@@ -74,16 +74,17 @@ foreach side $checks {
             }
         }
 
-        # Every hop of the bundle must be timed, and so must its ends at the top and the U-turns
+        # Every hop of the bundle must be timed, and so must its ends at the top and the east U-turn.
+        # The west U-turn of the running hit passes two registers of the top.
         set expected {}
         for {set k 0} {$k < $last} {incr k} {
             set next [expr {$k + 1}]
             lappend expected [expr {$direction eq "forward" ? "tile${k}_to_tile$next" : "tile${next}_to_tile$k"}]
         }
         switch $bundle {
-            hit { lappend expected uturn_tile0 "uturn_tile$last" }
+            hit -
             scan { lappend expected top_to_tile0 "uturn_tile$last" }
-            return { lappend expected tile0_to_top uturn_tile0 }
+            return -
             scan_return { lappend expected tile0_to_top }
             default { lappend expected top_to_tile0 }
         }

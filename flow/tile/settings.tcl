@@ -1,11 +1,12 @@
 # tiu_tile layout settings, by stage
 
 # Floorplan
-# The tile height is that of the row, 512 rows of 0.27 um, which also falls on the M4 and M6
-# track pitches (0.048 and 0.064 um). The width follows from the synthesized cell area at the
-# starting utilization and is rounded up to 0.432 um, a whole number of sites and M5 tracks.
+# The tile height is that of the row, 544 rows of 0.27 um, which also falls on the M4 and M6
+# track pitches (0.048 and 0.064 um). With ten tiles in the row it keeps the die within 3.5 times
+# as wide as tall. The width follows from the synthesized cell area at the starting utilization
+# and is rounded up to 0.432 um, a whole number of sites and M5 tracks.
 set tile_top tiu_tile
-set tile_height 138.24
+set tile_height 146.88
 set tile_utilization 0.58
 set tile_width_step 0.432
 set tile_site asap7sc7p5t

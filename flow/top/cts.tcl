@@ -68,7 +68,42 @@ proc track_near {value offset pitch {least 0}} {
     return $track
 }
 
-# Drawn way from an end buffer's pin to the given straps
+# Nearest M5 track from a point on one side, clear of the supply straps on M5 and of the risers
+# already drawn over the given height, all in database units
+set risers {}
+proc riser_track {x side y_low y_high} {
+    set pitch [microns $::stub_m5_pitch]
+    set clearance [microns $::stub_m5_clearance]
+    set m5 [layer M5]
+    set start [track_near $x [microns $::stub_m5_offset] $pitch]
+    for {set step 0} {$step < 100} {incr step} {
+        set candidate [expr {$start + $side * $step * $pitch}]
+        set clear 1
+        foreach net_name {VDD VSS} {
+            foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box getTechLayer] ne $m5} continue
+                    if {[$box yMax] < $y_low || [$box yMin] > $y_high} continue
+                    if {$candidate > [$box xMin] - $clearance && $candidate < [$box xMax] + $clearance} {
+                        set clear 0
+                    }
+                }
+            }
+        }
+        foreach riser $::risers {
+            if {abs($candidate - $riser) < 2 * $pitch} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            lappend ::risers $candidate
+            return $candidate
+        }
+    }
+    error "no free M5 track near [to_microns $x] um"
+}
+
+# Drawn way from a buffer's pin to the given straps
 # The M5 riser starts on the highest strap and takes a via onto each lower one on its way down.
 proc draw_stub {encoder iterm riser centers} {
     set tech [[ord::get_db] getTech]
@@ -105,53 +140,92 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# Roots, spines and branches
-# Each clock port feeds a root buffer in the east strip, which drives the spine. The core_clk
-# spine carries the tiles' clock pins, and a branch buffer at the west end of each spine drives
-# the top's own sinks. The SRAM clock pins are taken off until the register tree stands.
+# Roots, middle buffers and branches
+# Each clock port feeds a root buffer in the east strip, whose trunk feeds a middle buffer in
+# the middle channel. The middle buffers stand in the corridor band, above the channel's wires. The core_clk middle buffer drives the tiles' clock pins, and a branch
+# buffer west of tile 0 drives the top's own sinks of each clock. The SRAM clock pins are taken
+# off until the register tree stands.
 set tile_master [[lindex $tiles 0] getMaster]
+set middle_tile [expr {[llength $tiles] / 2}]
+set middle_west [to_microns [[[lindex $tiles [expr {$middle_tile - 1}]] getBBox] xMax]]
+set middle_east [to_microns [[[lindex $tiles $middle_tile] getBBox] xMin]]
 set root_x [expr {($row_end + $die_width) / 2}]
-set root_y [expr {$corridor_bottom - 0.5}]
+set middle_x [expr {($middle_west + $middle_east) / 2}]
 set branch_x [expr {$top_width - $branch_inset}]
-set branch_y $root_y
+set buffer_y [expr {$corridor_bottom - 0.5}]
+set middle_y [expr {$corridor_bottom + 0.135}]
 set sram_pins {}
 set sinks {}
 foreach clock {core_clk cfg_clk} {
     set port_net [[$block findBTerm $clock] getNet]
     set loads [$port_net getITerms]
+    foreach kind {spine row top} {
+        set clock_net($kind) [odb::dbNet_create $block ${clock}_$kind]
+        $clock_net($kind) setSigType CLOCK
+    }
 
     set root [odb::dbInst_create $block [$db findMaster $spine_root_buffer] ${clock}_root]
-    set spine [odb::dbNet_create $block ${clock}_spine]
-    $spine setSigType CLOCK
     [$root findITerm A] connect $port_net
-    [$root findITerm Y] connect $spine
-    place_on_row $root $root_x $root_y Y
+    [$root findITerm Y] connect $clock_net(spine)
+    place_on_row $root $root_x $buffer_y Y
+
+    set middle [odb::dbInst_create $block [$db findMaster $spine_middle_buffer] ${clock}_middle]
+    [$middle findITerm A] connect $clock_net(spine)
+    [$middle findITerm Y] connect $clock_net(row)
+    place_on_row $middle $middle_x $middle_y Y
 
     set branch [odb::dbInst_create $block [$db findMaster $branch_buffer] ${clock}_branch]
-    set top_net [odb::dbNet_create $block ${clock}_top]
-    $top_net setSigType CLOCK
-    [$branch findITerm A] connect $spine
-    [$branch findITerm Y] connect $top_net
-    place_on_row $branch $branch_x $branch_y A
+    [$branch findITerm A] connect $clock_net(row)
+    [$branch findITerm Y] connect $clock_net(top)
+    place_on_row $branch $branch_x $buffer_y A
 
     foreach iterm $loads {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         $iterm disconnect
         if {$master eq $tile_master} {
-            $iterm connect $spine
+            $iterm connect $clock_net(row)
         } elseif {[$master isBlock]} {
             lappend sram_pins $iterm
         } else {
-            $iterm connect $top_net
+            $iterm connect $clock_net(top)
             dict lappend sinks $clock $inst
         }
     }
-    set_dont_touch [list ${clock}_root ${clock}_branch]
-    set root_y [expr {$root_y - 1.0}]
-    set branch_y [expr {$branch_y - 1.0}]
+    set_dont_touch [list ${clock}_root ${clock}_middle ${clock}_branch]
+    set buffer_y [expr {$buffer_y - 1.0}]
+    set middle_x [expr {$middle_x - 0.5}]
+    set middle_y [expr {$middle_y + 0.27}]
 }
 global_connect
+
+# Middle channel
+# Its blockage gives way to the middle buffers and keeps every other cell out of its rows.
+set middles [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+    [lmap clock {core_clk cfg_clk} { $block findInst ${clock}_middle }]]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] <= [microns $middle_west] || [$box xMin] >= [microns $middle_east]} continue
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y [$box yMin]
+    set top [$box yMax]
+    odb::dbBlockage_destroy $blockage
+    foreach inst $middles {
+        set cell [$inst getBBox]
+        if {[$cell yMin] > $y} {
+            odb::dbBlockage_create $block $x0 $y $x1 [$cell yMin]
+        }
+        if {[$cell xMin] > $x0} {
+            odb::dbBlockage_create $block $x0 [$cell yMin] [$cell xMin] [$cell yMax]
+        }
+        if {[$cell xMax] < $x1} {
+            odb::dbBlockage_create $block [$cell xMax] [$cell yMin] $x1 [$cell yMax]
+        }
+        set y [$cell yMax]
+    }
+    odb::dbBlockage_create $block $x0 $y $x1 $top
+}
 
 # Spine wires
 # The corridor's routing blockage gives way to the straps, and stays on the rest of the band
@@ -167,8 +241,7 @@ foreach obstruction [$block getObstructions] {
     }
 }
 set band_bottom $corridor_bottom
-set centers [lmap strap [concat [clock_straps core_clk] [clock_straps cfg_clk]] { lindex $strap 0 }]
-foreach center [lsort -real $centers] {
+foreach center [lsort -real [lmap net_name [dict keys $spine_nets] { strap_center $net_name }]] {
     set low [expr {$center - $spine_width / 2 - $spine_clearance}]
     if {$low > $band_bottom + 0.001} {
         odb::dbObstruction_create $block $spine_layer_db [microns $top_width] [microns $band_bottom] \
@@ -179,50 +252,63 @@ foreach center [lsort -real $centers] {
 odb::dbObstruction_create $block $spine_layer_db [microns $top_width] [microns $band_bottom] \
     [microns $die_width] [microns $die_height]
 
-foreach clock {core_clk cfg_clk} {
-    set spine [$block findNet ${clock}_spine]
-    set straps [clock_straps $clock]
-    set root_pin [[$block findInst ${clock}_root] findITerm Y]
-    set branch_pin [[$block findInst ${clock}_branch] findITerm A]
-    set m5_offset [microns $stub_m5_offset]
-    set m5_pitch [microns $stub_m5_pitch]
-    set east [track_near [expr {[pin_bar_x $root_pin] + [microns [dict get $root_riser $clock]]}] \
-        $m5_offset $m5_pitch]
-    set west [track_near [microns [expr {$top_width - [dict get $branch_riser $clock]}]] $m5_offset $m5_pitch]
-    assign_ndr -ndr clock_spine -net ${clock}_spine
-    set wire [odb::dbWire_create $spine]
+# Each strap runs from its westmost to its eastmost point and takes a via at every tile tap.
+# Root risers stand east of the root, branch risers west of the tile row, and a middle buffer's
+# risers outside its pins.
+set strap_top [microns $die_height]
+dict for {net_name spec} $spine_nets {
+    set net [$block findNet $net_name]
+    set center [strap_center $net_name]
+    set stubs {}
+    set taps {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getMaster] eq $tile_master} {
+            set pin_box [$iterm getBBox]
+            lappend taps [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            continue
+        }
+        set name [$inst getName]
+        set clock [lindex [split $name _] 0]_clk
+        set low [[$inst getBBox] yMin]
+        if {[string match *_root $name]} {
+            set riser [riser_track [expr {[pin_bar_x $iterm] + [microns [dict get $root_riser $clock]]}] 1 $low $strap_top]
+        } elseif {[string match *_branch $name]} {
+            set riser [riser_track [microns [expr {$top_width - [dict get $branch_riser $clock]}]] -1 $low $strap_top]
+        } elseif {[$iterm isOutputSignal]} {
+            set riser [riser_track [expr {[pin_bar_x $iterm] + [microns $middle_riser]}] 1 $low $strap_top]
+        } else {
+            set riser [riser_track [expr {[pin_bar_x $iterm] - [microns $middle_riser]}] -1 $low $strap_top]
+        }
+        odb::dbIntProperty_create $net "riser $name" $riser
+        lappend stubs [list $iterm $riser]
+    }
+    set points [lsort -integer [concat $taps [lmap stub $stubs { lindex $stub 1 }]]]
+
+    assign_ndr -ndr clock_spine -net $net_name
+    set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
-
-    # Straps, east to west, each ending at its last tap or at the branch riser
+    $encoder newPath $spine_layer_db ROUTED $rule
     set junctions {}
-    set branch_centers {}
-    foreach strap $straps {
-        lassign $strap center taps reaches_branch
-        $encoder newPath $spine_layer_db ROUTED $rule
-        $encoder addPoint $east [microns $center]
-        foreach tile [lreverse $tiles] {
-            if {[tile_index $tile] ni $taps} continue
-            set pin_box [[$tile findITerm $clock] getBBox]
-            lappend junctions [$encoder addPoint [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [microns $center]]
+    foreach x $points {
+        set junction [$encoder addPoint $x [microns $center]]
+        if {$x in $taps} {
+            lappend junctions $junction
         }
-        if {$reaches_branch} {
-            $encoder addPoint $west [microns $center]
-            lappend branch_centers $center
-        }
-        puts [format "spine %s: M6 strap %.3f um wide at y %.3f, taps on tiles {%s}%s" $clock $spine_width \
-            $center [join $taps " "] [expr {$reaches_branch ? ", to the branch buffer" : ""}]]
     }
     foreach junction $junctions {
         $encoder newPath $junction ROUTED $rule
         $encoder addTechVia $tap_via
     }
-
-    # Ways into the root and branch pins
-    draw_stub $encoder $root_pin $east [lmap strap $straps { lindex $strap 0 }]
-    draw_stub $encoder $branch_pin $west $branch_centers
+    foreach stub $stubs {
+        draw_stub $encoder {*}$stub [list $center]
+    }
     $encoder end
-    set_dont_touch [list ${clock}_spine]
+    set_dont_touch [list $net_name]
+    puts [format "spine %s: M6 strap %.3f um wide at y %.3f from %.3f to %.3f um, %d tile taps, driver %s" \
+        $net_name $spine_width $center [to_microns [lindex $points 0]] [to_microns [lindex $points end]] \
+        [llength $taps] [dict get $spec driver]]
 }
 
 # Top trees
@@ -281,8 +367,9 @@ estimate_with_spines
 
 # Trunk delay
 # The top's registers are brought to the tiles' insertion delay by trunk buffers between the
-# branch buffer and the tree's root. The tiles' delay counts from tile 0's clock pin, next to the west
-# end of the spine, and the top's from the branch input, so the spine itself drops out.
+# branch buffer and the tree's root. The tiles' delay counts as the mean arrival at their clock
+# pins plus the view's tree, and the top's as the mean arrival at its registers, both from the
+# branch input.
 set tile_delay [tile_insertion_delay $tile_view]
 proc mean_arrival {pins} {
     set total 0.0
@@ -291,7 +378,7 @@ proc mean_arrival {pins} {
     }
     return [expr {$total / [llength $pins]}]
 }
-set tile_pin [get_pins "[[lindex $tiles 0] getName]/core_clk"]
+set tile_pins [lmap tile $tiles { get_pins "[$tile getName]/core_clk" }]
 set trunks {}
 foreach clock {core_clk cfg_clk} {
     set branch [$block findInst ${clock}_branch]
@@ -299,7 +386,7 @@ foreach clock {core_clk cfg_clk} {
     set branch_in [get_pins ${clock}_branch/A]
     for {set count 0} {$count < $trunk_limit} {incr count} {
         set start [get_property $branch_in arrival_max_rise]
-        set tile_arrival [expr {[get_property $tile_pin arrival_max_rise] - $start + $tile_delay}]
+        set tile_arrival [expr {[mean_arrival $tile_pins] - $start + $tile_delay}]
         set top_arrival [expr {[mean_arrival $pins] - $start}]
         if {$top_arrival >= $tile_arrival - $trunk_step / 2} break
         lassign [$branch getLocation] x y

@@ -63,12 +63,16 @@ puts [format "floorplan: top region width %.3f um (area %.2f, bank row %.2f, reg
     $top_width $width_by_area $bank_row $regfile_row]
 
 # Die
+# The channel west of the middle tile is wider and holds the middle clock buffers, which feed
+# the tile row's clock strap both ways (see the clock stage). It stays within the channel limit.
 set tile_pitch [snap_up [expr {$tile_width + $channel_width}] $placement_grid]
 set channel [expr {$tile_pitch - $tile_width}]
-set row_end [expr {$top_width + ([llength $tiles] - 1) * $tile_pitch + $tile_width}]
+set middle_tile [expr {[llength $tiles] / 2}]
+set middle_pitch [expr {floor(($tile_width + $middle_channel_width) / $placement_grid + 1e-9) * $placement_grid}]
+set row_end [expr {$top_width + ([llength $tiles] - 2) * $tile_pitch + $middle_pitch + $tile_width}]
 set die_width [snap_up [expr {$row_end + $east_strip_width}] $placement_grid]
-puts [format "floorplan: die %.3f x %.3f um, tile pitch %.3f um, channel %.3f um, east strip %.3f um" \
-    $die_width $die_height $tile_pitch $channel [expr {$die_width - $row_end}]]
+puts [format "floorplan: die %.3f x %.3f um, tile pitch %.3f um, channel %.3f um, middle channel %.3f um, east strip %.3f um" \
+    $die_width $die_height $tile_pitch $channel [expr {$middle_pitch - $tile_width}] [expr {$die_width - $row_end}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site $site_name
@@ -80,6 +84,9 @@ set_routing_layers -signal $signal_layers
 # track of the same layer.
 set x $top_width
 foreach tile $tiles {
+    if {[tile_index $tile] == $middle_tile} {
+        set x [expr {$x - $tile_pitch + $middle_pitch}]
+    }
     place_macro -macro_name [$tile getName] -location [list $x 0] -orientation R0 -exact
     $tile setPlacementStatus FIRM
     set x [expr {$x + $tile_pitch}]
@@ -102,11 +109,11 @@ foreach net [$block getNets] {
 puts [format "floorplan: %d facing pin pairs between tiles, worst offset %.3f um" $pairs $worst_offset]
 
 # Channels
-# The channels carry straight wires only.
+# The channels carry straight wires only, and the middle one its clock buffers, placed by hand.
 for {set k 1} {$k < [llength $tiles]} {incr k} {
-    set west_end [expr {$top_width + ($k - 1) * $tile_pitch + $tile_width}]
-    set blockage [odb::dbBlockage_create $block [microns $west_end] 0 \
-        [microns [expr {$west_end + $channel}]] [microns $die_height]]
+    set west_end [[[lindex $tiles [expr {$k - 1}]] getBBox] xMax]
+    set east_end [[[lindex $tiles $k] getBBox] xMin]
+    odb::dbBlockage_create $block $west_end 0 $east_end [microns $die_height]
 }
 
 # Tile edges

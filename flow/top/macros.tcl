@@ -47,6 +47,26 @@ foreach inst [concat $banks $regfiles] {
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Middle channel
+# The rows that the halo leaves in it take only the middle clock buffers, so its blockage now
+# covers those rows between their end caps.
+set cap_width [[[ord::get_db] findMaster $tap_master] getWidth]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set channel_rows [lmap row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < [$box xMin] || [$row_box xMax] > [$box xMax]} continue
+        set row_box
+    }]
+    if {![llength $channel_rows]} continue
+    set rows_west [expr {[tcl::mathfunc::min {*}[lmap row_box $channel_rows { $row_box xMin }]] + $cap_width}]
+    set rows_east [expr {[tcl::mathfunc::max {*}[lmap row_box $channel_rows { $row_box xMax }]] - $cap_width}]
+    set die_top [[$block getDieArea] yMax]
+    odb::dbBlockage_destroy $blockage
+    odb::dbBlockage_create $block $rows_west 0 $rows_east $die_top
+    puts [format "macros: middle channel rows blocked from %.3f to %.3f um" [to_microns $rows_west] [to_microns $rows_east]]
+}
+
 # East strip
 # It stays free for the clock root buffers until the clock stage. The blockage leaves out the
 # end caps at both ends of its rows.
@@ -55,7 +75,6 @@ set strip_rows [lmap row [$block getRows] {
     if {[[$row getBBox] xMin] < $row_end} continue
     $row getBBox
 }]
-set cap_width [[[ord::get_db] findMaster $tap_master] getWidth]
 set strip_west [expr {[tcl::mathfunc::min {*}[lmap box $strip_rows { $box xMin }]] + $cap_width}]
 set strip_east [expr {[tcl::mathfunc::max {*}[lmap box $strip_rows { $box xMax }]] - $cap_width}]
 set blockage [odb::dbBlockage_create $block $strip_west 0 $strip_east [[$block getDieArea] yMax]]

@@ -100,17 +100,21 @@ set row_height 0.270
 set placement_grid 0.432
 set top_utilization 0.52
 set channel_width 4.0
-set east_strip_width 10.0
+set middle_channel_width 8.0
+set middle_grid_halo 0.54
+set east_strip_width 9.0
 set corridor_height 4.32
 set signal_layers M2-M7
 set tile_edge_keepout 1.08
 set tile_edge_layers {M2 M3 M5}
 
 # Macros
-# The banks face each other in pairs across a pin channel that takes their hold buffers.
+# The banks face each other in pairs across a pin channel that takes their hold buffers. At the
+# tile row's height the bank row, not the area rule, would set the top region's width with wider
+# channels, and the region would start under 52%.
 set macro_halo 2.16
 set bank_west_margin 5.0
-set bank_pin_channel 10.0
+set bank_pin_channel 8.0
 set regfile_pin_channel 6.0
 set regfile_east_margin 8.0
 set track_grid_y 0.048
@@ -129,9 +133,12 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 2.16
 set m5_offset 0.3
+# The M6 straps pair up at the tile's own heights, so that the tile pins on M6, which keep clear
+# of the tile's straps, also keep clear of the top's straps in the middle channel.
 set m6_width 0.288
+set m6_spacing 0.096
 set m6_pitch 5.4
-set m6_offset 1.0
+set m6_offset 1.053
 set m7_width 0.544
 set m7_pitch 5.4
 set m7_offset 2.0
@@ -173,33 +180,38 @@ set place_density 0.62
 set place_seed 1
 
 # Clock spines
-# Root buffers in the east strip drive the spines west over the tile row on M6, in the
-# tiles' north corridor. M6 takes only the widths of its width table, so every strap is
-# 0.544 um wide, its widest entry. The sign-off extraction prices M6 at its minimum width
-# whatever the drawn width, and it keeps one path of any ring of wire, so straps joined in
-# parallel read worse there than one strap. The core_clk spine is instead three straps that
-# share the load without a ring: one taps the even tiles, one the odd tiles, and one runs to
-# the branch buffer alone. cfg_clk has no tile taps and keeps one strap to its branch.
-# Each strap is given as its depth below the die edge (its centre goes to the nearest M6
-# track), the tiles it taps and whether it ends at the branch buffer.
+# Root buffers in the east strip drive a trunk each west along the corridor to a middle buffer
+# in the middle channel. The core_clk middle buffer drives the row strap, which runs both ways
+# from the middle of the row, taps every tile in order and ends at the branch buffer west of
+# tile 0. The cfg_clk middle buffer drives a strap west to its branch buffer. So no tap is
+# farther than half the row from a buffer, and neighbouring tiles differ only by the wire
+# between them. M6 takes only the widths of its width table, so every strap is 0.544 um wide,
+# its widest entry. The sign-off extraction prices M6 at its minimum width whatever the drawn
+# width, and it keeps one path of any ring of wire, so every net is one strap without a ring.
+# Each net is given as its strap's depth below the die edge (its centre goes to the nearest M6
+# track), its driver and its loads, where "tiles" stands for every tile's clock pin.
 set spine_layer M6
 set spine_width 0.544
 set spine_clearance 0.1
-set spine_straps {
-    core_clk {{0.752 {0 2 4 6} 0} {1.584 {1 3 5 7} 0} {2.416 {} 1}}
-    cfg_clk {{3.248 {} 1}}
+set spine_nets {
+    core_clk_spine {depth 0.752 driver core_clk_root loads {core_clk_middle}}
+    cfg_clk_spine {depth 1.584 driver cfg_clk_root loads {cfg_clk_middle}}
+    core_clk_row {depth 2.416 driver core_clk_middle loads {tiles core_clk_branch}}
+    cfg_clk_row {depth 3.248 driver cfg_clk_middle loads {cfg_clk_branch}}
 }
 set spine_track_offset 0.016
 set spine_track_pitch 0.064
 set spine_tap_via VIA56
 set spine_root_buffer BUFx16f_ASAP7_75t_L
+set spine_middle_buffer BUFx16f_ASAP7_75t_L
 
-# Drawn ways from the root and branch pins to the straps
+# Drawn ways from the buffer pins to the straps
 # The router keeps only wire that lies between pins, so a strap without tile taps would be
-# taken up whole and routed again at minimum width. Each end buffer therefore gets a drawn
-# stack from its M1 pin to M4, an M4 jog and an M5 riser to its straps. Root risers stand
-# east of the root pin. Branch risers stand west of the tile row but east of the end of the
-# top region's M6 supply straps, which the lower straps would otherwise meet.
+# taken up whole and routed again at minimum width. Each buffer pin on a spine therefore gets a
+# drawn stack from its M1 pin to M4, an M4 jog and an M5 riser to its strap. Risers keep clear
+# of the supply straps on M5 and of each other. Root risers stand east of the root pin, middle
+# risers west of the input pin and east of the output pin, and branch risers west of the tile
+# row but east of the end of the top region's M6 supply straps.
 set stub_row_track 0.153
 set stub_m3_offset 0.009
 set stub_m3_pitch 0.036
@@ -207,8 +219,10 @@ set stub_m4_offset 0.012
 set stub_m4_pitch 0.048
 set stub_m5_offset 0.012
 set stub_m5_pitch 0.048
+set stub_m5_clearance 0.1
 set stub_patch {-14 -9 23 9}
 set root_riser {core_clk 0.6 cfg_clk 0.25}
+set middle_riser 0.3
 set branch_riser {core_clk 0.9 cfg_clk 1.3}
 
 # Placement estimates do not follow the drawn spines, so each estimate is followed by a
@@ -221,15 +235,12 @@ set stub_capacitance 1.71593e-1
 set branch_buffer BUFx12f_ASAP7_75t_L
 set branch_inset 4.0
 
-# Straps of a clock as centre, tapped tiles and branch flag, centres on the nearest M6 track
-proc clock_straps {clock} {
+# Centre of a spine net's strap, on the nearest M6 track
+proc strap_center {net_name} {
     set die_height [to_microns [[[ord::get_db_block] getDieArea] yMax]]
-    lmap strap [dict get $::spine_straps $clock] {
-        lassign $strap depth tiles branch
-        set center [expr {round(($die_height - $depth - $::spine_track_offset) / $::spine_track_pitch) \
-            * $::spine_track_pitch + $::spine_track_offset}]
-        list $center $tiles $branch
-    }
+    set depth [dict get $::spine_nets $net_name depth]
+    expr {round(($die_height - $depth - $::spine_track_offset) / $::spine_track_pitch) \
+        * $::spine_track_pitch + $::spine_track_offset}
 }
 
 # Index of a tile instance in the row
@@ -239,9 +250,9 @@ proc tile_index {inst} {
 }
 
 # Spine parasitics
-# Each strap is a chain of RC sections from the root through its taps in order, and the
-# branch buffer closes the strap that reaches it. The root and branch pins reach their
-# straps by a stub of M5.
+# Each strap is a chain of RC sections from its driver's riser through its taps in order, west
+# and east. A buffer pin reaches its strap by a stub of M5, whose riser position is kept on the
+# net as a property by the clock stage.
 proc spef_name {name} {
     return [string map {[ \\[ ] \\] / \\/} [string map {\\ {}} $name]]
 }
@@ -249,52 +260,58 @@ proc write_spine_parasitics {file_name} {
     set block [ord::get_db_block]
     set file [open $file_name w]
     puts $file "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"[$block getName]\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"\"\n*VERSION \"\"\n*DESIGN_FLOW \"\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[ \]\n*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n*L_UNIT 1 HENRY\n"
-    foreach clock {core_clk cfg_clk} {
-        set net [$block findNet ${clock}_spine]
-        set straps [clock_straps $clock]
-        set taps {}
+    dict for {net_name spec} $::spine_nets {
+        set net [$block findNet $net_name]
+        set center [microns [strap_center $net_name]]
+        set points {}
         set conn {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set box [$iterm getBBox]
             set pin "[spef_name [$inst getName]]:[[$iterm getMTerm] getName]"
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
             lappend conn "*I $pin [expr {[$iterm isOutputSignal] ? "O" : "I"}]"
-            if {$inst eq [$block findInst ${clock}_root]} {
-                set root [list $x $y $pin]
-            } elseif {$inst eq [$block findInst ${clock}_branch]} {
-                set branch [list $x $y $pin]
+            set property [odb::dbIntProperty_find $net "riser [$inst getName]"]
+            if {$property ne "NULL"} {
+                set x [$property getValue]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set stub [to_microns [expr {abs($center - $y) + abs($x - ([$box xMin] + [$box xMax]) / 2)}]]
             } else {
-                dict set taps [tile_index $inst] [list $x $pin]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set stub 0
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver [list $x $pin $stub]
+            } else {
+                lappend points [list $x $pin $stub]
             }
         }
 
-        # Root node and its stub to the lowest strap
+        # Driver node and its stub to the strap
         set caps {}
         set resistors {}
-        set lowest [microns [tcl::mathfunc::min {*}[lmap strap $straps { lindex $strap 0 }]]]
-        lassign $root root_x root_y root_pin
-        set stub [to_microns [expr {abs($lowest - $root_y)}]]
+        lassign $driver driver_x driver_pin driver_stub
         set node 1
-        set root_node "${clock}_spine:$node"
-        lappend resistors [list $root_node $root_pin [expr {max(0.001, $stub * $::stub_resistance)}]]
-        lappend caps [list $root_node [expr {$stub * $::stub_capacitance}]]
+        set driver_node "${net_name}:$node"
+        lappend resistors [list $driver_node $driver_pin [expr {max(0.001, $driver_stub * $::stub_resistance)}]]
+        lappend caps [list $driver_node [expr {$driver_stub * $::stub_capacitance}]]
 
-        foreach strap $straps {
-            lassign $strap center tiles reaches_branch
-            set points [lmap index $tiles { concat [dict get $taps $index] 0 }]
-            if {$reaches_branch} {
-                lassign $branch branch_x branch_y branch_pin
-                lappend points [list $branch_x $branch_pin [to_microns [expr {abs([microns $center] - $branch_y)}]]]
-            }
-            set previous $root_node
-            set previous_x $root_x
-            foreach point [lsort -integer -decreasing -index 0 $points] {
+        # Chains west and east of the driver
+        set west [lsort -integer -decreasing -index 0 [lmap point $points {
+            if {[lindex $point 0] > $driver_x} continue
+            set point
+        }]]
+        set east [lsort -integer -increasing -index 0 [lmap point $points {
+            if {[lindex $point 0] <= $driver_x} continue
+            set point
+        }]]
+        foreach chain [list $west $east] {
+            set previous $driver_node
+            set previous_x $driver_x
+            foreach point $chain {
                 lassign $point x pin stub
-                set here "${clock}_spine:[incr node]"
-                set length [to_microns [expr {$previous_x - $x}]]
-                lappend resistors [list $previous $here [expr {$length * $::spine_resistance}]]
+                set here "${net_name}:[incr node]"
+                set length [to_microns [expr {abs($previous_x - $x)}]]
+                lappend resistors [list $previous $here [expr {max(0.001, $length * $::spine_resistance)}]]
                 lappend caps [list $previous [expr {$length * $::spine_capacitance / 2}]]
                 lappend caps [list $here [expr {$length * $::spine_capacitance / 2}]]
                 lappend resistors [list $here $pin [expr {max(0.001, $stub * $::stub_resistance)}]]
@@ -305,7 +322,7 @@ proc write_spine_parasitics {file_name} {
         }
 
         set total [tcl::mathop::+ 0 {*}[lmap cap $caps { lindex $cap 1 }]]
-        puts $file "*D_NET ${clock}_spine [format %.4f $total]\n*CONN"
+        puts $file "*D_NET [spef_name $net_name] [format %.4f $total]\n*CONN"
         puts $file [join $conn \n]
         puts $file "*CAP"
         set index 0

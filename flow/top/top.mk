@@ -91,6 +91,15 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP_ROUTED) $(TOP_FI
 	STAGE_IN=$< STAGE_OUT=$(TOP)/6_final $(top_files) \
 	  $(call pnr_run,flow/top/finish.tcl,$(TOP)/6_final.log)
 
+# Spine trial on the clock stage's database, before routing
+.PHONY: top-spine-trial
+top-spine-trial: $(TOP)/5_cts.def
+	STAGE_IN=$< $(top_files) TILE_LEF=$(TILE_LEF) TRIAL_CORNER=SS TRIAL_LIBS='$(SLOW_LIBS)' TRIAL_TILE_VIEW=$(TILE_VIEW_SLOW) \
+	  TRIAL_REPORT=$(TOP)/spine_trial_ss.rpt $(OPENROAD) -no_splash -exit -log $(TOP)/spine_trial_ss.log flow/top/spine_trial.tcl > /dev/null
+	STAGE_IN=$< $(top_files) TILE_LEF=$(TILE_LEF) TRIAL_CORNER=FF TRIAL_LIBS='$(FAST_LIBS)' TRIAL_TILE_VIEW=$(TILE_VIEW_FAST) \
+	  TRIAL_REPORT=$(TOP)/spine_trial_ff.rpt $(OPENROAD) -no_splash -exit -log $(TOP)/spine_trial_ff.log flow/top/spine_trial.tcl > /dev/null
+	cat $(TOP)/spine_trial_ss.rpt $(TOP)/spine_trial_ff.rpt
+
 # The SRAMs come as abstracts only, so their cells stay empty in the stream
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds $(TOP_GDS_STAMP)
 	$(KLAYOUT) -zz -r flow/top/merge_gds.py -rd layout_def=$< -rd top=tiu \
