@@ -318,9 +318,10 @@ clock_tree_synthesis -clk_nets {core_clk_top cfg_clk_top} -root_buf $cts_root_bu
     {*}[tool_options clock_tree]
 
 # SRAM clocks
-# Each SRAM gets a strong leaf buffer of its own on the parent net of the leaf nearest to its
-# clock pins, so that it is clocked with the registers around it. Its clock pins load about as
-# much as a whole leaf of registers. The buffer and its net take different names, because a
+# Each SRAM gets a strong leaf buffer of its own, fed one tree level above the leaf nearest to
+# its clock pins, so that it is clocked a little ahead of the registers around it. Its inputs
+# need 50 ps of hold, which an SRAM clocked with its registers takes in hold buffers, and its
+# outputs gain setup. Its clock pins load about as much as a whole leaf of registers. The buffer and its net take different names, because a
 # netlist cannot give a cell and a wire the same name.
 set leaves {}
 foreach inst [dict get $sinks core_clk] {
@@ -352,7 +353,16 @@ dict for {name iterms} $sram_groups {
     set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set feed [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        set driver [lindex [lmap iterm [$feed getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            $iterm getInst
+        }] 0]
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        set feed [[$driver findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms {
         $iterm connect $net

@@ -92,6 +92,27 @@ foreach tile $tiles {
     set x [expr {$x + $tile_pitch}]
 }
 
+# Links between tiles
+# A hop between tiles is one register to the next with only the tiles' port buffers between,
+# so no repair may buffer a net that joins tile pins alone.
+set links 0
+foreach net [$block getNets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength [$net getBTerms]]} continue
+    set only_tiles 1
+    foreach iterm $iterms {
+        if {[[$iterm getInst] getMaster] ne $tile_master} {
+            set only_tiles 0
+            break
+        }
+    }
+    if {$only_tiles} {
+        $net setDoNotTouch 1
+        incr links
+    }
+}
+puts "floorplan: $links nets between tile pins kept from repair"
+
 # Facing pins
 set pairs 0
 set worst_offset 0.0

@@ -359,6 +359,11 @@ set trunk_limit 16
 set trunk_step 15
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 
+# Tree levels between an SRAM's leaf buffer and the leaf nearest to it. At the clock stage of
+# the first ten-tile layout, 0 took 2,313 hold buffers (801 endpoints), 1 took 1,893 (514) and
+# 2 took 1,761 (501), with the SRAMs about 30 and 55 ps ahead of the registers.
+set sram_clock_levels 1
+
 # Repair after the tree
 set repair_setup_margin 5
 set repair_hold_margin 10
