@@ -210,7 +210,8 @@ ci-flow: tile-place tile-check tile-check-fails ci-equiv
 # Sign-off
 # Each level is judged by the installed sign-off command from its configuration in signoff/.
 # The full run builds both levels from the checkout first, then judges the tile, the top and the
-# project's own checks in that order, and fails at the end if any of them failed.
+# project's own checks in that order, builds the hand-off views from the judged layouts, and
+# fails at the end if any of them failed.
 # signoff-top comes with the top's make include.
 SIGNOFF ?= signoff
 .PHONY: signoff signoff-tile signoff-tile-quick views
@@ -220,14 +221,15 @@ signoff-tile: $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.gds
 signoff-tile-quick: $(TILE)/6_final.def
 	$(SIGNOFF) run signoff/tiu_tile.toml --only slack,electrical --out $(BUILD)/signoff/tile_quick
 
-# Hand-off views: the tile's GDS, LEF, Liberty, netlist, SPEF and SDC, and the top's GDS and netlist
-views: tile-gds tile-views top-gds top-finish
+# Hand-off views
+-include flow/views.mk
 
-signoff: views
+signoff: tile-gds tile-views top-gds top-finish
 	failed=0; \
 	$(MAKE) signoff-tile || failed=1; \
 	$(MAKE) signoff-top || failed=1; \
 	$(MAKE) own-checks || failed=1; \
+	$(MAKE) views || failed=1; \
 	exit $$failed
 
 # Continuous integration
