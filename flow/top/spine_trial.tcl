@@ -22,8 +22,8 @@ read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM)/setRC.tcl
 
 # Only the drawn spine nets have wires at this stage, so only they are extracted. The router's
-# own extraction refuses a layout with open nets (RCX-0577), so this session runs in OpenROAD
-# on the stage's DEF.
+# own extraction refuses a layout with open nets, so this session runs in OpenROAD on the
+# stage's DEF (see tools/README.rst).
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $::env(TRIAL_REPORT).spef
 read_spef $::env(TRIAL_REPORT).spef
