@@ -62,16 +62,16 @@
     "seconds": 6,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=random",
+      "+test=random,banks",
       "+test=workload",
       "+test=backpressure",
       "+test=groups",
-      "+test=strips",
-      "+test=short_batches",
+      "+test=strips,segments",
+      "+test=short_batches,final_writes",
       "+test=errors",
-      "+test=core_reset",
+      "+test=core_reset,reset_pulses",
       "+test=cfg_reset",
-      "+test=registers,status",
+      "+test=registers,status,counters,enable",
       "+test=repeats",
       "+test=arithmetic"
     ]
@@ -92,7 +92,7 @@
   },
   "goal": {
     "figure": "bench_batch_cycles",
-    "claimed": 257
+    "claimed": 225
   },
   "lineage": {
     "kind": "own",

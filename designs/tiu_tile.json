@@ -37,7 +37,7 @@
     ],
     "inc": [],
     "instance": "dut.g_tile[0].u_tile",
-    "plusargs": ["+test=workload", "+test=arithmetic", "+test=strips", "+test=short_batches", "+test=core_reset"],
+    "plusargs": ["+test=workload", "+test=arithmetic", "+test=strips,segments", "+test=short_batches,final_writes", "+test=core_reset,reset_pulses"],
     "seconds": 10
   },
   "spec": "doc/interface.rst",

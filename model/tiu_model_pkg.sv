@@ -1,7 +1,11 @@
 // Reference model of the triangle intersection unit, with record and ray builders
 package tiu_model_pkg;
 
-  localparam int TILE_COUNT = 8;
+  // Tile row, running-hit loop and reset stretch
+  localparam int TILE_COUNT = 10;
+  localparam int LOOP_CYCLES = 3 * TILE_COUNT + 2;
+  localparam int RESET_STRETCH = LOOP_CYCLES + 4;
+
   localparam int RECORD_WORDS = 256;
   localparam int MAX_VERTICES = 66;
   localparam int MAX_CODES = 128;
@@ -532,6 +536,10 @@ package tiu_model_pkg;
     longint unsigned state;
 
     function new(longint unsigned seed);
+      reseed(seed);
+    endfunction
+
+    function void reseed(longint unsigned seed);
       state = seed ^ 64'h9e37_79b9_7f4a_7c15;
     endfunction
 

@@ -14,7 +14,7 @@ module tiu_tb;
   localparam logic [11:0] ADDRESS_STALLS = 12'h01C;
   localparam logic [11:0] ADDRESS_TILES = 12'h020;
   localparam logic [31:0] ID_VALUE = 32'h5449_5501;
-  localparam int FIRST_EDGE_AFTER_RESET = 37;
+  localparam int FIRST_EDGE_AFTER_RESET = RESET_STRETCH + 1;
 
   // Clocks
   realtime period_ns;
@@ -174,6 +174,23 @@ module tiu_tb;
   int seen_late_tiles[TILE_COUNT];
   bit reset_history[64];
 
+  // Counter values after each cycle's transfers, for reads that meet a change
+  int clusters_history[64];
+  int rays_history[64];
+  int hits_history[64];
+  int stalls_history[64];
+
+  // Hit port hold check, ray stalls that end in an acceptance, and the ray count and group of
+  // every closed batch
+  bit hit_waiting;
+  logic [47:0] hit_waiting_data;
+  int ray_stall_length;
+  int resumed_accepts;
+  int batch_fill;
+  int accepted_groups;
+  int closed_rays[$];
+  int closed_groups[$];
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20)
@@ -193,6 +210,14 @@ module tiu_tb;
     hit_t received;
     int skipped;
     cycle = cycle + 1;
+
+    // a hit offered and not taken stays offered, unchanged, unless a core reset starts
+    if (judging && hit_waiting && core_rst_n) begin
+      if (!hit_valid)
+        fail("hit_valid fell without a transfer");
+      else if (hit_data !== hit_waiting_data)
+        fail($sformatf("hit_data changed from %012h to %012h before its transfer", hit_waiting_data, hit_data));
+    end
 
     if (core_reset_request) begin
       // the reset drops everything in flight, so the bench forgets it too
@@ -234,6 +259,12 @@ module tiu_tb;
       sent_hits = 0;
       stall_cycles = 0;
       core_release_edge = -1;
+      hit_waiting = 0;
+      ray_stall_length = 0;
+      batch_fill = 0;
+      accepted_groups = 0;
+      closed_rays.delete();
+      closed_groups.delete();
     end else begin
       in_reset = 0;
       if (!core_rst_n)
@@ -275,17 +306,34 @@ module tiu_tb;
       end
       if (ray_valid && ray_ready) begin
         accepted_rays++;
+        batch_fill++;
+        if (ray_last || batch_fill == 32) begin
+          closed_rays.push_back(accepted_rays);
+          closed_groups.push_back(accepted_groups);
+          batch_fill = 0;
+        end
+        if (ray_last)
+          accepted_groups++;
+        if (ray_stall_length > 0 && ray_stall_length <= 40)
+          resumed_accepts++;
+        ray_stall_length = 0;
         void'(ray_queue.pop_front());
         void'(ray_last_queue.pop_front());
         ray_pending = 0;
       end else begin
         ray_pending = ray_valid;
+        ray_stall_length = ray_valid ? ray_stall_length + 1 : 0;
       end
 
       // hit port
       case (hit_ready_mode)
         0: hit_ready = source.chance(hit_ready_percent);
         1: hit_ready = ~hit_ready;
+        3: begin
+          hit_ready = stall_length == 0;
+          if (stall_length > 0)
+            stall_length = stall_length - 1;
+        end
         default: begin
           if (stall_length > 0) begin
             stall_length = stall_length - 1;
@@ -345,9 +393,17 @@ module tiu_tb;
           pop_expected();
         end
       end
+      hit_waiting = hit_valid && !hit_ready;
+      hit_waiting_data = hit_data;
     end
 
-    // core reset: readies and hit_valid low from edge X + 1 to edge 36, first transfer at edge 37
+    clusters_history[cycle % 64] = accepted_clusters;
+    rays_history[cycle % 64] = accepted_rays;
+    hits_history[cycle % 64] = sent_hits;
+    stalls_history[cycle % 64] = stall_cycles;
+
+    // core reset: readies and hit_valid low from edge X + 1 to the edge after the stretch, first
+    // transfer at the next edge
     if (judging && (in_reset || (core_release_edge >= 0 && core_release_edge < FIRST_EDGE_AFTER_RESET))) begin
       if (fill_ready || ray_ready)
         fail($sformatf("ready high during core reset (edge %0d after release)", core_release_edge));
@@ -366,8 +422,8 @@ module tiu_tb;
       assert (ray_ready)
       else fail("ray_ready low in an idle gap with both ray slots drained");
 
-    // internal core reset as the bench predicts it, from the cycle after X to edge 35
-    reset_history[cycle % 64] = in_reset || (core_release_edge >= 0 && core_release_edge <= 35);
+    // internal core reset as the bench predicts it, from the cycle after X to the end of the stretch
+    reset_history[cycle % 64] = in_reset || (core_release_edge >= 0 && core_release_edge < RESET_STRETCH);
 
     // CONTROL.enable 0 accepted at edge E: no transfer from edge E + 2 on
     if (judging && ports_blocked && cycle >= write_accept_cycle + 3 && (fill_ready || ray_ready))
@@ -598,7 +654,7 @@ module tiu_tb;
       return point_ray(cluster, triangle, 341, 341, depth);
     endfunction
 
-    // the same through a point given by weights of P and Q out of 1024
+    // the same through a point given by weights of P and Q out of 1024, along -z for a negative depth
     function ray_t point_ray(cluster_model cluster, int triangle, int weight_p, int weight_q, int depth);
       ray_t ray;
       longint point[3];
@@ -610,22 +666,24 @@ module tiu_tb;
       ray.origin_x = 16'(point[0]);
       ray.origin_y = 16'(point[1]);
       ray.origin_z = 16'(point[2] - depth);
-      ray.shear_z = 14'sd4096;
+      ray.shear_z = (depth < 0) ? -14'sd4096 : 14'sd4096;
       ray.axis = 2'd2;
       ray.tmax = 20'(T_MAX_VALUE);
       return ray;
     endfunction
 
-    // Rays through random points of one triangle that the model says end on it; returns how many
+    // Rays through random points of one triangle that the model says end on it; returns how many.
+    // Every other try looks from the far side, where a triangle covered from below may show.
     function int add_triangle_rays(cluster_model cluster, int triangle, int wanted, ref ray_t rays[$]);
       ray_t ray;
       hit_t result;
       int weight_p;
       int found;
       found = 0;
-      for (int tries = 0; tries < 60 && found < wanted; tries++) begin
+      for (int tries = 0; tries < 100 && found < wanted; tries++) begin
         weight_p = source.range(0, 1024);
-        ray = point_ray(cluster, triangle, weight_p, source.range(0, 1024 - weight_p), source.range(20, 400));
+        ray = point_ray(cluster, triangle, weight_p, source.range(0, 1024 - weight_p),
+                        (tries % 2 == 0) ? source.range(20, 400) : -source.range(20, 400));
         result = cluster.trace(ray);
         if (result.hit && int'(result.triangle) == triangle) begin
           rays.push_back(ray);
@@ -925,12 +983,12 @@ module tiu_tb;
       chosen_segments = cluster.segment_count;
       rays.delete();
       for (int index = 0; index < 32; index++) begin
-        // ray i aims at tile i mod 8 of a segment that changes with i
+        // ray i aims at tile i mod TILE_COUNT of a segment that changes with i
         target = -1;
-        segment = (index / 8 + variant) % chosen_segments;
+        segment = (index / TILE_COUNT + variant) % chosen_segments;
         for (int tries = 0; tries < chosen_segments && target < 0; tries++) begin
           foreach (cluster.triangles[triangle])
-            if (cluster.triangles[triangle].segment == segment && cluster.triangles[triangle].tile == index % 8)
+            if (cluster.triangles[triangle].segment == segment && cluster.triangles[triangle].tile == index % TILE_COUNT)
               target = triangle;
           segment = (segment + 1) % chosen_segments;
         end
@@ -1752,6 +1810,354 @@ module tiu_tb;
     drain();
   endtask
 
+  // Strips that end at every position of a segment, and rays that end on every tile, the last
+  // two included, early and late in a pass
+  task automatic test_segments();
+    record_builder builder;
+    cluster_model cluster;
+    ray_t rays[$];
+    logic [1:0] kinds[$];
+    int length_sets[$][$];
+    int targets[$];
+    int ends_seen[TILE_COUNT];
+    int tiles_seen[TILE_COUNT];
+    int late_tiles_seen[TILE_COUNT];
+    int vertex_total;
+    int ray_count;
+    int target;
+    bit strip_end;
+    hit_t result;
+    set_knobs(10, 10, 90, 0);
+    foreach (ends_seen[position]) begin
+      ends_seen[position] = 0;
+      tiles_seen[position] = 0;
+      late_tiles_seen[position] = 0;
+    end
+
+    // strip lengths 1 to 2 TILE_COUNT, in clusters that stay within 66 vertices
+    length_sets.delete();
+    length_sets.push_back('{});
+    for (int length = 1; length <= 2 * TILE_COUNT; length++) begin
+      vertex_total = 0;
+      foreach (length_sets[length_sets.size() - 1][strip])
+        vertex_total += length_sets[length_sets.size() - 1][strip] + 2;
+      if (vertex_total + length + 2 > MAX_VERTICES)
+        length_sets.push_back('{});
+      length_sets[length_sets.size() - 1].push_back(length);
+    end
+
+    foreach (length_sets[set]) begin
+      builder = new();
+      foreach (length_sets[set][strip]) begin
+        kinds.delete();
+        for (int index = 0; index < length_sets[set][strip]; index++)
+          kinds.push_back(KIND_STRIP);
+        stimulus.add_ribbon(builder, 100 + 40 * strip, 150 + 520 * strip, 800 + 300 * strip, 36, kinds, 0);
+      end
+      builder.fit_blocks(set % 2);
+      cluster = stimulus.model_of(builder);
+      if (cluster.rejected())
+        fail($sformatf("segment case %0d: %s", set, cluster.summary()));
+
+      // every strip end and every triangle on the last two tiles, then the rest in turn
+      targets.delete();
+      foreach (cluster.triangles[triangle]) begin
+        strip_end = triangle == cluster.triangles.size() - 1 ||
+                    cluster.triangles[triangle + 1].strip != cluster.triangles[triangle].strip;
+        if (strip_end || cluster.triangles[triangle].tile >= TILE_COUNT - 2)
+          targets.push_back(triangle);
+      end
+      ray_count = (targets.size() + 31) / 32 * 32 + 32;
+      for (int index = 0; targets.size() < ray_count; index++)
+        targets.push_back((index * 7) % cluster.triangles.size());
+
+      rays.delete();
+      foreach (targets[index]) begin
+        target = targets[(index * 13) % targets.size()];
+        if (stimulus.add_triangle_rays(cluster, target, 1, rays) == 0)
+          fail($sformatf("segment case %0d: no ray ends on %s", set, cluster.triangle_text(target)));
+      end
+
+      foreach (rays[index]) begin
+        result = cluster.trace(rays[index]);
+        if (!result.hit)
+          continue;
+        target = int'(result.triangle);
+        strip_end = target == cluster.triangles.size() - 1 ||
+                    cluster.triangles[target + 1].strip != cluster.triangles[target].strip;
+        tiles_seen[cluster.triangles[target].tile]++;
+        if (index % 32 >= 16)
+          late_tiles_seen[cluster.triangles[target].tile]++;
+        if (strip_end)
+          ends_seen[cluster.triangles[target].tile]++;
+      end
+      $display("segment case %0d: strips of %0d to %0d triangles, %0d triangles, %0d rays", set,
+               length_sets[set][0], length_sets[set][length_sets[set].size() - 1], cluster.triangles.size(),
+               rays.size());
+      send_cluster(builder, rays);
+    end
+    drain();
+
+    for (int position = 0; position < TILE_COUNT; position++) begin
+      if (ends_seen[position] == 0)
+        fail($sformatf("no ray hits a strip that ends at segment position %0d", position + 1));
+      if (tiles_seen[position] == 0 || late_tiles_seen[position] == 0)
+        fail($sformatf("tile %0d: %0d hits, %0d from late rays of a pass", position, tiles_seen[position],
+                       late_tiles_seen[position]));
+    end
+    $display("hits on tiles %0d and %0d: %0d and %0d", TILE_COUNT - 2, TILE_COUNT - 1,
+             tiles_seen[TILE_COUNT - 2], tiles_seen[TILE_COUNT - 1]);
+  endtask
+
+  // Each group is offered a swept number of cycles after the previous group's last ray, so the
+  // ray port sees every cycle around the final writes of a last pass while the other slot loads.
+  // Every third group also holds hit_ready low for a while, so final hits queue behind it.
+  task automatic test_final_writes();
+    record_builder builder;
+    cluster_model cluster;
+    ray_t rays[$];
+    logic [1:0] kinds[$];
+    int length;
+    int delay;
+    int resumed_before;
+    set_knobs(0, 0, 100, 3);
+    stall_length = 0;
+    resumed_before = resumed_accepts;
+    for (int trial = 0; trial < 104; trial++) begin
+      builder = new();
+      kinds.delete();
+      length = (trial % 4 == 3) ? source.range(TILE_COUNT + 1, 3 * TILE_COUNT) : source.range(1, TILE_COUNT);
+      for (int index = 0; index < length; index++)
+        kinds.push_back(source.chance(30) ? KIND_FAN : KIND_STRIP);
+      stimulus.add_ribbon(builder, source.range(100, 2500), source.range(100, 3500), source.range(200, 3500),
+                          source.range(12, 40), kinds, source.range(0, 30));
+      builder.fit_blocks(source.range(0, 1));
+      cluster = stimulus.model_of(builder);
+      rays.delete();
+      for (int index = 0; index < ((trial % 8 == 5) ? source.range(20, 31) : 32); index++)
+        rays.push_back(stimulus.cluster_ray(cluster, 10));
+
+      // the record goes at once, the rays after the delay
+      ray_hold = 1;
+      send_cluster(builder, rays);
+      delay = (trial % 4 == 3) ? source.range(0, 32 * ((length + TILE_COUNT - 1) / TILE_COUNT) + 100) : trial % 100;
+      wait_cycles(delay);
+      if (trial % 3 == 1)
+        stall_length = source.range(1, 90);
+      ray_hold = 0;
+      while (ray_queue.size() > 0)
+        @(negedge core_clk);
+    end
+    drain();
+    $display("rays accepted in the cycle after a short ray_ready stall: %0d", resumed_accepts - resumed_before);
+    if (resumed_accepts - resumed_before < 25)
+      fail("too few rays accepted right after a short ray_ready stall");
+  endtask
+
+  // One-cycle core resets at a sweep of points in multi-pass traffic, each followed by traffic
+  // offered from the first cycle after core_rst_n rises
+  task automatic test_reset_pulses();
+    record_builder builder;
+    cluster_model cluster;
+    ray_t rays[$];
+    logic [1:0] kinds[$];
+    set_knobs(0, 0, 100, 0);
+    for (int round = 0; round < 6; round++) begin
+      for (int index = 0; index < 4; index++) begin
+        builder = new();
+        kinds.delete();
+        for (int triangle = 0; triangle < source.range(3 * TILE_COUNT, 64); triangle++)
+          kinds.push_back(source.chance(20) ? KIND_FAN : KIND_STRIP);
+        stimulus.add_ribbon(builder, source.range(100, 1500), source.range(100, 3000), source.range(500, 3000),
+                            source.range(10, 40), kinds, source.range(0, 60));
+        builder.fit_blocks(source.range(0, 2));
+        cluster = stimulus.model_of(builder);
+        rays.delete();
+        for (int ray = 0; ray < 32; ray++)
+          rays.push_back(stimulus.cluster_ray(cluster, 10));
+        send_cluster(builder, rays);
+      end
+      while (received_hits < 40 + 150 * round)
+        @(negedge core_clk);
+      wait_cycles(5 * round + source.range(0, 4));
+      $display("one-cycle core reset %0d at cycle %0d: %0d rays, %0d hits outstanding", round, cycle,
+               ray_queue.size(), expected_queue.size());
+      check_first_access = 1;
+      core_reset(1);
+      for (int index = 0; index < 3; index++)
+        send_random_cluster(source.range(10, 40), 10);
+      drain();
+      check_counters();
+      if (check_first_access)
+        fail("first access after a one-cycle core reset never checked");
+    end
+  endtask
+
+  int counter_moves;
+
+  // Counter and ERROR reads back to back while the counts change. A read must hold every event
+  // at least four cycles before its acceptance edge and none after it, and a sticky bit that a
+  // read has shown stays set.
+  task automatic check_counter_read(logic [11:0] address, int history[64], int value);
+    longint edge_cycle;
+    edge_cycle = read_accept_cycle + 1;
+    if (value < history[(edge_cycle - 4) % 64] || value > history[edge_cycle % 64])
+      fail($sformatf("register %03h reads %0d, expected %0d to %0d", address, value,
+                     history[(edge_cycle - 4) % 64], history[edge_cycle % 64]));
+    if (history[(edge_cycle - 4) % 64] != history[edge_cycle % 64])
+      counter_moves++;
+  endtask
+
+  task automatic test_counters();
+    record_builder builder;
+    cluster_model cluster;
+    ray_t rays[$];
+    logic [31:0] value;
+    logic [11:0] address;
+    int reads;
+    bit error_shown;
+    int bad_record_beat;
+    set_knobs(10, 10, 60, 0);
+    for (int index = 0; index < 16; index++) begin
+      if (index == 6) begin
+        // a malformed record, whose bit a read may show only after its first beat is accepted
+        bad_record_beat = accepted_beats + fill_queue.size() + 1;
+        builder = stimulus.normal_builder();
+        builder.codes[source.range(1, builder.codes.size() - 1)][15:14] = 2'b00;
+        cluster = stimulus.model_of(builder);
+        rays.delete();
+        for (int ray = 0; ray < 12; ray++)
+          rays.push_back(stimulus.cluster_ray(cluster, 10));
+        send_cluster(builder, rays);
+      end else begin
+        // one or two passes, so that hits leave often
+        builder = stimulus.random_builder(source.range(9, MAX_VERTICES), source.range(4, 20), 10);
+        cluster = stimulus.model_of(builder);
+        rays.delete();
+        for (int ray = 0; ray < source.range(20, 40); ray++)
+          rays.push_back(stimulus.cluster_ray(cluster, 10));
+        send_cluster(builder, rays);
+      end
+    end
+
+    reads = 0;
+    counter_moves = 0;
+    error_shown = 0;
+    while (expected_queue.size() > 0 && reads < 600) begin
+      case (reads % 5)
+        0: address = ADDRESS_CLUSTERS;
+        1: address = ADDRESS_RAYS;
+        2: address = ADDRESS_HITS;
+        3: address = ADDRESS_STALLS;
+        default: address = ADDRESS_ERROR;
+      endcase
+      csr_read(address, value);
+      case (reads % 5)
+        0: check_counter_read(address, clusters_history, int'(value));
+        1: check_counter_read(address, rays_history, int'(value));
+        2: check_counter_read(address, hits_history, int'(value));
+        3: check_counter_read(address, stalls_history, int'(value));
+        default: begin
+          if (value[0] && accepted_beats < bad_record_beat)
+            fail("ERROR.MALFORMED set before the malformed record arrived");
+          if (error_shown && !value[0])
+            fail("ERROR.MALFORMED cleared without a write");
+          error_shown = value[0];
+        end
+      endcase
+      reads++;
+    end
+    drain();
+    $display("%0d register reads, %0d while the count moved", reads, counter_moves);
+    if (counter_moves < 20)
+      fail("too few counter reads while the count moved");
+    if (!error_shown)
+      fail("ERROR.MALFORMED never read as set");
+    check_counters();
+    csr_write(ADDRESS_ERROR, 32'(expected_error));
+    expected_error = '0;
+  endtask
+
+  // rays of the closed batches whose records are complete, which must drain with the ports closed
+  function automatic int runnable_rays();
+    int count;
+    count = 0;
+    foreach (closed_rays[index])
+      if (closed_groups[index] < accepted_clusters)
+        count = closed_rays[index];
+    return count;
+  endfunction
+
+  // CONTROL.enable written to 0 while batches run: no transfer from E + 2 on, every closed batch
+  // of a complete record still drains, and the ports take traffic again after a write of 1
+  task automatic test_enable();
+    int sent_before;
+    int accepted_before;
+    int wanted;
+    int runnable;
+    longint start;
+    set_knobs(0, 0, 100, 0);
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 6; index++)
+        send_random_cluster(source.range(20, 64), 10);
+      wanted = received_hits + 10 + 40 * round;
+      while (received_hits < wanted)
+        @(negedge core_clk);
+      wait_cycles(source.range(0, 40));
+      write_accept_cycle = 64'h7fff_ffff_ffff;
+      ports_blocked = 1;
+      csr_write(ADDRESS_CONTROL, 32'h0);
+      wait_cycles(2);
+      sent_before = sent_hits;
+      accepted_before = accepted_rays + accepted_beats;
+      runnable = runnable_rays();
+      if (sent_hits >= runnable)
+        fail("no batch was running when the port was disabled");
+      start = cycle;
+      while (sent_hits < runnable && cycle - start < 4000)
+        @(negedge core_clk);
+      if (sent_hits != runnable)
+        fail($sformatf("with enable 0, %0d hits of closed batches left, %0d expected",
+                       sent_hits - sent_before, runnable - sent_before));
+      wait_cycles(100);
+      if (accepted_rays + accepted_beats != accepted_before)
+        fail("transfer accepted while CONTROL.enable is 0");
+      if (hit_valid)
+        fail("hit offered with every closed batch drained and the ports disabled");
+      $display("enable 0 at cycle %0d: %0d hits drained, %0d rays and %0d beats held", write_accept_cycle,
+               sent_hits - sent_before, ray_queue.size(), fill_queue.size());
+      ports_blocked = 0;
+      csr_write(ADDRESS_CONTROL, 32'h1);
+      // a short off and on while the traffic resumes
+      if (round == 2) begin
+        wait_cycles(source.range(20, 200));
+        csr_write(ADDRESS_CONTROL, 32'h0);
+        csr_write(ADDRESS_CONTROL, 32'h1);
+      end
+      drain();
+      check_counters();
+    end
+  endtask
+
+  // Records sent back to back, whose fill and decode times are swept against each other, so that
+  // a record fills one bank while the decoder frees the other
+  task automatic test_banks();
+    record_builder builder;
+    cluster_model cluster;
+    ray_t rays[$];
+    set_knobs(0, 0, 100, 0);
+    for (int index = 0; index < 40; index++) begin
+      builder = stimulus.random_builder(source.range(9, MAX_VERTICES), source.range(8, 128), source.range(5, 60));
+      builder.tail_words = (index * 11) % 90;
+      cluster = stimulus.model_of(builder);
+      rays.delete();
+      for (int ray = 0; ray < source.range(1, 6); ray++)
+        rays.push_back(stimulus.cluster_ray(cluster, 10));
+      send_cluster(builder, rays);
+    end
+    drain();
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1810,6 +2216,18 @@ module tiu_tb;
     read_accept_cycle = 0;
     foreach (seen_late_tiles[tile])
       seen_late_tiles[tile] = 0;
+    foreach (hits_history[index]) begin
+      clusters_history[index] = 0;
+      rays_history[index] = 0;
+      hits_history[index] = 0;
+      stalls_history[index] = 0;
+    end
+    hit_waiting = 0;
+    hit_waiting_data = '0;
+    ray_stall_length = 0;
+    resumed_accepts = 0;
+    batch_fill = 0;
+    accepted_groups = 0;
     set_knobs(0, 0, 100, 0);
 
     if (!$value$plusargs("test=%s", test_name))
@@ -1848,7 +2266,9 @@ module tiu_tb;
     finish_run();
   end
 
+  // Each test draws from its own seed, so that it sees the same stimulus alone or in a list.
   task automatic run_test(string name);
+    source.reseed(longint'(seed) * 1000 + longint'(name.len()) + 64'(name[0]));
     case (name)
       "random": test_random();
       "workload": test_workload();
@@ -1863,6 +2283,12 @@ module tiu_tb;
       "repeats": test_repeats();
       "status": test_status();
       "arithmetic": test_arithmetic();
+      "segments": test_segments();
+      "final_writes": test_final_writes();
+      "reset_pulses": test_reset_pulses();
+      "counters": test_counters();
+      "enable": test_enable();
+      "banks": test_banks();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
