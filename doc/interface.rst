@@ -668,8 +668,8 @@ while it waits for ``fill_ready`` can wait forever. The same holds the other
 way round.
 
 With records of one 64-triangle strip and groups of 32 rays, offered without
-gaps and with ``hit_ready`` always high, the design completes one batch every
-256 ``core_clk`` cycles in the steady state. The testbench measures the mean
+gaps and with ``hit_ready`` always high, the design completes one batch in 7
+passes of 32 cycles, about 225 ``core_clk`` cycles, in the steady state. The testbench measures the mean
 interval between the last hits of consecutive batches, which must be at most
 272 cycles. The TIU specification, section Schedule and throughput,
 derives the figure.
@@ -763,7 +763,7 @@ Register map
    * - 0x020
      - TILES
      - RO
-     - 0x0000_0008
+     - 0x0000_000A
      - number of tiles
 
 Bits not listed read 0 and ignore writes. Writes to RO registers are ignored.
@@ -773,8 +773,10 @@ CONTROL and the AXI4-Lite slave are ``cfg_clk`` registers and take
 take the core reset. The counters are 32 bits wide and wrap.
 
 CONTROL.enable at 0 holds ``fill_ready`` and ``ray_ready`` low. Work already
-accepted carries on, and its hits drain on the hit port as usual. A record or
-group that is half sent simply pauses. With E the edge at which the write of
+accepted carries on, and its hits drain on the hit port as usual. Batches
+already closed run and drain, and the rays of a batch that is not closed wait
+for the rest of their group. A record or group that is half sent simply
+pauses. With E the edge at which the write of
 0 is accepted, a fill or ray transfer can still take place at the next
 ``core_clk`` edge (E + 1) and none takes place from E + 2 on. After a write of
 1 the readies rise again as space allows.
@@ -792,7 +794,7 @@ later edge sets it again.
 The core state reaches the register slave through a register or two, so a
 read of STATUS, ERROR or a counter includes every event that took place at
 least four ``core_clk`` cycles before the acceptance edge of the read, and may
-include later ones.
+include later ones up to the acceptance edge, but none after it.
 
 
 Resets
@@ -807,7 +809,8 @@ Core reset
 Let X be the first ``core_clk`` edge at which ``core_rst_n`` is sampled low,
 and edge 0 the first at which it is sampled high again. The core holds an
 internal reset from the cycle after X until edge 35, so it lasts at least 36
-cycles (4 TILE_COUNT + 4) even when ``core_rst_n`` is low for a single cycle.
+cycles (one trip round the 32-cycle running-hit loop and four cycles more) even
+when ``core_rst_n`` is low for a single cycle.
 The stretch lets the reset reach every register of the tile row and of the
 hit return path before traffic resumes.
 
@@ -888,37 +891,53 @@ Requests that meet
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 40 26
 
    * - case
      - outcome
+     - testbench
    * - ERROR bit set by an event and cleared by a write at the same
        ``core_clk`` edge
      - the set wins and the bit stays 1
+     - not aimed at, since the event's edge is not seen at the ports; ``errors`` sets and clears every bit
    * - read and write of one register accepted at the same edge
      - the read returns the old value and the write takes effect
+     - ``registers`` (CONTROL, both values)
    * - counter event in the last four ``core_clk`` cycles before a read
      - may or may not be in that read, and is in every later one
+     - ``counters``
    * - read and write of different registers at one edge
      - independent
+     - not aimed at
    * - final hit and tag write on the hit memory in one cycle
      - the final hit is written first and ``ray_ready`` is low for that
        cycle, so the ray is accepted later and nothing is lost
+     - ``final_writes``
    * - fill and ray transfers at one edge
      - independent
+     - ``random``, ``workload``
+   * - ``hit_ready`` low while the final hits of a batch are written
+     - the final hits are written and wait in the hit memory, and
+       ``hit_valid`` and ``hit_data`` hold until the transfer
+     - ``final_writes``, ``backpressure``
    * - CONTROL.enable written to 0 while a transfer is offered
      - the transfer may still happen at E + 1 and none later
+     - ``enable``, ``registers``
    * - core reset at the edge of a transfer
      - the transfer is accepted and dropped
+     - ``core_reset``, ``reset_pulses``
    * - cfg reset at the acceptance edge of a request
      - the request is dropped with no response
+     - ``cfg_reset``
    * - order in which tiles and passes visit a ray's triangles
      - free, since the merge result does not depend on it
+     - ``strips``, ``segments`` (the model merges in its own order)
    * - fill and decoder on the record banks, decoder and strip builder on the
        vertex buffers, loading and issue on the ray memory, drain and final
        hits on the hit memory
      - never on the same bank, buffer or slot, because each pair works on
        the two halves of a double buffer
+     - ``banks``, ``workload``
 
 
 Test ports
