@@ -169,3 +169,107 @@ interface and run by the testbench.
        must abandon a record or group that they had begun.
      - ``+test=core_reset``, with a record and a group cut in mid-transfer
        and abandoned, and a tail that is sent on and taken as record 0
+
+Review of the ten-tile change
+=============================
+
+The size review raised the tile count from eight to ten and cut the hit
+return to one register per tile, so that the running hit's loop stays the
+32-cycle pass (see the specification, sections Two levels and Schedule and
+throughput). One reader who had no part in the change reviewed it, given the
+requirements and the changed specification, and worked cases through it.
+Each finding below was shown with a failing case, and the RTL or the flow
+now carries the fix. Rows 2 and 6 above give the eight-tile forms of the loop
+(4N) and of the reset stretch (4N + 4), which the change replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - The load word's hop field, the strip builder's burst counter and its
+       entry index were 3 bits wide. At N = 10 the burst end compares with
+       3'(9), which is 1, so a burst ends after two words and tiles 2 to 9
+       keep invalid shadows, and triangle 8 of a segment overwrites entry 0.
+       Widening the counter alone sends 16 words in the next burst, because
+       it runs on from 10 and wraps.
+     - high
+     - The hop field is $clog2(TILE_COUNT) = 4 bits, so the load word is
+       50 bits. The burst counter and the fill count take their widths from
+       the count, the burst count is cleared at the end of every burst, and
+       the whole fill count selects the entry. The tile is hardened again for
+       the wider load word.
+     - ``segments`` (run ``+test=strips,segments``), with hits on triangles 8 and 9 of a segment and
+       strips that end at every position of a ten-triangle segment, and the
+       triangle index of every hit checked against the model
+   * - 14
+     - With one return register per tile, a final hit tapped where tile 0's
+       hit return leaves the row reaches the tap at a + 52 after ray address
+       a, while the ray buffer's fixed lag of 32 + D still keeps the write
+       port free for a + 54. Rays accepted at a + 51 and a + 52 lose their
+       tag writes to the final hits, and later leave with an earlier batch's
+       tags.
+     - high
+     - The tap register takes the running hit behind the two U-turn
+       registers, where tile 0's running-hit input takes it, so the final
+       write comes 55 cycles after the ray address. The ray buffer's lag is
+       ``FINAL_LAG`` = ``LOOP_CYCLES`` + D, so the tap and the lag follow one
+       package constant.
+     - ``final_writes`` (run ``+test=short_batches,final_writes``), with rays offered in every cycle around the
+       final writes of a last pass while the other slot loads, and every tag
+       checked against the model
+   * - 15
+     - A single spine fed from the east end reaches tile 0's tap about 400 um
+       from the root. The wire alone adds about 70 ps, the slew into tile 0's
+       tree grows to about 0.29 ns, and the tiles' arrivals spread by 90 to
+       96 ps, for a skew of about 103 to 109 ps across tiles and top against
+       100 ps.
+     - medium
+     - A root buffer per clock in the east strip drives a trunk to a middle
+       buffer in the channel between tiles 4 and 5. The ``core_clk`` middle
+       buffer drives one strap both ways that taps every tile in order and
+       ends at the branch buffer west of tile 0, and the ``cfg_clk`` middle
+       buffer drives one strap west to its branch buffer. No net has a ring.
+       In the spine trial the tile clock pins spread by 35.4 ps at SS
+       (36.1 ps at FF), with at most 12.8 ps between neighbours.
+     - spine trial before routing (``make top-spine-trial``), and the
+       insertion delay and skew check across all ten tiles and the top
+       (``make check-clocks``)
+   * - 16
+     - At the ten-tile height of 146.88 um the bank row with 10 um pin
+       channels (four 16.72 um banks, halos and margins, 104.2 um) is
+       wider than the area rule's 103.55 um. It then sets the top region's
+       width, and the region starts under 52 %.
+     - medium
+     - The bank row's pin channels are 8 um, so the row is 100.2 um and the
+       area rule sets the width (103.68 um on the grid). The top region
+       starts at 51.8 % by the target check (52.1 % of its rows). The hold
+       buffers of the banks go into the narrower channels, and the routed
+       top keeps 1,817 hold buffers, 4.17 % of its cell area (layout of
+       3494ac5).
+     - floorplan and target checks (``make tile-check``,
+       ``make check-targets``), with the top region's start utilization at
+       51.8 %
+   * - 17
+     - The stretched reset was restated as 4N + 4 cycles, which is 44 at
+       N = 10, while the loop needs 3N + 2 + 4 = 36. The readies would stay
+       low eight cycles longer than the interface states, and an access in
+       the first cycle that it allows would be refused.
+     - low
+     - ``RESET_STRETCH`` = ``LOOP_CYCLES`` + 4 in the package, 36 cycles at
+       N = 10, and the ``core_reset`` counter is sized from it.
+     - ``reset_pulses`` and ``core_reset`` (run ``+test=core_reset,reset_pulses``), with a one-cycle core reset in mid-traffic at
+       N = 10 and an access in the first cycle after the stretched reset
+
+The same reading found the rest of the change sound: the loop of 2N + N + 2
+= 32 cycles, the first-pass bit with bubbles and repeated passes, the latency
+of 55 cycles behind the U-turn registers, the schedule (a segment walk of
+about 15 cycles and a 10-word burst in every 32-cycle pass, with the shadows
+loaded in time), the buffer occupancy at batches of about 225 cycles, the
+hold of a one-register return hop, whose data path gains about a tile width
+of wire, and the tile outline.

@@ -19,18 +19,22 @@ Two levels
 
 The design has two levels. ``tiu_tile`` is hardened once and placed
 ``TILE_COUNT`` times in one row, every copy in R0. ``tiu`` is the top, with its
-own feeder logic, the nine SRAM macros and the tile row. The plan started
-from about 25,000 cells per tile and 18,000 for the top's own logic, 218,000
-cells in all. The first full synthesis, with every register kept, gave 19,398
-cells per tile and 18,208 for the top (its strip head alone about 7,400), so
-the planned size is corrected to about 173,000 cells: 19,400 per tile and
-18,200 for the top. The 66-vertex clusters later took the top to 18,473
-cells. The tile outline follows the smaller tile (see `Floorplan`_).
+own feeder logic, the nine SRAM macros and the tile row.
 
-``TILE_COUNT`` (N) is 8. It is also the segment length, and it is the only
-count that meets the throughput target (see `Schedule and throughput`_). The
-requirements allow six to ten tiles after trial synthesis, but if the tile
-comes out larger than its estimate we change its planned size, not the count.
+``TILE_COUNT`` (N) is 10, and it is also the segment length. The plan started
+from eight tiles of about 25,000 cells and 18,000 cells of the top's own
+logic, 218,000 cells in all. The first full synthesis, with every register
+kept, gave 19,398 cells per tile and 18,208 for the top (its strip head alone
+about 7,400), and the 66-vertex clusters later took the top to 18,473 cells.
+With eight tiles the block came to 173,657 cells. The requirements accept six
+to ten tiles after trial synthesis, and ten is the count in that range that
+comes nearest the planned size, at about 212,500 cells. It also meets the
+throughput target (see `Schedule and throughput`_).
+
+Only the hit return had tied the design to eight tiles. With two return
+registers per tile the running hit's loop was 4N cycles, which equals the
+32-cycle pass at N = 8 alone. That was a choice of the design, not a
+requirement, and the hit return now has one register per tile.
 
 Top units
 ---------
@@ -69,8 +73,9 @@ Top units
        edge function. It stands in for the west neighbour of tile 0 and has
        the timing of a tile.
    * - ``hit_collector``
-     - Taps the running hits that come back out of tile 0, writes the final
-       ones into the hit memory, and drains a finished slot to the hit port.
+     - Taps the running hits where the top's U-turn hands them back to
+       tile 0, writes the final ones into the hit memory, and drains a
+       finished slot to the hit port.
    * - ``csr``
      - AXI4-Lite slave on ``cfg_clk``, with control, status, sticky errors,
        counters and identification.
@@ -97,8 +102,8 @@ Tile units
    * - ``tile_merge``
      - Merges the tile's result into the running hit in one cycle.
    * - ``tile_links``
-     - Holds the edge registers of every bundle, the shadow and active
-       triangle, and the load chain logic.
+     - Holds the edge registers of every bundle, the hit return register,
+       the shadow and active triangle, and the load chain logic.
 
 
 Clocks, resets and modes
@@ -133,13 +138,15 @@ not enter the tiles. The constraints name the clocks ``core_clk`` and
 ``cfg_clk`` at both levels.
 
 Both resets are synchronous and active low, and each domain can be reset
-alone. ``core_reset`` loads a 6-bit counter with 36 (4N + 4) while
+alone. ``core_reset`` loads a 6-bit counter with ``RESET_STRETCH`` while
 ``core_rst_n`` is low and counts it down afterwards, and the internal reset
 stays asserted until the count runs out. Inside the tile row the reset moves
-east through two registers per tile while hits move west on the return path,
-so a one-cycle reset would meet only every other return register. The stretch
-covers the whole round trip. The outcome of each reset at the ports is given
-in the TIU interface, section Resets.
+east through two registers per tile while hits move west through one, so a
+one-cycle reset would clear only one word in three on the return path. The
+stretch therefore covers a whole trip round the running-hit loop and the
+registers that lead into it, and ``RESET_STRETCH`` is ``LOOP_CYCLES`` + 4,
+which is 36 cycles at N = 10. Both constants are set in ``tiu_pkg``. The outcome of
+each reset at the ports is given in the TIU interface, section Resets.
 
 The two modes are ``func`` and ``shift``. Shift mode runs both clocks at
 250 MHz with ``scan_en`` high. Setup and hold are met at SS (0.63 V, 100 C),
@@ -152,59 +159,70 @@ Schedule and throughput
 A pass issues the 32 slots of the active batch on consecutive cycles, with
 bubbles for the slots beyond the batch's ray count. A ray reaches tile k two
 cycles after tile k - 1, and its running hit trails it by D cycles at every
-tile. After the last tile the hit turns back west through the hit return, two
-registers per tile, and at the west end of the row it is wired straight into
-tile 0's running-hit input. The round trip takes 2N cycles east and 2N
-cycles west, 4N in all, which at N = 8 is exactly the 32-cycle pass. A ray's running hit therefore
-meets the same ray in tile 0 on the next pass, and the top stores nothing
-between passes. Tile 0 ignores the incoming hit of a ray whose first-pass bit
-is set and clears the bit as it forwards the ray, so every tile is the same.
+tile. After the last tile the hit turns back west through the hit return, one
+register per tile, and at the west end of the row two U-turn registers in the
+top hand it to tile 0's running-hit input. The loop takes 2N cycles east, N
+cycles west and 2 in the U-turn, 3N + 2 in all, which at N = 10 is exactly
+the 32-cycle pass. A ray's running hit therefore meets the same ray in tile 0
+on the next pass, and the top stores nothing between passes. Tile 0 ignores
+the incoming hit of a ray whose first-pass bit is set and clears the bit as
+it forwards the ray, so every tile is the same.
 
-A pass can't be shorter than its 32 slots nor than the 4N loop, so it lasts
-max(32, 4N) cycles, and a batch runs one pass per segment of N triangles. For
-the target workload of 32 rays against one 64-triangle strip:
+The loop length is ``LOOP_CYCLES`` and the pass length ``PASS_SLOTS`` in
+``tiu_pkg``. An elaboration check in ``tiu`` stops any tile count whose loop
+differs from the pass, because a running hit that missed its ray would be
+merged into another ray.
+
+A pass can't be shorter than its 32 slots nor than the loop, so it lasts
+max(32, 3N + 2) cycles, and a batch runs one pass per segment of N
+triangles. With one return register per tile, any count up to ten can close
+its loop at 32 cycles with 32 - 3N U-turn registers, and the design has the
+two that N = 10 needs. For the target workload of 32 rays against one
+64-triangle strip, and with the synthesized sizes (19,400 cells per tile and
+18,500 for the top):
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 18 18 34
+   :widths: 10 18 14 16 42
 
    * - N
-     - pass (cycles)
+     - block cells
      - segments
      - batch (cycles)
      - against 272
    * - 6
-     - 32
+     - 134,900
      - 11
      - 352
      - fails
    * - 7
-     - 32
+     - 154,300
      - 10
      - 320
      - fails
    * - 8
-     - 32
+     - 173,700
      - 8
      - 256
-     - meets, 16 cycles to spare
+     - meets
    * - 9
-     - 36
+     - 193,100
      - 8
-     - 288
-     - fails
+     - 256
+     - meets
    * - 10
-     - 40
+     - 212,500
      - 7
-     - 280
-     - fails
+     - 224
+     - meets, and nearest the planned 218,000 cells
 
-The 256 cycles hold only if fill, decode, ray loading and hit draining all
+A batch of seven passes takes 224 cycles, about 225 from one batch to the
+next, and this holds only if fill, decode, ray loading and hit draining all
 overlap the passes. Every buffer on the way is doubled (record banks, vertex
 buffers, ray slots, the tiles' shadow triangles and the strip head's lead
-vertices), so each copy may be held for two batch times, 512 cycles. For the
-workload record (one plain strip over 66 vertices) the copies are held as
-follows:
+vertices), so each copy may be held for two batch times, about 450 cycles.
+For the workload record (one plain strip over 66 vertices) the copies are
+held as follows:
 
 .. list-table::
    :header-rows: 1
@@ -219,18 +237,18 @@ follows:
      - about 20 + 110
    * - vertex buffer
      - decode plus the passes of its batches
-     - about 140 + 256
+     - about 140 + 224
    * - ray slot
      - loading, passes, the last hit's latency and the drain
-     - 32 + 256 + 55 + 32
+     - 32 + 224 + 55 + 32
 
-All stay below 512. Only a record near the 256-beat maximum breaks the
+All stay below 450. Only a record near the 256-beat maximum breaks the
 overlap, since it takes about 256 cycles to fill and as many to decode, and
 such records slow the stream without harming its results.
 
 The workload run of the testbench measures the figure (``+test=workload``,
 printed as ``FIGURE batch_cycles``). The goal ``bench_batch_cycles`` is at
-most 272.
+most 272, and the run gives 225 cycles at N = 10 (bench of d61b659).
 
 
 Latency
@@ -253,18 +271,19 @@ Latency
      - running hit in-edge, in every tile
      - D
    * - last tile merge
-     - its hit out-edge, the east U-turn and its return in-edge
+     - its hit out-edge, the east U-turn and its hit return register
      - 2
-   * - last tile return in-edge
-     - tile 0 return out-edge and the top's tap register
-     - 2N
+   * - last tile hit return register
+     - tile 0 hit return register, the two U-turn registers and the tap
+       register
+     - N + 2
    * - tap register
      - hit memory write
      - 1
 
-Ray read to hit write therefore takes 4N + 5 + D cycles. The requirement of at
-most 60 cycles bounds D at 23. The tile has D = 18, so the latency is 55
-cycles.
+Ray read to hit write therefore takes 3N + 7 + D cycles. At N = 10 the
+requirement of at most 60 cycles bounds D at 23. The tile has D = 18, so the
+latency is 55 cycles.
 
 
 Tile pipeline
@@ -311,12 +330,18 @@ triangle carries this choice, and it is 0 for the last triangle of a strip.
 Bundles
 -------
 
-Every signal between two tiles, or between the top and a tile, runs from an
-out-edge register through one port buffer, a pin, the channel, a pin and a
-second port buffer into an in-edge register. There is no other logic in a
-hop. In the RTL every tile input goes straight into a register and every
-output comes straight from one, and the flow inserts the port buffers.
-``scan_en`` is the one signal that is only buffered.
+Every signal between two tiles, or between the top and a tile, runs from a
+register through one port buffer, a pin, the channel, a pin and a second port
+buffer into a register. There is no other logic in a hop. In the RTL every
+tile input goes straight into a register and every output comes straight from
+one, and the flow inserts the port buffers. ``scan_en`` is the one signal
+that is only buffered.
+
+The forward bundles and the scan return have an in-edge and an out-edge
+register in every tile. The hit return has a single register per tile, which
+captures the hop from the east neighbour and launches the hop to the west
+neighbour, so each hit return hop also crosses about one tile width of wire
+inside the two tiles.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +369,7 @@ output comes straight from one, and the flow inserts the port buffers.
      - in-edge and out-edge
    * - segment load chain
      - west to east
-     - 49
+     - 50
      - in-edge and out-edge
    * - reset
      - west to east
@@ -361,7 +386,7 @@ output comes straight from one, and the flow inserts the port buffers.
    * - hit return
      - east to west
      - 36
-     - two
+     - one
    * - ``scan_en``
      - west to east
      - 1
@@ -376,15 +401,23 @@ which travels down its pipeline to stage D.
 Segment loads
 -------------
 
-A load word carries a hop count, a vertex, a triangle index, a valid bit for
-the triangle and its ``sel``. A tile takes a word whose hop count is 0 into its
-shadow register and forwards the others with the count decremented, so no
-tile needs a position pin. The strip builder sends N words per segment, one
-for each tile. The strip builder collects a segment in an 8-entry buffer and
-sends its N words in one burst of N cycles, only once the pass-start ray of
-the running pass is in the issue register. Since the words travel at the
-ray's pace, they reach every tile at least two cycles after that ray and
-before the pass-start ray of the next pass.
+A load word carries a valid bit, a hop count, a vertex (36 bits), a triangle
+index (7 bits), a valid bit for the triangle and its ``sel``, 50 bits at
+N = 10. A tile takes a word whose hop count is 0 into its shadow register and
+forwards the others with the count decremented, so no tile needs a position
+pin. The strip builder sends N words per segment, one for each tile.
+
+The strip builder collects a segment in a buffer of N entries. Its fill count
+runs from 0 to N, and the whole count selects the entry that the next
+triangle goes into. Once the buffer is full, a burst counter runs from 0 to
+N - 1 and sends entry k with hop count k, so tile k takes it, and the counter
+is cleared at the end of the burst. The hop count and the burst counter are
+``HOP_W`` = $clog2(N) bits wide and the fill count ``FILL_W`` =
+$clog2(N + 1) bits, both 4 at N = 10 and both set in ``tiu_pkg``. A burst of
+N cycles starts only once the pass-start ray of the running pass is in the
+issue register. Since the words travel at the ray's pace, they reach every
+tile at least two cycles after that ray and before the pass-start ray of the
+next pass.
 
 When the next segment is not ready at the end of a pass (a cluster whose
 strips restart many times can make the strip builder late), the pass
@@ -417,10 +450,21 @@ Top timing
 With a the cycle in which the pass sequencer presents the ray memory address
 ({slot, index}), the memory data comes out at a + 1, the issue register
 (strip head stage 0) loads at a + 2, the top's ray out-edge register at a + 3
-and tile 0's ray in-edge register at a + 4. At the west end tile 0's hit
-return output is wired straight to its running-hit input and to the hit
-collector's tap register, which writes the hit memory one cycle later. At the
-east end the top wires tile 7's running-hit output to its hit return input.
+and tile 0's ray in-edge register at a + 4. At the east end the top wires
+tile 9's running-hit output straight to its hit return input, in the east
+strip. At the west end tile 0's hit return output goes through the two U-turn
+registers (``turn`` and ``loop`` in ``tiu``), and the second drives both tile
+0's running-hit input and the hit collector's tap register. For a ray read at
+a in its last pass, the tap register takes the final hit at a + 54, which is
+``LOOP_CYCLES`` + D + 2 cycles after the ray is in the issue register, and
+writes the hit memory one cycle later.
+
+The ray buffer shares the hit memory's write port with the final hits, which
+win. It delays every last-pass ray in the issue register by ``FINAL_LAG`` =
+``LOOP_CYCLES`` + D = 50 cycles to predict the final writes, and drops
+``ray_ready`` in the cycle before each one, so that no tag write meets a
+final write. The tap and the lag both follow ``LOOP_CYCLES``, so they stay
+aligned.
 
 
 Memories
@@ -494,97 +538,180 @@ per input pin.
 Floorplan
 =========
 
-The floorplan starts from a first estimate of 0.11 um2 per placed cell. All
-sizes below are derived from it and from the macro sizes, and the floorplan
-scripts set the final values.
+This is the ten-tile floorplan. Its sizes follow from the ten-tile synthesis
+and the macro sizes as derived below, and the floorplan scripts compute them
+from the netlists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 22 30 48
 
    * - region
      - size (um)
      - contents
    * - die
-     - about 410 x 140
-     - three times wider than tall
+     - 513.648 x 146.88
+     - 75,445 um2, 3.50 times wider than tall
    * - top region (west)
-     - about 95 to 100 x 138
-     - the nine macros and the top's own logic
-   * - tile 0 to 7
-     - about 34 x 138 each, R0
+     - 103.68 x 146.88
+     - the nine macros and the top's own logic, 52.1 % utilization at the
+       start
+   * - tiles 0 to 9
+     - 35.856 x 146.88 each, R0
      - 58 % utilization at the start
    * - channels
-     - 4, at most 8
-     - straight wires between facing pins, and the west U-turn
+     - 4.32, and 7.776 between tiles 4 and 5
+     - straight wires between facing pins, and the middle clock buffers in
+       the wider channel
    * - east strip
-     - about 10 wide
+     - 9.072
      - clock root buffers and the east U-turn
 
-Tile. 25,000 cells take about 2,750 um2, and at 58 % they need 4,740 um2. At
-the full core height of 138 um this is 34.4 um, so we take 34 um, which gives
-4,692 um2 and 58.6 %. The tile is 4.1 times taller than wide.
+Height. The tiles are full height, so the tile sets the height of the die.
+At 512 rows (138.24 um) ten tiles would need a die about 542 um wide, 3.9
+times its height, and we keep the die within 3.5 times its height. The tile
+is therefore 544 rows of 0.27 um, 146.88 um, which also lies on the M4 and M6
+pitches (0.048 and 0.064 um).
 
-Top region. The four record banks take 4 x 16.72 x 84 = 5,618 um2 and the
-five 64x64 macros 5 x 8.36 x 28 = 1,170 um2, 6,788 um2 in all. A 2 um halo
-round every macro adds up to 2,483 um2 where halos don't overlap. The 18,000
-cells of the top take about 1,980 um2 and need 3,808 um2 at 52 %, so the
-region needs 6,788 + 2,483 + 3,808 = 13,079 um2, or 94.8 um at 138 um height.
-We plan about 95 um. At a full 100 um the same cells would start near 44 %.
+Tile. The ten-tile synthesis gives the tile 2,763 um2 of cells. The rows
+below the 4.32 um clock corridor and above the 0.54 um margin at the south
+edge are 142.02 um tall, and at 58 % the cells need 2,763 / 0.58 / 142.02 =
+33.54 um of them. With 1.08 um of margin on each side this is 35.70 um,
+rounded up to 35.856 um, a multiple of the 0.432 um site and M5 pitch. The
+tile is 35.856 x 146.88 um, 5,266 um2 against the outline goal of 5,500 um2,
+and 4.1 times taller than wide. After the rounding it starts at 57.7 %.
 
-The record banks are 84 um tall, which does not fit in half of the 138 um
-height, so they stand along the south edge (y about 2 to 86 um) as two
-mirrored pairs with their pin edges facing a shared channel. The five 64x64
-macros sit above them, towards tile 0, with the logic between.
+Top region. The top's own cells take 2,813 um2 and need 5,410 um2 at 52 %.
+The nine macros with a 2.16 um halo on every side take 9,482 um2 (four banks
+of 21.04 x 88.32 um and five 64x64 macros of 12.68 x 32.32 um). Over the
+146.88 um height, with one halo more for the row cut west of tile 0, the area
+rule gives (5,410 + 9,482) / 146.88 + 2.16 = 103.55 um, or 103.68 um on the
+0.432 um grid. The bank row needs a 5 um margin at the west edge, four banks
+of 16.72 um, two 8 um pin channels, 4.32 um between the pairs and an 8 um
+margin at the east end, 100.2 um, and the row of 64x64 macros needs 79.8 um,
+so the area rule sets the width. The region starts at 52.1 % (2,813 um2 of
+cells on 5,400 um2 of rows outside the macros and their halos). Wider pin
+channels would let the bank row set the width and start the region under
+52 %, so the channels are sized to the area rule.
 
-Die. The width adds up as the top region (95 um), eight tiles (8 x 34 =
-272 um), eight 4 um channels (32 um, one west of each tile) and the east strip
-(10 um), 409 um in all. The height is the 138 um core and a margin of 1 um at
-the north and south edges. The die is 2.9 times wider than tall.
+The record banks are 84 um tall, which does not fit in half of the height, so
+they stand along the south edge (y about 2 to 86 um) as two mirrored pairs
+with their pin edges facing a shared channel, which also takes their hold
+buffers. The five 64x64 macros sit above them, towards tile 0, with the logic
+between.
 
-Pins. Every tile edge carries 334 input and 44 output pins on the west side
+Die. Each tile but the last is followed by a 4.32 um channel, which gives a
+tile pitch of 40.176 um on the 0.432 um grid. The channel between tiles 4 and
+5 holds the middle clock buffers (see `Clock distribution`_) and is 7.776 um,
+the widest on the grid within the 8 um limit. The row ends at 103.68 +
+8 x 40.176 + 43.632 + 35.856 = 504.576 um (eight tiles at the pitch, tile 4
+with the middle channel, and tile 9), and an east strip of at least 9 um,
+9.072 um on the grid, brings the die to 513.648 x 146.88 um. That is
+75,445 um2 against the outline goal of 78,000 um2, and 3.50 times wider than
+tall (3.497).
+
+Pins. Every tile edge carries 335 input and 44 output pins on the west side
 (ray, running hit, vertices, edge, load, reset, scan and ``scan_en`` in, hit
-return and scan return out) and the mirror set on the east side. The 378 pins
-of an edge lie on M4 and M6 over a 138 um edge, which has about 2,870 M4
-tracks (48 nm pitch) and 2,150 M6 tracks (64 nm pitch), so they have room at a
-spacing of several tracks.
-Every forward pin on the east edge is on the layer and track of its west twin,
-so a channel wire is straight. The west U-turn (36 wires from tile 0's hit
-return outputs back to its running-hit inputs) needs about 36 vertical tracks,
-under 2 um at the 48 nm pitch of M5, and fits in the 4 um channel.
-
-As built, the sizes follow the first synthesis rather than the estimate. The
-tile's 19,398 cells take 2,769 um2 (0.143 um2 a cell, since every register is
-kept and the registers are large). At 58 % over the 133.4 um of rows below the
-4.32 um clock corridor they need 35.8 um, and with 1.08 um of margin on each
-side the tile is 38.016 um wide, a multiple of the 0.432 um site and M5 pitch.
-Its height is 138.24 um, 512 rows, which also lies on the M4 and M6 pitches.
-The top region is 103.68 um wide: the area rule above gives about 104 um for
-the top's 2,400 um2 of cells, and the four record banks with their pin channels
-need about the same side by side. Each tile follows a 4.32 um channel, so the
-tile pitch is 42.336 um, and the east strip is 10.368 um. The die is then
-103.68 + 8 x 42.336 + 10.368 = 452.736 um wide and 138.24 um tall, 3.3 times
-wider than tall.
+return and scan return out) and the mirror set on the east side. The 379 pins
+of an edge lie on M4 and M6 below the corridor, where the edge has about
+2,970 M4 tracks (48 nm pitch) and 2,230 M6 tracks (64 nm pitch), so they have
+room at a spacing of several tracks. Every forward pin on the east edge is on
+the layer and track of its west twin, so a channel wire is straight. The
+floorplan finds 3,411 facing pin pairs (379 in each of the nine channels),
+with a worst offset of 0.000 um. The west U-turn takes the 36 hit return
+wires from tile 0's west edge to the two U-turn registers in the top region
+and back to tile 0's running-hit inputs, and the east U-turn is 36 wires in
+the east strip.
 
 The fill pins are on the south part of the west edge, near the record banks.
 The ray, hit, register and scan pins are on the north part.
 
 Tiles route M1 to M6 and offer supply straps on M6. The top routes M1 to M7,
-with the clock spines on M6 in the corridors. M8 and M9 carry power.
+with the clock spines on M6 in the corridor. M8 and M9 carry power.
 
 
 Clock distribution
 ==================
 
 Both clocks enter at the northeast corner, at the end of the core's clock
-spine. Root buffers in the east strip drive two spines, one per clock, that
-the top routes west over the whole row on wide M6 (0.544 um, the first width
-of M6's width table at or above 0.5 um), through a corridor
-near the north edge that every tile keeps free of its own wiring and supply.
-Each tile has one ``core_clk`` input pin at the corridor, and it feeds the root
-buffer of the tile's own tree. The layout of that tree is the same in every
-tile, so the tile trees match. The top's trees start at the west end of the
-spines and are balanced to the tiles' insertion delay.
+spine. The top carries them over the tile row on M6, in a corridor 4.32 um
+deep along the north edge that every tile keeps free of its own wiring and
+supply. Every strap there is 0.544 um wide, the widest entry of M6's width
+table.
+
+A root buffer (``BUFx16f``) per clock in the east strip drives a trunk west
+along the corridor to a middle buffer (``BUFx16f``), placed in the corridor
+band of the middle channel. The ``core_clk`` middle buffer drives
+the row strap, which runs both ways from the middle of the row, taps every
+tile's clock pin in order and ends at the ``core_clk`` branch buffer west of
+tile 0. The ``cfg_clk`` middle buffer drives a strap west to its own branch
+buffer. No tile is then farther than half the row from a buffer, and
+neighbouring tiles differ only by the wire between their taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 38
+
+   * - net
+     - depth (um)
+     - driver
+     - loads
+   * - ``core_clk_spine``
+     - 0.752
+     - ``core_clk_root``
+     - ``core_clk_middle``
+   * - ``cfg_clk_spine``
+     - 1.584
+     - ``cfg_clk_root``
+     - ``cfg_clk_middle``
+   * - ``core_clk_row``
+     - 2.416
+     - ``core_clk_middle``
+     - the clock pins of tiles 0 to 9, ``core_clk_branch``
+   * - ``cfg_clk_row``
+     - 3.248
+     - ``cfg_clk_middle``
+     - ``cfg_clk_branch``
+
+The depth is that of the strap's centre below the die edge, taken to the
+nearest M6 track. Every net is a single strap without a ring, because the
+sign-off extraction keeps only one path of a ring of wire and prices M6 at
+its minimum width (11.9 ohm/um) whatever the drawn width. The router keeps
+only wire that lies between pins, so every buffer pin reaches its strap by a
+drawn stack to M4 and an M5 riser.
+
+Each tile has one ``core_clk`` input pin at the corridor, and it feeds the
+root buffer of the tile's own tree. The layout of that tree is the same in
+every tile, so the tile trees match. ``cfg_clk`` does not enter the tiles.
+The top's trees start at the branch buffers (``BUFx12f``), and trunk
+buffers, where needed, bring them up to the tiles' insertion delay.
+
+Before routing, the spine trial (``make top-spine-trial``) extracts the drawn
+spines of the clock stage with the kit's rules and times the tile clock pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - spine trial
+     - SS
+     - FF
+   * - tile clock pins
+     - 125.7 ps (tile 5) to 161.1 ps (tile 0)
+     - 87.9 ps (tile 5) to 124.1 ps (tile 0)
+   * - spread across the tiles
+     - 35.4 ps
+     - 36.1 ps
+   * - largest step between neighbours
+     - 12.8 ps
+     - 13.0 ps
+   * - slew at the tile clock pins
+     - 84 to 160 ps
+     - 60 to 154 ps
+
+The arrivals rise from the middle outwards, in order along each half. With
+the tile's own tree (197.6 ps at SS) the tile registers sit at about 323 to
+359 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -599,32 +726,47 @@ spines and are balanced to the tiles' insertion delay.
    * - skew, across tiles and top
      - at most 100 ps
      - requirement
-   * - spine, neighbouring taps
-     - about 4 ps
-     - 0.5 um M6, estimate
-   * - spine, first tap to last
-     - about 30 ps
-     - seven steps of at most 4 ps and the step to the top, estimate
+   * - spine, across the tile clock pins
+     - 35.4 ps
+     - spine trial at SS
    * - tile trees and top balance
-     - about 70 ps
+     - about 65 ps
      - what is left of the 100 ps
 
-A minimum-width spine (11.9 ohm/um, 0.18 fF/um) would differ by about 22 ps
-between neighbouring taps near the root. A spine with a buffer in every tile
-would add 15 to 40 ps per tile, and across 8 tiles it would use the whole
-skew budget. That is why the spines are top nets on wide metal.
+After routing, the flat clock check (``make check-clocks``) gives an
+insertion delay of 398.0 ps and a skew across tiles and top of 59.5 ps at SS, on
+the layout of 3494ac5 timed with the sign-off parasitics of both levels. The
+tiles' mean arrivals lie between 347.2 ps (tile 5) and 390.1 ps (tile 0).
+
+A single spine fed from the east end would put tile 0's tap about 400 um from
+the root. Its wire alone would add about 70 ps, and the slew into tile 0's
+tree would reach about 0.29 ns and slow that tree as well, for a skew over
+100 ps. Straps that tap alternate tiles would leave a whole strap's
+difference between neighbours, which the hops pay in hold, and a buffer per
+tile on the spine would add 15 to 40 ps per tile. That is why one strap taps
+the tiles in order from the middle of the row.
 
 
 Power grid
 ==========
 
 The top builds the grid on M7, M8 and M9 over the whole die, with macro grids
-over the SRAMs, and connects to the tiles' M6 straps. The requirement allows
-3 % static IR drop per rail. The drops of the two levels add, so each level
-gets 1.5 % (about 10 mV at the 0.7 V nominal supply). The macros are taken at
-7 mW for each 256x128 and 3 mW for each 64x64, 43 mW in the top region, and
-the logic at the activity of the testbench's workload run. Because of the
-macro models, the IR drop figures are estimates.
+over the SRAMs, and connects to the tiles' M6 straps. Rails with M5 and M6
+straps serve the top region, the middle channel and the east strip. The top's
+M6 straps come in pairs at the tile's own heights (offset 1.053 um, 0.096 um
+apart, pitch 5.4 um), so that the tile pins on M6, which keep clear of the
+tile's straps, also keep clear of the top's straps in the middle channel. The
+grid keeps a halo of half a channel round each tile, so the 4.32 um channels
+carry signal wires only. On both sides of the middle channel the halo is
+0.54 um, so that both nets' M7 straps cross its rails and straps, which
+supply the middle clock buffers.
+
+The requirement allows 3 % static IR drop per rail. The drops of the two
+levels add, so each level gets 1.5 % (about 10 mV at the 0.7 V nominal
+supply). The macros are taken at 7 mW for each 256x128 and 3 mW for each
+64x64, 43 mW in the top region, and the logic at the activity of the
+testbench's workload run. Because of the macro models, the IR drop figures
+are estimates.
 
 
 Scan
@@ -636,13 +778,14 @@ Every flip-flop is a scan flip-flop, and every tile's clock gates take
 
 Chain c (0 to 7) starts at ``scan_in[c]`` with a share of the top's
 ``core_clk`` flip-flops, enters tile 0 on its west edge and passes the tiles
-in series, one segment per tile. At the east end the top wires tile 7's scan
+in series, one segment per tile. At the east end the top wires tile 9's scan
 output into its scan return input, and the chain comes back west through two
 return registers per tile to ``scan_out[c]``. Chain 8 holds the ``cfg_clk``
-flip-flops of the top between ``scan_in[8]`` and ``scan_out[8]``. The scan
-return has two registers per tile for the same hold reason as the hit return.
-``scan_en`` reaches the tiles through buffers only, since it is static in both
-timed modes.
+flip-flops of the top between ``scan_in[8]`` and ``scan_out[8]``. Only the
+hit return's length is tied to the pass, so the scan return keeps two
+registers per tile, and each of its hops runs from an out-edge to an in-edge
+register like the forward bundles. ``scan_en`` reaches the tiles through
+buffers only, since it is static in both timed modes.
 
 
 Timing at the ports
@@ -706,20 +849,31 @@ Risks
      - answer
    * - The clock root is far from the top's SRAMs, so the forward chain
        loses setup to skew.
-     - The forward bundles run towards the root, so each hop's capture clock
-       is a few ps earlier than its launch clock. A hop has no logic, only two
-       port buffers and a straight wire, so it has nearly the whole cycle. The
-       top's trees are balanced to the tiles, which gives the SRAM paths the
-       same clock as any other path. An early SRAM clock was dropped to keep
-       the skew target.
+     - The clock reaches the top through the row strap and the branch buffer
+       west of tile 0, and the top's trees are balanced to the tiles, which
+       gives the SRAM paths the same clock as any other path. In the west
+       half of the row each tile's clock is later than its east neighbour's,
+       so the forward hops there lose setup by up to one neighbour step
+       (12.8 ps in the spine trial). A hop has no logic, only two port
+       buffers and a straight wire, so it has nearly the whole cycle. An
+       early SRAM clock was dropped to keep the skew target.
    * - The hit return runs away from the root and fights hold on every
        channel hop.
-     - Every hop has its own out-edge and in-edge register, so the same
-       register never launches and captures in identical tiles, and the two
-       port buffers give it delay. The wide spine keeps neighbouring taps
-       within about 4 ps. The flat timing script checks hold at FF on every
-       hop, the returns included. If a hop still falls short, offsetting the
-       edge registers' clocks is the fallback, paid from the skew budget.
+     - In the west half of the row the hit and scan returns, which run west,
+       lose hold by up to one neighbour step (12.8 ps at SS and 13.0 ps at FF
+       in the spine trial), and in the east half the forward bundles do. The
+       row strap taps the tiles in order, so no hop sees more than one step.
+       A hit return hop runs between the same register of two identical
+       tiles, so only that step and its data path count, and its data path
+       holds two port buffers and about one tile width of wire. The flat
+       timing check (``make check-flat-timing``) covers hold at FF on every
+       hop class. On the layout of 3494ac5 the worst are +22.1 ps tile to
+       tile (tile 5 to 6), +31.4 ps on the hit return and +21.3 ps on the
+       scan return (both tile 4 to 3), +17.2 ps from the top to tile 0, and
+       +14.3 ps on the scan chain hop from tile 5 to 6 in shift mode, the
+       steps next to the middle of the spine.
+       If a hop still falls short, offsetting the edge registers' clocks is
+       the fallback, paid from the skew budget.
    * - The merge (20-bit compare, tie-break, 27-bit select) is fixed to one
        cycle.
      - Every operand of the merge is in a register at stage D, and the two
@@ -730,8 +884,15 @@ Risks
    * - A late ray of a pass could see the next segment's triangle.
      - Only the vertex switches when the first ray of a pass arrives. The
        triangle index, its valid bit and ``sel`` travel with every ray.
+   * - A tile count whose running-hit loop misses the pass would merge hits
+       into the wrong rays.
+     - ``LOOP_CYCLES`` in ``tiu_pkg`` gives the loop, and elaboration stops
+       when it differs from ``PASS_SLOTS``. The ray buffer's ``FINAL_LAG``
+       and the reset stretch follow from the same constant.
    * - A reset could miss hits on the return path.
-     - The internal core reset is stretched to 4N + 4 cycles.
+     - The internal core reset is stretched to ``RESET_STRETCH`` =
+       ``LOOP_CYCLES`` + 4 = 36 cycles, a trip round the loop and four
+       cycles more.
    * - Records near 256 beats take about 256 cycles to decode.
      - They slow the stream but do not change its results. The workload
        records are short.
@@ -790,6 +951,15 @@ record with the model and runs the following cases:
        triangles with every magnitude of det from 1 to 64, random shapes, and
        mantissas next to a truncation step of the reciprocal, with t near
        tmax
+   * - ``segments`` (run ``+test=strips,segments``)
+     - hits on triangles 8 and 9 of a segment, and strips that end at every
+       position of a ten-triangle segment
+   * - ``final_writes`` (run ``+test=short_batches,final_writes``)
+     - rays offered in every cycle around the final writes of a last pass
+       while the other slot loads, with every tag checked against the model
+   * - ``reset_pulses`` and ``core_reset`` (run ``+test=core_reset,reset_pulses``)
+     - a one-cycle core reset in mid-traffic, then an access in the first
+       cycle after the 36-cycle stretch
 
 A plusarg may name several tests, which then run in turn. The sign-off command
 takes at most twelve runs, so ``+test=registers,status`` is one of them.
@@ -800,6 +970,8 @@ offsets (the floorplan check), insertion delay and skew across tiles and top,
 flat timing of the tile-to-tile and feedthrough paths at SS and FF, the SLVT
 share, the hold buffer area, a scan shift simulation through every chain, and
 a four-state simulation in which no control output is unknown after reset.
+Before routing, the spine trial times the drawn clock spines (see
+`Clock distribution`_).
 
 RTL freeze
 ----------
@@ -810,7 +982,20 @@ levels. A second review of the plan then showed that a plain 64-triangle
 strip did not fit one cluster, so the top's decoder and strip builder were
 reopened for clusters of 66 vertices, together with a one-hot window select
 in the decoder that the top's placement timing asked for. The tile RTL did not
-change, and the RTL is frozen again at 839bd29. Coverage runs in CI with the other function checks. A later change to
-the RTL needs a reason from a report, a review or a failing test, and is made
-as an ECO: a patch in ``eco/`` that make applies to a copy, with its own
-sign-off configuration.
+change, and the RTL was frozen again at 839bd29.
+
+The size review reopened the freeze. The first synthesis put the block at
+173,657 cells with eight tiles against the planned 218,000, and the
+requirements accept six to ten tiles after trial synthesis, so the count was
+raised to ten (see `Two levels`_). The block had not been released, so the
+change was made in place and not as an ECO. The RTL change is commit
+b009682: ten tiles, one hit return register per tile with the two U-turn
+registers in the top, load word fields sized from the count, the final
+writes tapped behind the U-turn registers, and ``FINAL_LAG`` and
+``RESET_STRETCH`` derived from ``LOOP_CYCLES``. The RTL is frozen again at
+b009682, and release 1.0 is built from it.
+
+Coverage runs in CI with the other function checks. A later change to the RTL
+needs a reason from a report, a review or a failing test, and is made as an
+ECO: a patch in ``eco/`` that make applies to a copy, with its own sign-off
+configuration.
