@@ -13,8 +13,8 @@ tiu,setup_slack_ns,0.022953
 tiu,synth_cells,18473
 tiu,timed_endpoints,25504
 tiu,wire_length_um,239693
-tiu_tile,bench_batch_cycles,257
-tiu_tile,bench_cycles,5521
+tiu_tile,bench_batch_cycles,225
+tiu_tile,bench_cycles,4886
 tiu_tile,cell_area_um2,3305.69
 tiu_tile,core_area_um2,4782.47
 tiu_tile,die_area_um2,5255.33
@@ -22,7 +22,7 @@ tiu_tile,excepted_endpoints,0
 tiu_tile,exceptions,2
 tiu_tile,hold_slack_ns,0.009912
 tiu_tile,period_ns,0.833
-tiu_tile,power_mw,17.8052
+tiu_tile,power_mw,17.3529
 tiu_tile,setup_slack_ns,0.033099
 tiu_tile,synth_cells,19398
 tiu_tile,timed_endpoints,14468
