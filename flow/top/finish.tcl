@@ -16,6 +16,12 @@ report_checks -path_delay max -format slack_only -digits 1
 set ::clock_tree_built 1
 read_constraints $::env(TOP_SDC)
 
+# Fillers
+# The blockages that kept logic out of the channels go first, so that the middle channel's rows
+# are filled too and the wells of its clock buffers reach the end caps.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_cells
 global_connect
 check_legal
