@@ -1,18 +1,18 @@
 name,figure,value
-tiu,bench_batch_cycles,257
-tiu,bench_cycles,5521
-tiu,cell_area_um2,3570.96
-tiu,core_area_um2,62705.7
-tiu,die_area_um2,62705.7
+tiu,bench_batch_cycles,225
+tiu,bench_cycles,4886
+tiu,cell_area_um2,3626.4
+tiu,core_area_um2,75444.6
+tiu,die_area_um2,75444.6
 tiu,excepted_endpoints,0
 tiu,exceptions,2
-tiu,hold_slack_ns,0.003668
+tiu,hold_slack_ns,0.003864
 tiu,period_ns,0.833
-tiu,power_mw,246.909
-tiu,setup_slack_ns,0.022953
-tiu,synth_cells,18473
-tiu,timed_endpoints,25504
-tiu,wire_length_um,239693
+tiu,power_mw,278.421
+tiu,setup_slack_ns,0.033253
+tiu,synth_cells,19265
+tiu,timed_endpoints,27652
+tiu,wire_length_um,254617
 tiu_tile,bench_batch_cycles,225
 tiu_tile,bench_cycles,4886
 tiu_tile,cell_area_um2,3305.69
