@@ -2,69 +2,149 @@
 Integration notes
 =================
 
-These notes are for the engineer who places the TIU in the ray-tracing core.
-The block is delivered as the top's GDS and netlists, and, for the one
-hardened partition inside it, the tile's GDS, LEF and one Liberty view per
-corner. What the block does at its ports is in the TIU interface; how it is
+The TIU is one hard block for the ray-tracing core. Its top holds the feeder
+logic and the nine SRAM macros at the west end, and a row of ten identical
+hardened tiles (``tiu_tile``) to the east of them. The core gets the top's GDS
+and netlists, with its parasitics and constraints, and for the tile its GDS,
+abstract, netlist and one Liberty view per corner. The top has no abstract or
+timing model of its own, so the core times it as a netlist: ``tiu.v`` with its
+parasitics, the tile's Liberty for each tile instance and the kit's SRAM
+views. What the block does at its ports is in the TIU interface, and how it is
 built is in the TIU specification.
 
 
-Views
-=====
+Outline, orientation and keep-outs
+==================================
 
-``make views`` builds every hand-off view from the checkout. They land under
-``build/`` and are never committed.
+The block is a rectangle of
+513.648 x 146.880 um (75,445 um2), 3.50 times wider than tall.
+From west to east it holds the top region with the
+SRAMs, tiles 0 to 9, each with a channel of 4.32 um
+on its west side, and a narrow east strip with the clock root buffers and the
+east U-turn of the running hit. The channel between tiles 4 and 5 is wider
+(7.776 um) because it
+also holds the middle clock buffers. The tiles are placed R0 and are
+35.856 x 146.880 um each.
+
+The block is placed in R0, the orientation in which it was signed off. Its
+clock pins must then face the end of the core's clock spine at the northeast
+corner, and every other port faces west.
+
+The block uses every metal layer over its whole outline. Signals and the
+clock spines run on M1 to M7 (the tiles keep to M1 to M6), and the supply grid
+is built on M7, M8 and M9. The core must therefore keep its own cells and
+wiring off the outline on all layers, and reaches the block only at its edge
+pins and its M9 supply straps.
+
+
+Pins
+====
+
+Every signal port sits on the west edge on M4. The fill port takes the south
+half of the edge, next to the record banks, and the other ports take the
+north half. The two clocks enter on the east edge on M4, just below the north
+clock corridor at the northeast corner
+(``core_clk`` at y = 141.564 um and ``cfg_clk`` at y = 140.556 um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 14 34 10 18 10 14
 
-   * - view
-     - file
-     - made by
-   * - top GDS (tiles merged in)
-     - ``build/tiu/6_final.gds``
-     - top finish stage
-   * - top netlist
-     - ``build/tiu/6_final.v``
-     - top finish stage
-   * - top DEF
-     - ``build/tiu/6_final.def``
-     - top finish stage
-   * - top parasitics (SS, FF)
-     - ``build/signoff/tiu/parasitics/*.spef``
-     - the sign-off run's own extraction
-   * - top constraints
-     - ``constraints/tiu.sdc`` (func), ``constraints/tiu_shift.sdc`` (shift)
-     - committed
-   * - tile GDS, LEF
-     - ``build/tiu_tile/6_final.gds``, ``build/tiu_tile/tiu_tile.lef``
-     - tile finish and views stages
-   * - tile Liberty
-     - ``build/tiu_tile/views/tiu_tile_{SS,TT,FF}.lib``
-     - one session per corner, from constraints without the port driver
-   * - tile netlist and parasitics
-     - ``build/tiu_tile/6_final.v``, ``build/signoff/tiu_tile/parasitics/*.spef``
-     - tile finish stage and its sign-off run
+   * - interface
+     - ports
+     - in / out
+     - side
+     - clock
+     - outside budget
+   * - clocks
+     - ``core_clk``, ``cfg_clk``
+     - 2 / 0
+     - east, northeast corner
+     -
+     -
+   * - fill
+     - ``fill_valid``, ``fill_last``, ``fill_data[255:0]``, ``fill_ready``
+     - 258 / 1
+     - west, south half
+     - ``core_clk``
+     - 417 ps
+   * - ray
+     - ``ray_valid``, ``ray_last``, ``ray_data[135:0]``, ``ray_ready``
+     - 138 / 1
+     - west, north half
+     - ``core_clk``
+     - 375 ps
+   * - hit
+     - ``hit_ready``, ``hit_valid``, ``hit_data[47:0]``
+     - 1 / 49
+     - west, north half
+     - ``core_clk``
+     - 333 ps
+   * - AXI4-Lite
+     - ``csr_*``
+     - 71 / 41
+     - west, north half
+     - ``cfg_clk``
+     - 833 ps
+   * - core reset
+     - ``core_rst_n``
+     - 1 / 0
+     - west, north half
+     - ``core_clk``
+     - 417 ps
+   * - configuration reset
+     - ``cfg_rst_n``
+     - 1 / 0
+     - west, north half
+     - ``cfg_clk``
+     - 833 ps
+   * - scan, core chains
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 8 / 8
+     - west, north half
+     - ``core_clk``
+     - 417 ps
+   * - scan, register chain
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 1 / 1
+     - west, north half
+     - ``cfg_clk``
+     - 833 ps
+   * - scan enable
+     - ``scan_en``
+     - 1 / 0
+     - west, north half
+     -
+     - static
+   * - supply
+     - ``VDD``, ``VSS``
+     -
+     - M9 straps over the whole block
+     -
+     -
 
-The SRAMs are the kit's ``fakeram_256x128`` and ``fakeregfile_64x64``, which
-have LEF and typical-only Liberty and no layout. They stay black boxes in the
-GDS, and every figure that depends on their timing is an estimate.
+The budgets are the time the outside may use in both directions, counted
+from the mean arrival of the clock at the block's registers. The ray, fill,
+hit and AXI4-Lite budgets are the specification's. The resets and scan ports
+get half a cycle of their clock, and in scan shift every port gets 2 ns, half
+the 4 ns shift period. Inputs are timed from a ``BUFx2_ASAP7_75t_R`` driver
+and outputs into 3 fF. The minimum delay is 0 on every port, so the block
+meets hold at its inputs on its own.
 
+``scan_en`` is low in functional use and high in scan shift, where both
+clocks run at 250 MHz. Chains 0 to 7 start with the top's ``core_clk``
+flip-flops, pass every tile from west to east, turn at the east end and come
+back through two return registers in each tile. Chain 8 holds the ``cfg_clk``
+flip-flops alone. The scan flip-flops of ASAP7 have an inverting output only,
+so a chain with an odd number of flip-flops inverts its data. The scan shift
+check writes each chain's length and parity.
 
-Outline, pins and layers
-========================
-
-The block is a rectangle of 452.736 x 138.240 um. All signal ports sit on
-the west edge on M4: the fill port on the south half, and the ray, hit,
-register and scan ports on the north half. The two clock inputs ``core_clk``
-and ``cfg_clk`` sit on the east edge at y = 132.9 um, the northeast corner,
-so that the core's clock spine ends next to them.
-
-The block routes its signals on M1 to M7 and its supply on M7 to M9. The
-supply pins ``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide every 21.6 um
-across the whole block. The core's own wiring must stay off the block on M1
-to M7.
+Both resets are synchronous and active low. ``core_rst_n`` is stretched
+inside to 36 cycles after it rises, a trip round the running-hit loop and
+four cycles more. Records and ray groups pair up by count, so the L1 fill
+sender and the traversal ray sender must be reset with ``core_rst_n`` and
+must drop any record or group that they had begun (the TIU interface, section
+Resets).
 
 
 Clocks
@@ -72,94 +152,264 @@ Clocks
 
 ``cfg_clk`` must be ``core_clk`` divided by two outside the block, with its
 rising edges on rising edges of ``core_clk``. The block times the two clocks
-together and has no synchronizer between them, so a phase error between them
-eats directly into the setup and hold of the paths between the register file
-and the core logic.
+together and has no synchronizer between them, so a phase error between the
+pins is lost directly from the setup and hold of the paths between the
+register file and the core logic. The core's tree should deliver both clocks
+to the pins with the same latency.
 
-Inside the block each clock has a root buffer at the east edge that drives an
-M6 spine west over the tile row. The insertion delay from the pin to the
-registers and its spread across tiles and top are measured by the project's
-flat clock check on the final layouts of both levels, against the budget of
-595 ps and 100 ps; the figures of the last run stand in the run records. The core's tree should deliver both
-clocks to the pins with the same latency and with the phase relation above.
-
-
-Port timing
-===========
-
-The constraints count every port budget from the mean arrival of the clock at
-the block's registers, so the integrator sees the budgets below as the time
-the outside may use, measured from that mean arrival.
+Both clocks enter next to their root buffers in the east strip. Each root
+drives a trunk west on wide M6 (0.544 um), through the corridor that every
+tile keeps free near its north edge, to a middle buffer in the channel
+between tiles 4 and 5. The ``core_clk`` middle buffer drives the tile strap,
+which runs both ways from the middle of the row, taps every tile in order
+and ends at the top's branch buffer west of tile 0. The ``cfg_clk`` middle
+buffer drives a strap west to its own branch buffer, and ``cfg_clk`` does
+not enter the tiles. No tile tap is then farther than half the row from a
+buffer, and neighbouring tiles differ only by the wire between them. A strap
+fed from the east end alone would spread the ten tiles' arrivals over about
+90 to 96 ps by estimate, nearly the whole skew budget. Each tile has one
+``core_clk`` pin in the corridor, which feeds the root of the tile's own
+tree, and the tile trees are the same in every copy. The top's trees start at
+the branch buffers and are balanced to the tiles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 40 20 40
 
-   * - ports
-     - outside budget
-     - notes
-   * - ray
-     - 375 ps
-     - both directions, ``core_clk``
-   * - fill
-     - 417 ps
-     - both directions, ``core_clk``
-   * - hit
-     - 333 ps
-     - both directions, ``core_clk``
-   * - AXI4-Lite ``csr_*``
-     - 833 ps
-     - both directions, ``cfg_clk``
-   * - ``core_rst_n``, core scan ports
-     - 417 ps
-     - not fixed by the specification, half a ``core_clk`` cycle
-   * - ``cfg_rst_n``, ``scan_in[8]``, ``scan_out[8]``
-     - 833 ps
-     - not fixed by the specification, half a ``cfg_clk`` cycle
-   * - every port in scan shift
-     - 2 ns
-     - half the 4 ns shift period
+   * - figure, SS
+     - limit
+     - measured
+   * - insertion delay, every register
+     - 595 ps
+     - 398.0 ps
+   * - skew across tiles and top
+     - 100 ps
+     - 59.5 ps
+   * - spread of the tiles' mean arrivals
+     -
+     - 347.2 ps (tile 5) to 390.1 ps (tile 0)
+   * - ``cfg_clk`` registers against the top's ``core_clk`` registers
+     -
+     - 25.7 ps earlier (358.8 ps against 384.5 ps)
 
-Inputs are timed from a ``BUFx2_ASAP7_75t_R`` driver and outputs into 3 fF.
-The minimum delay is 0 on every port, so the outside must hold each input for
-at least the block's hold requirement after the clock edge with no help from
-the wire.
+The figures come from the project's flat clock check (``make check-clocks``)
+on the final layouts of both levels, timed with the parasitics of their
+whole sign-off runs.
 
 
-Power
-=====
-
-The static IR-drop budget of 3% per rail is split between the levels: 1.5%
-for the tile and 1.5% for the top, each measured with the sign-off command at
-the workload's power. The integrator's grid must feed the M9 straps so that
-its own drop stays on top of these. The SRAM powers used in the figures are
-7 mW per ``fakeram_256x128`` and 3 mW per ``fakeregfile_64x64``.
-
-
-Test
-====
-
-``scan_en`` is held low in functional use and high in scan shift. There are
-nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` run through the top's
-``core_clk`` flip-flops, through every tile from west to east and back through
-each tile's two-register scan return; ``scan_in[8]`` to ``scan_out[8]`` holds
-the ``cfg_clk`` flip-flops alone. The scan flip-flops of ASAP7 have an
-inverting output only, so a chain inverts its data when it holds an odd
-number of flip-flops; the chain table that the scan shift check writes gives
-each chain's length and parity. Every clock gate takes ``scan_en`` on its
-test input.
-
-
-Resets
+Supply
 ======
 
-Both resets are synchronous and active low. ``core_rst_n`` is stretched inside
-to 36 cycles after it rises, which lets the reset reach every register of the
-tile row and its return path. The exact outcome of each reset, and of an
-access in the first cycle after it ends, is in the TIU interface, section
-Resets.
+``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, with one strap of
+each net every 10.8 um across the whole block. M8 straps of the same width
+and pitch lie under them, and M7 straps of 0.544 um every 5.4 um pick up the
+tiles' M6 straps and the top's own grid. The core's grid must connect to
+every M9 strap, because the block's drop was measured with the supply taken
+at each of them.
 
-Records and ray groups pair up by count alone. The L1 fill sender and the
-traversal ray sender must therefore be reset with ``core_rst_n`` and must drop
-any record or group that they had begun, so that the first beat and the first
-ray after the reset start a new record and a new group.
+The specification's limit on static drop is 3% per rail inside the block.
+The drops of the two levels add, so each level has half of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - level
+     - share
+     - VDD
+     - VSS
+   * - tile
+     - 1.5%
+     - 0.42%
+     - 0.38%
+   * - top
+     - 1.5%
+     - 1.03%
+     - 0.95%
+
+Each level is measured by the sign-off command at the power of the
+testbench's workload run, with 7 mW for each ``fakeram_256x128`` and 3 mW for
+each ``fakeregfile_64x64``. The drop of the core's own grid up to the M9
+straps is not part of the 3% and must be budgeted by the core.
+
+
+Views
+=====
+
+``make views`` copies every hand-off view into ``build/views`` from the
+finished layouts and checks each copy against the layout it came from. A view
+whose check fails is deleted and make stops. ``build/views/MANIFEST`` lists
+every view with its source and sha256 sum, and the verdict of the sign-off
+run that gave the parasitics. Nothing under ``build/`` is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 10 14 38
+
+   * - view
+     - file in ``build/views``
+     - corner or mode
+     - built by
+     - check
+   * - tile GDS
+     - ``tiu_tile/tiu_tile.gds``
+     -
+     - ``make tile-gds``
+     - one top cell ``tiu_tile``, and as many instances of each cell as the
+       tile's final DEF places
+   * - tile abstract
+     - ``tiu_tile/tiu_tile.lef``
+     -
+     - ``make tile-lef``
+     - a complete ``MACRO tiu_tile`` of class BLOCK, its size equal to the
+       DEF's die, the DEF's pins exactly, and written after the final
+       database
+   * - tile timing
+     - ``tiu_tile/tiu_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - SS, TT, FF
+     - ``make tile-views``
+     - closed groups, library ``tiu_tile_CORNER`` with the one cell
+       ``tiu_tile``, nominal voltage, temperature and process equal to the
+       kit's cells at that corner, the abstract's signal pins exactly, arcs
+       on ``core_clk``, and written after the final database
+   * - tile netlist
+     - ``tiu_tile/tiu_tile.v``
+     -
+     - ``make tile-finish``
+     - module ``tiu_tile`` with the DEF's pins as ports, and as many
+       instances of each cell as the DEF places, fillers and taps aside
+   * - top GDS
+     - ``tiu/tiu.gds``
+     -
+     - ``make top-gds``
+     - one top cell ``tiu`` with the top DEF's instances, a ``tiu_tile``
+       cell with the tile DEF's instances, and no empty cell but the SRAMs
+   * - synthesized netlist
+     - ``tiu/tiu_synth.v``
+     -
+     - ``make top-synth``
+     - module ``tiu`` with the top DEF's pins as ports, and as many
+       ``tiu_tile`` instances as the DEF places
+   * - final netlist with scan
+     - ``tiu/tiu.v``
+     -
+     - ``make top-finish``
+     - as the tile netlist, against the top DEF
+   * - top parasitics
+     - ``tiu/tiu_SS.spef``, ``tiu/tiu_FF.spef``
+     - SS, FF
+     - ``make signoff-top``
+     - design ``tiu``, every net closed, and the sign-off run's report
+       lists the sha256 sum of the top's final DEF among its inputs
+   * - constraints
+     - ``tiu/tiu_func.sdc``, ``tiu/tiu_shift.sdc``
+     - func, shift
+     - committed
+     - both clocks on their ports, ``scan_en`` held at 0 (func) or 1
+       (shift), every port pattern matching a port of ``tiu.v``, and a
+       delay on every other port
+
+Each tile Liberty view is written in a session of its own with one corner
+loaded, and from the tile's constraints without ``set_driving_cell``. With
+several corners loaded every view would carry the slow corner's
+clock-to-output, and a driving cell would be counted into every arc (about
+25 ps). Either would let the top read hold at the tile too kindly.
+
+The ASAP7 platform of the installed OpenROAD flow has one extraction rules
+file (``rcx_patterns.rules``) with a single corner, and the sign-off command
+takes the same rules for the slow and the fast corner. The SS and FF
+parasitics are therefore one extraction, and their sums in the manifest are
+equal. A timer that wants maximum and minimum RC must derive them itself.
+
+The constraints source the sign-off command's ``sdc.tcl``, whose
+``at_mean_arrival`` names the register nearest the mean clock arrival as the
+reference pin of every port delay. A timer without that file needs the
+register named in its place. The sign-off run keeps the constraints as it
+read them, with the register named, under
+``build/signoff/tiu/timing/MODE/CORNER/``.
+
+
+Estimates
+=========
+
+The SRAMs are the kit's ``fakeram_256x128`` and ``fakeregfile_64x64``. They
+come with LEF and a typical Liberty view only and have no layout, so they
+stay empty cells in the GDS. Every figure that rests on their views is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - figure
+     - what it takes from the SRAM views
+     - value
+   * - top setup and hold on paths through the SRAMs
+     - the typical timing at SS and FF, with twice the on-chip variation
+       derate (10%)
+     - within the top's +33.3 ps setup at SS and +3.9 ps hold at FF, which sign-off marks as estimates
+   * - hold buffers at the SRAM inputs
+     - 50 ps of hold at every corner
+     - 1,817 buffers, 4.17% of the top's cell area
+   * - power of the block at the workload
+     - 7 mW for each ``fakeram_256x128``, 3 mW for each ``fakeregfile_64x64``
+       (43 mW in all)
+     - 278.4 mW at TT (the tile's share 17.4 mW a copy)
+   * - static IR drop of the top
+     - the same powers, drawn through the SRAMs' supply pins
+     - the top's row under Supply
+   * - clock balance at the SRAM clock pins
+     - the pins' capacitance
+     - 358.8 ps mean, 25.7 ps ahead of the top's registers
+
+
+Thinnest margins
+================
+
+Hold on the hops of the tile row at the fast corner has the least room by
+construction, because two identical tiles launch and capture and only the
+port buffers and the channel wire delay the data. The flat figures come from
+``make check-flat-timing`` on the final layouts, and the others from the
+whole sign-off runs of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - margin
+     - limit
+     - measured
+   * - hold of the hit return hop, flat, FF
+     - 0 ps
+     - +31.4 ps, tile 4 to tile 3
+   * - hold of the scan return hop, flat, FF
+     - 0 ps
+     - +21.3 ps, tile 4 to tile 3
+   * - hold of the forward hops, flat, FF
+     - 0 ps
+     - +22.1 ps (tile 5 to tile 6), +14.3 ps for the scan chain hop in shift mode
+   * - hold from the top into tile 0, flat, FF
+     - 0 ps
+     - +17.2 ps
+   * - top setup, SS / hold, FF
+     - 0 ps
+     - +33.3 ps / +3.9 ps
+   * - tile setup, SS / hold, FF
+     - 0 ps
+     - +29.2 ps / +9.5 ps
+   * - skew across tiles and top, SS
+     - 100 ps
+     - 59.5 ps
+   * - static IR drop, worst rail and level
+     - 1.5%
+     - 1.03%, VDD of the top
+   * - die area
+     - 78,000 um2
+     - 75,445 um2
+
+The thinnest margin is the top's own hold at FF from the ``fill_last`` port
+to ``u_record_fill.record_accepted`` (+3.9 ps), a port path whose budget
+counts from the clock's mean arrival. Among the hops of the row the thinnest
+is the scan chain hop from tile 5 to tile 6 in shift mode (+14.3 ps), next to
+the middle of the clock strap, where neighbouring tiles' clocks differ most
+(about 13 ps).

@@ -66,3 +66,27 @@ The third RTL's first two rows are the layout of 2bf5d0e and the others that of 
 built from a clean build folder, and their sign-off rows come from the slack and electrical
 checks alone (``--only slack,electrical``). The flow's estimate at routing was 55 ps below the
 extraction on the first of them, where a high-fanout select ran through five buffer levels.
+
+Ten tiles (RTL of b009682, 19,265 synthesized cells), from a clean build folder:
+
+=======================================  ========  =========  ========  ========  =====  ===================
+Stage                                    WNS (ps)  TNS (ps)   hold      overflow  DRC    area
+=======================================  ========  =========  ========  ========  =====  ===================
+tree, SRAM leaves on the nearest leaf    +11.0     0          +11.3     n/a       n/a    3,656 um2 (67.7%)
+routed                                   +5.2      0          +10.0     0         0      3,670 um2 (68.0%)
+sign-off extraction of that layout       +12.5     0          +6.5      n/a       n/a    n/a
+tree, SRAM leaves one level up           +7.7      0          +10.7     n/a       n/a    3,620 um2 (67.0%)
+routed                                   +5.8      0          +10.5     0         0      3,634 um2 (67.3%)
+sign-off extraction of that layout       n/a       n/a        n/a       n/a       n/a    n/a
+placed, tile links kept from repair      +39.7     0          -2.7      n/a       n/a    3,421 um2 (63.3%)
+tree                                     +27.9     0          +12.3     n/a       n/a    3,613 um2 (66.9%)
+routed                                   +23.4     0          +12.1     0         0      3,625 um2 (67.1%)
+sign-off extraction of that layout       +33.3     0          +3.9      n/a       0      3,626 um2
+=======================================  ========  =========  ========  ========  =====  ===================
+
+The second layout's quick sign-off stopped at the slew limit on a repair buffer in a scan hop
+(see the ten-tile record), so its slack was not read. The last row is the whole sign-off run of
+3494ac5's layout, which failed only LVS on the middle channel's unfilled rows. Global routing
+left up to 34 tracks over the adjusted capacity on about 30 gcell edges, all within the free
+tracks, and detailed routing ended with no marker.
+
