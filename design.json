@@ -69,8 +69,8 @@
       "+test=strips,segments",
       "+test=short_batches,final_writes",
       "+test=errors",
-      "+test=core_reset,reset_pulses",
-      "+test=cfg_reset",
+      "+test=core_reset,reset_pulses,pass_reset",
+      "+test=cfg_reset,scan",
       "+test=registers,status,counters,enable",
       "+test=repeats",
       "+test=arithmetic"

@@ -37,7 +37,7 @@
     ],
     "inc": [],
     "instance": "dut.g_tile[0].u_tile",
-    "plusargs": ["+test=workload", "+test=arithmetic", "+test=strips,segments", "+test=short_batches,final_writes", "+test=core_reset,reset_pulses"],
+    "plusargs": ["+test=workload", "+test=arithmetic", "+test=strips,segments", "+test=short_batches,final_writes", "+test=core_reset,reset_pulses,pass_reset", "+test=scan"],
     "seconds": 10
   },
   "spec": "doc/interface.rst",

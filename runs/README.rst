@@ -13,7 +13,8 @@ Tile
 WNS and TNS at SS, hold at FF, overflow of global routing, DRC as the
 router's markers left (or the sign-off rules failed), area of the tile's
 cells without fill and taps. Records: ``tiu_tile/01_clock_tree.rst``,
-``02_route.rst``, ``03_signoff.rst``, ``04_abstract.rst``.
+``02_route.rst``, ``03_signoff.rst``, ``04_abstract.rst``. The ten-tile rows follow the
+eight-tile ones.
 
 .. include:: tiu_tile/table.rst
 
@@ -22,7 +23,9 @@ Top
 
 The same columns for the top's own logic; the top region's utilization in
 brackets. Records: ``tiu/scan.rst``, ``clock.rst``, ``spine_extraction.rst``,
-``route.rst``, ``eco.rst``, ``signoff.rst``.
+``route.rst``, ``eco.rst``, ``signoff.rst`` and ``ir.rst`` for the eight-tile layouts, and
+``ten_tiles.rst`` for the ten-tile layout. ``mutants.rst`` covers the mutants that survive the
+testbench at both levels, and ``release.rst`` the release run.
 
 .. include:: tiu/table.rst
    :start-line: 3

@@ -1993,6 +1993,139 @@ module tiu_tb;
     end
   endtask
 
+  // One-cycle core resets in the only pass of a one-segment batch, swept from its last ray to
+  // past its final hits. Single-ray batches follow from the first cycle after the reset, so a
+  // final hit of the dropped batch that reached the hit memory late would take a tag write or
+  // hold back a drain.
+  task automatic test_pass_reset();
+    record_builder builder;
+    cluster_model cluster;
+    ray_t rays[$];
+    logic [1:0] kinds[$];
+    set_knobs(0, 0, 100, 0);
+    for (int round = 0; round < 30; round++) begin
+      builder = new();
+      kinds.delete();
+      for (int triangle = 0; triangle < source.range(2, TILE_COUNT); triangle++)
+        kinds.push_back(source.chance(30) ? KIND_FAN : KIND_STRIP);
+      stimulus.add_ribbon(builder, source.range(100, 2500), source.range(100, 3500), source.range(200, 3500),
+                          source.range(12, 40), kinds, source.range(0, 30));
+      builder.fit_blocks(source.range(0, 1));
+      cluster = stimulus.model_of(builder);
+      rays.delete();
+      for (int ray = 0; ray < 32; ray++)
+        rays.push_back(stimulus.cluster_ray(cluster, 10));
+      send_cluster(builder, rays);
+      while (ray_queue.size() > 0)
+        @(negedge core_clk);
+      wait_cycles(3 * round);
+      check_first_access = 1;
+      core_reset(1);
+      for (int index = 0; index < 4; index++)
+        send_random_cluster(1, 10);
+      drain();
+      check_counters();
+      if (check_first_access)
+        fail("first access after a core reset in the last pass never checked");
+    end
+  endtask
+
+  // Shift mode. The RTL has no chains and holds scan_out at 0, while a netlist passes scan_in[c]
+  // to scan_out[c] through its chain, inverted or not, so every chain must show one or the other.
+  // Chain 8 shifts on cfg_clk. The bench then takes both resets, as at power-up, and runs traffic
+  // with scan_in still toggling.
+  localparam int CORE_CHAINS = 8;
+  localparam int SHIFT_CYCLES = 6000;
+  localparam int SHIFT_WINDOW = 256;
+
+  function automatic bit chain_seen(bit shifted_in[$], bit shifted_out[$], int chain);
+    int count;
+    bit zero;
+    bit copy;
+    count = shifted_out.size();
+    zero = 1;
+    for (int sample = count - SHIFT_WINDOW; sample < count; sample++)
+      if (shifted_out[sample])
+        zero = 0;
+    if (zero) begin
+      $display("scan chain %0d: scan_out held at 0", chain);
+      return 1;
+    end
+    for (int length = 1; length <= count - SHIFT_WINDOW; length++)
+      for (int inverted = 0; inverted < 2; inverted++) begin
+        copy = 1;
+        for (int sample = count - SHIFT_WINDOW; sample < count && copy; sample++)
+          if (shifted_out[sample] != (shifted_in[sample - length] ^ 1'(inverted)))
+            copy = 0;
+        if (copy) begin
+          if (inverted)
+            $display("scan chain %0d: %0d flip-flops, inverted", chain, length);
+          else
+            $display("scan chain %0d: %0d flip-flops", chain, length);
+          return 1;
+        end
+      end
+    return 0;
+  endfunction
+
+  task automatic test_scan();
+    bit core_in[CORE_CHAINS][$];
+    bit core_out[CORE_CHAINS][$];
+    bit cfg_in[$];
+    bit cfg_out[$];
+    bit drained;
+    drain();
+    set_knobs(0, 0, 0, 0);
+    judging = 0;
+    wait_cycles(2);
+    scan_en = 1'b1;
+
+    // samples at each falling edge of core_clk, and at those in the high phase of cfg_clk for chain 8
+    for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
+      @(negedge core_clk);
+      for (int chain = 0; chain < CORE_CHAINS; chain++) begin
+        core_out[chain].push_back(scan_out[chain]);
+        scan_in[chain] = source.chance(50);
+        core_in[chain].push_back(scan_in[chain]);
+      end
+      if (cfg_clk) begin
+        cfg_out.push_back(scan_out[CORE_CHAINS]);
+        scan_in[CORE_CHAINS] = source.chance(50);
+        cfg_in.push_back(scan_in[CORE_CHAINS]);
+      end
+    end
+    for (int chain = 0; chain < CORE_CHAINS; chain++)
+      if (!chain_seen(core_in[chain], core_out[chain], chain))
+        fail($sformatf("scan_out[%0d] is neither 0 nor scan_in[%0d] through a chain", chain, chain));
+    if (!chain_seen(cfg_in, cfg_out, CORE_CHAINS))
+      fail($sformatf("scan_out[%0d] is neither 0 nor scan_in[%0d] through a chain", CORE_CHAINS, CORE_CHAINS));
+
+    scan_en = 1'b0;
+    @(negedge core_clk);
+    core_reset(10);
+    judging = 1;
+    cfg_reset(20);
+    while (core_reset_request || core_release_edge < FIRST_EDGE_AFTER_RESET)
+      @(negedge core_clk);
+
+    set_knobs(10, 10, 80, 0);
+    for (int index = 0; index < 6; index++)
+      send_random_cluster(source.range(10, 40), 10);
+    drained = 0;
+    fork
+      begin
+        drain();
+        drained = 1;
+      end
+      while (!drained) begin
+        @(negedge core_clk);
+        scan_in = 9'(source.next());
+      end
+    join
+    scan_in = '0;
+    check_counters();
+  endtask
+
   int counter_moves;
 
   // Counter and ERROR reads back to back while the counts change. A read must hold every event
@@ -2286,6 +2419,8 @@ module tiu_tb;
       "segments": test_segments();
       "final_writes": test_final_writes();
       "reset_pulses": test_reset_pulses();
+      "pass_reset": test_pass_reset();
+      "scan": test_scan();
       "counters": test_counters();
       "enable": test_enable();
       "banks": test_banks();

@@ -1,0 +1,172 @@
+Mutant survivors
+================
+
+The mutant check draws 30 mutants over the RTL and 20 more in control logic, and runs every
+bench run on each. The tile level runs the top's bench with every tile built from the mutated
+RTL, while at the top level a mutant sits in one instance. The last whole tile run caught 27 of
+30 and 16 of 20, and a top run of the same RTL caught 30 of 30 and 18 of 20 (``--only mutants``).
+The seven tile survivors and the two top survivors split into two gaps in the bench and seven
+changes that no run at the ports can tell apart.
+
+New tests
+---------
+
+Mutant 14 holds bit 0 of a tile's scan return register at 1, which puts a constant 1 on
+``scan_out[0]``. The bench never looked at the scan ports. The new test ``scan`` holds
+``scan_en`` high for 6,000 cycles with random ``scan_in`` and accepts each ``scan_out[c]`` only
+if it stays at 0, as the RTL drives it, or if it repeats ``scan_in[c]`` after some number of
+flip-flops, inverted or not, as a stitched chain does. Chain 8 is sampled on ``cfg_clk``. Both
+resets follow, and traffic runs with ``scan_in`` still toggling, which functional mode ignores.
+The test states only what the interface says of the test ports, so it holds on the netlists too,
+which the sign-off command also simulates.
+
+Mutant 99 holds the tile's reset register at 0, so no tile of the row is ever reset. Rays in the
+tile row then finish after a core reset, and those of a last pass write final hits that arrive
+behind the stretched reset. None of the existing resets landed while a last pass was in the
+row: ``reset_pulses`` resets early in batches of three to seven passes, and the random points
+of ``core_reset`` missed the window of about a dozen cycles. The new test ``pass_reset`` sends 30
+one-segment batches, whose single pass is also their last, resets the core 0 to 87 cycles after
+each batch's last ray and then offers single-ray batches from the first cycle after the reset.
+On mutant 99 a late final hit replaced a new ray's result and then held back a drain::
+
+    MISMATCH at cycle 30507, hit 1331
+      expected tag 00b66 hit 1 t 0f34f (486.617) triangle 0
+      received tag 00b66 hit 1 t 4a46b (2376.836) triangle 1
+    ERROR at cycle 36904: no progress for 6000 cycles: 0 beats, 0 rays, 1 hits outstanding
+
+Both tests pass on the clean RTL. They join existing runs, ``+test=core_reset,reset_pulses,pass_reset``
+and ``+test=cfg_reset,scan`` at the top and ``+test=core_reset,reset_pulses,pass_reset`` and
+``+test=scan`` for the tile, so the top keeps 12 runs. All RTL runs together took 9.1 s at the
+top and 6.1 s at the tile level. The top's gate-level check (``--only gatesim``) passed all 24
+runs on the synthesized and the final netlist from three random starts and from all ones. There
+the tiles are simulated as RTL, so only the ``cfg_clk`` chain is stitched, and it inverts. With
+the tile's final netlist in every tile position, as the tile's gate-level check simulates it,
+both new tests pass from a random and an all-ones start, and every core chain shows::
+
+    top, final netlist:   scan chain 8: 65 flip-flops, inverted
+    tile, final netlist:  scan chain 0: 4240 flip-flops
+
+Survivors that no test can tell apart
+-------------------------------------
+
+For the rest we prove that the change cannot reach the ports. ``tests/mutants/prove.py``
+applies each change as a patch to a copy of the tile RTL, elaborates the original and the
+changed design with Yosys, turns every register behind a clock gate cell into a register that
+loads when the gate's enable or test input is high, and puts both models side by side in a
+harness. ABC's PDR then shows, from a start of zeros, that the harness output ``differ`` never
+rises. Three harnesses are used: ``links_harness.v`` for the edge registers alone, with the
+stage clocks free to tick in any cycle, ``tile_harness.v`` for the whole tile with its shear,
+edge and distance units cut out (both tiles get the same unit outputs, and the units' inputs and
+clock enables must match in every cycle), and ``row_harness.v`` for the scan return of a row.
+
+The harnesses hold the inputs to what the row can send and compare each output where the row
+reads it:
+
+* functional mode, ``scan_en`` low;
+* a reset lasts at least 36 cycles, as the top's stretch makes it (``LONG_RESET``);
+* the west neighbour's out-edge register, which its reset clears a cycle earlier, sends no ray
+  valid, pass-start or load valid bit while this tile's reset register is high. In the top
+  these come from the pass sequencer's issue register and the strip builder's load register,
+  both cleared by the same reset (``IN_EDGE_RESET``);
+* after a reset no valid ray arrives before the first pass start, because the pass sequencer
+  marks slot 0 of every pass (``PASS_ORDER``);
+* the east neighbour takes ray and load valid bits unless its reset is high, reads their fields
+  only with the valid bit, and takes vertex, edge and hit fields at stages 4, 6 and 18, whose
+  clock gates the valid bits of stages 3, 5 and 17 enable. The hit return reads hit fields only
+  with the valid bit. Inside the tile the stage 1 registers read the current triangle and the
+  ray fields when the in-edge valid bit is set, and nothing reads the in-edge pass-start bit.
+
+Each proof has a twin that drops one condition or compares every output in every cycle, and
+that twin must show a difference. Two faults that the bench does catch, an inverted load pass
+and a stuck vertex select, must also show one under all the conditions, so the harnesses can see
+a real fault. The command and its result::
+
+    python3 tests/mutants/prove.py --work build/h4/proofs
+    PASS  load_valid_reset                     proved               expected proved
+    PASS  load_valid_reset.open_edge           differs (frame 3)    expected differs
+    PASS  pass_start_reset                     proved               expected proved
+    PASS  pass_start_reset.open_edge           differs (frame 4)    expected differs
+    PASS  pass_start_reset_value               proved               expected proved
+    PASS  pass_start_reset_value.any_order     differs (frame 4)    expected differs
+    PASS  pass_start_reset_value.every_cycle   differs (frame 2)    expected differs
+    PASS  hit_gate_test_pin                    proved               expected proved
+    PASS  hit_gate_test_pin.every_cycle        differs (frame 1)    expected differs
+    PASS  stage_valid_reset                    proved               expected proved
+    PASS  stage_valid_reset.short_reset        differs (frame 20)   expected differs
+    PASS  scan_return_inverted                 proved               expected proved
+    PASS  scan_return_inverted.odd_row         differs (frame 18)   expected differs
+    PASS  load_pass_inverted                   differs (frame 1)    expected differs
+    PASS  vertex_select_stuck                  differs (frame 7)    expected differs
+    15 passed, 0 failed
+
+Outcomes
+--------
+
+======  =====  ==========================================  ==============================================
+Mutant  Level  Change                                      Outcome
+======  =====  ==========================================  ==============================================
+7       tile   test input of the stage 19 clock gate       survives: the hit out-edge fields then load in
+               stuck at 1                                  every cycle, but the row reads them only when
+                                                           valid or at the next tile's merge of the same
+                                                           ray. Proved (``hit_gate_test_pin``).
+12      tile   bit 5 of the first scan return register     survives: the return carries the last tile's
+               inverted                                    constant 0 back through ten inverting tiles,
+                                                           which cancel. Proved for ten tiles, differs for
+                                                           nine (``scan_return_inverted``).
+14      tile   bit 0 of the second scan return register    killed by ``scan``
+               stuck at 1
+90      tile   stage valid bits not cleared by reset       survives: a 36-cycle reset outlasts the 18
+                                                           stages, so the stages drain under reset. Valid
+                                                           bits proved equal (``stage_valid_reset``); the
+                                                           data that the drain loads is written again
+                                                           before any ray reads it, which is argued and
+                                                           not proved.
+99      tile   the tile's reset register stuck at 0        killed by ``pass_reset``
+100     tile   in-edge pass-start register resets to 1     survives: the extra pass start after the reset
+                                                           meets the next tile while its reset still
+                                                           holds, and the triangle it copies is replaced
+                                                           at the first real pass start. Proved
+                                                           (``pass_start_reset_value``).
+107     tile   load valid in-edge register not reset       survives: the bit it would clear is already
+                                                           low. Proved (``load_valid_reset``).
+94      top    tile 3's in-edge pass-start register not    survives, as 107. Proved
+               reset                                       (``pass_start_reset``).
+97      top    the strip builder's code word count never   survives: the mutant runs start with every
+               loaded                                      register at 1, and 127 words cover every legal
+                                                           record (at most 64). From a start of zeros the
+                                                           workload run stops with no progress.
+======  =====  ==========================================  ==============================================
+
+Mutant 97 is the one survivor that changes what the block does, but only through the count's
+power-up value. The same run from a start of zeros stops::
+
+    build/signoff/h4_top_mutants/mutants/bench0/obj/bench +test=workload +verilator+rand+reset+0 +signoff_mutant=97
+    ERROR at cycle 6308: no progress for 6000 cycles: 240 beats, 576 rays, 640 hits outstanding
+
+Scores
+------
+
+=====  =============  ======  =====
+Level  Draw           Before  After
+=====  =============  ======  =====
+tile   all, 30        27      28
+tile   control, 20    16      17
+top    all, 30        30      30
+top    control, 20    18      18
+=====  =============  ======  =====
+
+Every remaining survivor is proved or explained above. The tile level needs 26 and 14, the top
+the same.
+
+Not checked
+-----------
+
+The proofs cover one tile with its neighbours as modelled above, or the scan return of one row,
+and not the whole top. They start from zeros, and they take a clock gate to pass exactly the
+edges that its enable allows. The data part of mutant 90 rests on the pipeline argument alone,
+and mutant 97 is explained, not proved. Mutant 12 is equivalent only because all ten tiles carry
+it and ten is even. In one tile alone it would put a constant 1 on ``scan_out[5]``, which
+``scan`` rejects.
+``scan`` accepts chains of up to 5,744 flip-flops, and a longer chain fails it. The tile's final
+netlist used above is the one of the last tile sign-off run, since the tile layout is being
+rebuilt.

@@ -1,0 +1,9 @@
+// Ports of the library's clock gate cell, for the proofs
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+endmodule
