@@ -194,7 +194,7 @@ the branch buffers and are balanced to the tiles.
 
 The figures come from the project's flat clock check (``make check-clocks``)
 on the final layouts of both levels, timed with the parasitics of their
-whole sign-off runs.
+whole sign-off runs, in the release run of release 1.0 (6971d44).
 
 
 Supply
@@ -370,7 +370,9 @@ Hold on the hops of the tile row at the fast corner has the least room by
 construction, because two identical tiles launch and capture and only the
 port buffers and the channel wire delay the data. The flat figures come from
 ``make check-flat-timing`` on the final layouts, and the others from the
-whole sign-off runs of each level.
+whole sign-off runs of each level, all in the release run of release 1.0
+(6971d44). Every figure below is the same in the whole runs of the same
+layout before the release.
 
 .. list-table::
    :header-rows: 1

@@ -9,33 +9,32 @@ hit of every ray leaves on the hit port in arrival order.
 
 ![Top layout: SRAMs and feeder logic at the west end, ten tiles in a row, clock spines along the north edge](runs/tiu/tiu.png)
 
-**Status: release 1.0.** Release 1.0 is the ten-tile design. The RTL is frozen at
-b009682. Whole sign-off runs of the layout that the scripts build give SIGNOFF
-PASS for the tile (28 checks, run at dfb524f) and pass every check of the top
-but LVS (run at de09e16), whose one fault, unfilled rows in the middle
-channel, 637f2fe mended. The release run, one `make signoff` from a clean
-clone of the release commit with an empty build folder and then `signoff run
---release` at both levels, is recorded in `runs/release.rst`, which gives its
-verdicts. `signoff/pending` is empty.
+**Status: release 1.0 is signed off.** Release 1.0 is commit 6971d44 (tag
+`v1.0`), with the RTL frozen at b009682. One `make signoff` from a clean clone
+of 6971d44 with an empty build folder rebuilt both levels to GDS in 71
+minutes and gave SIGNOFF PASS for the tile (28 checks) and for the top (30
+checks). The project's own checks passed and `make views` built and checked
+every hand-off view. `signoff run --release` then gave SIGNOFF PASS at both
+levels. `signoff/pending` is empty. `runs/release.rst` records the run.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sustained workload, cycles per batch | at most 272 | 225 (7 passes of 32 cycles) | testbench `+test=workload`, d61b659 |
+| sustained workload, cycles per batch | at most 272 | 225 (7 passes of 32 cycles) | testbench `+test=workload`, release run, 6971d44 |
 | ray read to hit writeback | at most 60 cycles | 55 (3N + 7 + D, N = 10, D = 18) | by construction, b009682 |
-| tile setup / hold, SS and FF, extracted | 0 ps | +29.2 / +9.5 ps | whole sign-off (PASS), dfb524f |
-| top setup / hold, SS and FF, extracted | 0 ps | +33.3 / +3.9 ps | whole sign-off, de09e16 |
-| flat hops, hold at FF: tile to tile, hit return, scan return, top to tile 0, scan hop in shift | 0 ps | +22.1, +31.4, +21.3, +17.2, +14.3 ps | `make check-flat-timing` on the sign-off parasitics, de09e16 |
-| insertion delay / skew, tiles and top, SS | 595 / 100 ps | 398.0 / 59.5 ps | `make check-clocks`, de09e16 |
-| start utilization, tile / top region | 58% / 52% | 57.7% / 51.8% | `make check-targets`, 3494ac5 |
-| channel width, facing pin offset | at most 8 um, 0 | 4.32 um (7.776 um in the middle), 0 on 3,411 pairs | `make check-targets`, 3494ac5 |
-| outline, die area (goal) | top 78,000 um2, tile 5,500 um2 | 75,445 um2 (513.648 x 146.880 um, 3.50 : 1), 5,266 um2 | sign-off goals, de09e16 and dfb524f |
-| SLVT share of cells | at most 28% | 0% | `make check-targets`, 3494ac5 |
-| hold buffers, share of cell area | under 8% | tile 1.34%, top 4.17%, block 1.62% | `make check-targets`, 3494ac5 |
-| static IR drop per rail, tile | 1.5% | VDD 0.42%, VSS 0.38% | whole sign-off (PASS), dfb524f |
-| static IR drop per rail, top | 1.5% | VDD 1.03%, VSS 0.95% | whole sign-off, de09e16 |
-| mutants caught, tile / top | 85% of 30, 70% of 20 | 28 of 30 and 17 of 20 / 30 of 30 and 18 of 20 | `--only mutants`, 95e8ab8 |
+| tile setup / hold, SS and FF, extracted | 0 ps | +29.2 / +9.5 ps | release run (PASS), 6971d44 |
+| top setup / hold, SS and FF, extracted | 0 ps | +33.3 / +3.9 ps | release run (PASS), 6971d44 |
+| flat hops, hold at FF: tile to tile, hit return, scan return, top to tile 0, scan hop in shift | 0 ps | +22.1, +31.4, +21.3, +17.2, +14.3 ps | `make check-flat-timing` on the sign-off parasitics, release run, 6971d44 |
+| insertion delay / skew, tiles and top, SS | 595 / 100 ps | 398.0 / 59.5 ps | `make check-clocks`, release run, 6971d44 |
+| start utilization, tile / top region | 58% / 52% | 57.7% / 51.8% | `make check-targets`, release run, 6971d44 |
+| channel width, facing pin offset | at most 8 um, 0 | 4.32 um (7.776 um in the middle), 0 on 3,411 pairs | `make check-targets`, release run, 6971d44 |
+| outline, die area (goal) | top 78,000 um2, tile 5,500 um2 | 75,445 um2 (513.648 x 146.880 um, 3.50 : 1), 5,266 um2 | sign-off goals, release run, 6971d44 |
+| SLVT share of cells | at most 28% | 0% | `make check-targets`, release run, 6971d44 |
+| hold buffers, share of cell area | under 8% | tile 1.34%, top 4.17%, block 1.62% | `make check-targets`, release run, 6971d44 |
+| static IR drop per rail, tile | 1.5% | VDD 0.42%, VSS 0.38% | release run (PASS), 6971d44 |
+| static IR drop per rail, top | 1.5% | VDD 1.03%, VSS 0.95% | release run (PASS), 6971d44 |
+| mutants caught, tile / top | 85% of 30, 70% of 20 | 28 of 30 and 17 of 20 / 30 of 30 and 18 of 20 | release run, 6971d44 |
 | cells, tile / top own / block | 25,000 / 18,000 / 218,000 planned | 19,361 / 19,265 / 212,875 | synthesis with every register kept, b009682 |
 
 Figures that depend on the SRAMs rest on the kit's typical-only fake macro
@@ -49,9 +48,9 @@ run records in `runs/` give the history, the eight-tile layouts included.
 
 | criterion | result | run |
 |---|---|---|
-| every facing pin pair across a channel has zero offset | 3,411 pairs, worst offset 0.000 um | `make check-targets`, 3494ac5 |
-| flat timing with all tiles: no violation on tile-to-tile or feedthrough paths at SS or FF | passes in both modes, thinnest +14.3 ps (hold, FF) | `make check-flat-timing`, de09e16 |
-| the sustained workload meets 272 cycles | 225 cycles a batch | testbench `+test=workload`, d61b659 |
+| every facing pin pair across a channel has zero offset | 3,411 pairs, worst offset 0.000 um | `make check-targets`, release run, 6971d44 |
+| flat timing with all tiles: no violation on tile-to-tile or feedthrough paths at SS or FF | passes in both modes, thinnest +14.3 ps (hold, FF) | `make check-flat-timing`, release run, 6971d44 |
+| the sustained workload meets 272 cycles | 225 cycles a batch | testbench `+test=workload`, release run, 6971d44 |
 
 ## What is closed and what is open
 
