@@ -89,6 +89,8 @@ TILE_FINISH_STAMP := $(call stamp,$(TILE)/stamps/finish,\
 TILE_GDS_STAMP := $(call stamp,$(TILE)/stamps/gds,flow/common/stream_gds.py,$(CELL_GDS))
 TILE_VIEWS_STAMP := $(call stamp,$(TILE)/stamps/views,\
   flow/tile/views.tcl flow/tile/settings.tcl $(COMMON_TCL) $(TILE_SDC),$(TYPICAL_LIBS) $(FAST_LIBS))
+TILE_PINS_STAMP := $(call stamp,$(TILE)/stamps/pins,flow/common/open_pins.py,)
+TILE_VIEW_SDC_STAMP := $(call stamp,$(TILE)/stamps/view_sdc,$(TILE_SDC),)
 
 # The timing ECO runs between routing and finish when TILE_ECO is 1
 TILE_ECO ?= 0
@@ -157,13 +159,13 @@ runs/tiu_tile/tiu_tile.png: $(TILE)/6_final.def
 
 # Views for the top: the routed abstract and a timing model a corner, each corner in a session
 # of its own and from constraints without driving cells
-$(TILE_VIEW_SDC): $(TILE_SDC)
+$(TILE_VIEW_SDC): $(TILE_VIEW_SDC_STAMP)
 	@mkdir -p $(@D)
 	grep -v '^\s*set_driving_cell' $< > $@
 
 # Each pin of the abstract gets a pocket of 0.1 um clear of obstructions on its layer
 TILE_PIN_CLEARANCE := 0.1
-$(TILE_LEF): $(TILE)/6_final.odb $(TILE_VIEWS_STAMP) flow/common/open_pins.py
+$(TILE_LEF): $(TILE)/6_final.odb $(TILE_VIEWS_STAMP) $(TILE_PINS_STAMP)
 	STAGE_IN=$< VIEW_LEF=$(TILE)/tiu_tile.abstract.lef $(call pnr_run,flow/tile/views.tcl,$(TILE)/tiu_tile.lef.log)
 	$(KLAYOUT) -zz -r flow/common/open_pins.py -rd lef_in=$(TILE)/tiu_tile.abstract.lef -rd lef_out=$@ \
 	  -rd clearance=$(TILE_PIN_CLEARANCE)
@@ -203,6 +205,10 @@ ci-flow: tile-place tile-check tile-check-fails ci-equiv
 
 # Top level
 -include flow/top/top.mk
+
+# Release 1.1: functional ECO on the routed 1.0 top
+-include flow/eco/sources.mk
+-include flow/eco/eco.mk
 
 # The project's own checks
 -include scripts/checks.mk
