@@ -161,7 +161,7 @@ runs/tiu_tile/tiu_tile.png: $(TILE)/6_final.def
 # of its own and from constraints without driving cells
 $(TILE_VIEW_SDC): $(TILE_VIEW_SDC_STAMP)
 	@mkdir -p $(@D)
-	grep -v '^\s*set_driving_cell' $< > $@
+	grep -v '^\s*set_driving_cell' $(TILE_SDC) > $@
 
 # Each pin of the abstract gets a pocket of 0.1 um clear of obstructions on its layer
 TILE_PIN_CLEARANCE := 0.1
