@@ -5,8 +5,9 @@ The mutant check draws 30 mutants over the RTL and 20 more in control logic, and
 bench run on each. The tile level runs the top's bench with every tile built from the mutated
 RTL, while at the top level a mutant sits in one instance. The last whole tile run caught 27 of
 30 and 16 of 20, and a top run of the same RTL caught 30 of 30 and 18 of 20 (``--only mutants``).
-The seven tile survivors and the two top survivors split into two gaps in the bench and seven
-changes that no run at the ports can tell apart.
+The seven tile survivors and the two top survivors split into two gaps in the bench, six
+changes that no run at the ports can tell apart, and one that moves only the timing at the ports
+as long as a register's power-up value allows it.
 
 New tests
 ---------
@@ -59,6 +60,21 @@ stage clocks free to tick in any cycle, ``tile_harness.v`` for the whole tile wi
 edge and distance units cut out (both tiles get the same unit outputs, and the units' inputs and
 clock enables must match in every cycle), and ``row_harness.v`` for the scan return of a row.
 
+A mutant that makes the units load other values, such as 90, needs more than equal unit
+inputs. For these the tile harness takes a difference model (``DIFFERENCE``), which
+``prove.py`` writes from the units' own elaboration. It keeps a flag for every unit register of
+the changed tile. The flag is set when the two tiles clock that register differently, and when
+both clock it, it takes the OR of the flags and input differences in the register's cone. Both
+tiles start equal, so a clear flag means the two registers hold the same value. The changed
+tile's units then give the original tile's outputs, except where an output's cone holds a set
+flag or a differing input, and there they give free values of their own. The memory pass leaves
+a hold path on the distance unit's slice products, which are written at every edge of their
+clock, and a flag that reads its own register would never clear. The script therefore
+simplifies each unit (``opt_expr -mux_undef``) and proves the simplified unit equal to the
+elaborated one with Yosys's ``equiv_induct`` before it builds the model. With one subtractor of
+the simplified edge unit turned into an adder, that step stops the script with 28 unproven
+equivalences (a trial in ``build/mutant_trials/guard_fail``).
+
 The harnesses hold the inputs to what the row can send and compare each output where the row
 reads it:
 
@@ -77,11 +93,16 @@ reads it:
   ray fields when the in-edge valid bit is set, and nothing reads the in-edge pass-start bit.
 
 Each proof has a twin that drops one condition or compares every output in every cycle, and
-that twin must show a difference. Two faults that the bench does catch, an inverted load pass
-and a stuck vertex select, must also show one under all the conditions, so the harnesses can see
-a real fault. The command and its result::
+that twin must show a difference. The data proof of 90 has one more, ``free_units``, which gives
+the changed tile free unit outputs in every cycle, so the proof is seen to rest on the
+difference model. Three faults that the bench does catch, an inverted load pass, a stuck vertex
+select and the distance unit's triangle valid held at 1, must also show one under all the
+conditions, so the harnesses can see a real fault. The last one changes a unit input and runs
+with the difference model. The bench, built on that change in ``build/mutant_trials/tri_valid``, reported
+11 mismatches and failed in each of ``+test=strips,segments`` and ``+test=random,banks``. The
+command and its result (104 s)::
 
-    python3 tests/mutants/prove.py --work build/h4/proofs
+    python3 tests/mutants/prove.py --work build/mutant_trials/proofs
     PASS  load_valid_reset                     proved               expected proved
     PASS  load_valid_reset.open_edge           differs (frame 3)    expected differs
     PASS  pass_start_reset                     proved               expected proved
@@ -93,11 +114,21 @@ a real fault. The command and its result::
     PASS  hit_gate_test_pin.every_cycle        differs (frame 1)    expected differs
     PASS  stage_valid_reset                    proved               expected proved
     PASS  stage_valid_reset.short_reset        differs (frame 20)   expected differs
+    PASS  stage_data_reset                     proved               expected proved
+    PASS  stage_data_reset.short_reset         differs (frame 20)   expected differs
+    PASS  stage_data_reset.every_cycle         differs (frame 8)    expected differs
+    PASS  stage_data_reset.free_units          differs (frame 6)    expected differs
+    PASS  stage_data_reset_ones                proved               expected proved
+    PASS  stage_data_reset_ones.short_reset    differs (frame 2)    expected differs
     PASS  scan_return_inverted                 proved               expected proved
     PASS  scan_return_inverted.odd_row         differs (frame 18)   expected differs
     PASS  load_pass_inverted                   differs (frame 1)    expected differs
     PASS  vertex_select_stuck                  differs (frame 7)    expected differs
-    15 passed, 0 failed
+    PASS  triangle_valid_stuck                 differs (frame 22)   expected differs
+    22 passed, 0 failed
+
+The ``_ones`` cases start every register at 1, as the mutant runs do. There the tile's reset
+register is already high, and the harness counts the first reset from the first cycle.
 
 Outcomes
 --------
@@ -116,11 +147,13 @@ Mutant  Level  Change                                      Outcome
 14      tile   bit 0 of the second scan return register    killed by ``scan``
                stuck at 1
 90      tile   stage valid bits not cleared by reset       survives: a 36-cycle reset outlasts the 18
-                                                           stages, so the stages drain under reset. Valid
-                                                           bits proved equal (``stage_valid_reset``); the
-                                                           data that the drain loads is written again
-                                                           before any ray reads it, which is argued and
-                                                           not proved.
+                                                           stages, so the stages drain under reset, and
+                                                           what the drain loads is written again before
+                                                           the row reads it. Proved for the valid bits
+                                                           (``stage_valid_reset``) and for every output
+                                                           with its data, from zeros and from ones
+                                                           (``stage_data_reset``,
+                                                           ``stage_data_reset_ones``).
 99      tile   the tile's reset register stuck at 0        killed by ``pass_reset``
 100     tile   in-edge pass-start register resets to 1     survives: the extra pass start after the reset
                                                            meets the next tile while its reset still
@@ -131,17 +164,63 @@ Mutant  Level  Change                                      Outcome
                                                            low. Proved (``load_valid_reset``).
 94      top    tile 3's in-edge pass-start register not    survives, as 107. Proved
                reset                                       (``pass_start_reset``).
-97      top    the strip builder's code word count never   survives: the mutant runs start with every
-               loaded                                      register at 1, and 127 words cover every legal
-                                                           record (at most 64). From a start of zeros the
-                                                           workload run stops with no progress.
+97      top    ``walk_state == WALK_WAIT`` held at 0 as    listed: from a start of ones it only moves hits
+               the load condition of the strip builder's   by a few cycles, which the interface leaves
+               code word count                             free. From a start of zeros every run stops.
+                                                           No test or proof (below).
 ======  =====  ==========================================  ==============================================
 
-Mutant 97 is the one survivor that changes what the block does, but only through the count's
-power-up value. The same run from a start of zeros stops::
+Mutant 97
+---------
 
-    build/signoff/h4_top_mutants/mutants/bench0/obj/bench +test=workload +verilator+rand+reset+0 +signoff_mutant=97
+The strip builder loads ``words_total``, the number of code words of the cluster, in every
+``WALK_WAIT`` cycle, and reads it only in ``WALK_RUN``, where it stops the code word fetches.
+Mutant 97 holds the load condition at 0, so the count keeps its power-up value. A count below
+the record's word count stops the walk for good. A larger count lets the walk go on fetching
+words past the last one whenever the two-word queue has room. The cursor stops at the last code,
+so these words are never used, but each fetch takes the vertex buffer's read port for a cycle
+in which the walk would have read a vertex. The segments and hits stay those of the original,
+and the last segment of a walk can finish a few cycles later. The mutant runs start with every
+register at 1, which gives a count of 127, and a record has at most 64 code words.
+
+We built the bench of the top's mutant run with ``tests/mutants/port_trace.sv`` added. It binds
+a module into the top that prints every transfer on the ray, fill and hit ports and every change
+of ``ray_ready``, ``fill_ready`` and ``hit_valid``, with its cycle. Every bench run then ran with
+``+signoff_mutant=97`` and without it, from a start of ones (``+verilator+rand+reset+1``, as in
+the mutant runs) and from a start of zeros, and ``tests/mutants/compare_traces.py`` compared each
+pair (``build/mutant_trials/m97``):
+
+==========================================  ===============================================
+Runs                                        From a start of ones
+==========================================  ===============================================
+``random,banks``, ``workload``,             both pass, ports the same in every cycle
+``backpressure``, ``strips,segments``,
+``cfg_reset,scan``, ``repeats,strobes``,
+``arithmetic``
+``groups``                                  both pass, the same 389 hit records in order,
+                                            72 of them 1 to 3 cycles later and 40 one cycle
+                                            earlier
+``short_batches,final_writes``              both pass, the same 3,682 hit records in order,
+                                            3,217 of them 1 to 4 cycles later and one 80
+                                            cycles later
+``errors,error_clears``,                    both pass, ports differ from cycles 2,353, 929
+``core_reset,reset_pulses,pass_reset``,     and 21,490 on. These runs reset or disable the
+``registers,register_pairs,status,``        block at set cycles, so later hits change which
+``counters,enable``                         rays are cut off.
+==========================================  ===============================================
+
+The workload's batch interval stays at 225 cycles. From a start of zeros the original passes
+all twelve runs and the mutant fails every one. The workload run stops with::
+
     ERROR at cycle 6308: no progress for 6000 cycles: 240 beats, 576 rays, 640 hits outstanding
+
+So from a start of ones the mutant changes only when things happen at the ports. The TIU
+interface, section Flow control, leaves the cycle in which a hit leaves free and bounds only the
+mean interval between the last hits of consecutive batches, at 272 cycles. A test that pinned
+hit cycles would check this implementation's schedule, not the interface, and no port can set
+the count's power-up value, which the original loads before its first read. No proof can stand
+in either, because the mutant does change the ports' timing, and from zeros their function.
+Mutant 97 therefore stays listed as a survivor.
 
 Scores
 ------
@@ -155,18 +234,25 @@ top    all, 30        30      30
 top    control, 20    18      18
 =====  =============  ======  =====
 
-Every remaining survivor is proved or explained above. The tile level needs 26 and 14, the top
-the same.
+Every remaining survivor but 97 is proved above, and 97 is listed with its reason. The tile
+level needs 26 and 14, the top the same. Reruns of both checks on the current RTL and bench drew
+the same mutants and left the same survivors. The tile level caught 28 of 30 and 17 of 20,
+leaving 7, 12, 90, 100 and 107 (1,121 s), and the top 30 of 30 and 18 of 20, leaving 94 and 97
+(1,159 s)::
+
+    signoff run signoff/tiu_tile.toml -j 4 --only mutants --out build/mutant_trials/tile_mutants
+    signoff run signoff/tiu.toml -j 4 --only mutants --out build/mutant_trials/top_mutants
 
 Not checked
 -----------
 
 The proofs cover one tile with its neighbours as modelled above, or the scan return of one row,
-and not the whole top. They start from zeros, and they take a clock gate to pass exactly the
-edges that its enable allows. The data part of mutant 90 rests on the pipeline argument alone,
-and mutant 97 is explained, not proved. Mutant 12 is equivalent only because all ten tiles carry
-it and ten is even. In one tile alone it would put a constant 1 on ``scan_out[5]``, which
-``scan`` rejects.
+and not the whole top. They start from zeros, the two ``_ones`` cases from ones, and they take a
+clock gate to pass exactly the edges that its enable allows. The difference model treats a unit
+register as reading its whole cone, which can only mark more outputs than really differ. Mutant
+97 has neither a test nor a proof, and the trace comparison covers the twelve bench runs with
+one seed. Mutant 12 is equivalent only because all ten tiles carry it and ten is even. In one
+tile alone it would put a constant 1 on ``scan_out[5]``, which ``scan`` rejects.
 ``scan`` accepts chains of up to 5,744 flip-flops, and a longer chain fails it. The tile's final
 netlist used above is the one of the last tile sign-off run, since the tile layout is being
 rebuilt.

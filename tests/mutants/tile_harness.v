@@ -35,6 +35,11 @@ module tile_harness (
 
   always @(posedge clk)
     reset_age <= !reset_in ? 6'd0 : (reset_age == 6'd36 ? 6'd36 : reset_age + 6'd1);
+
+`ifdef ONES
+  // From a start of ones the tile's reset register is already high, so the reset is a cycle old
+  initial reset_age = 6'd1;
+`endif
 `else
   assign reset_in = reset_raw;
 `endif
@@ -66,15 +71,32 @@ module tile_harness (
 
   // Both tiles. The cut arithmetic units give both tiles the same outputs, and their inputs are
   // compared in every cycle, except where only valid bits are compared: then each tile's units
-  // give outputs of their own.
+  // give outputs of their own. With DIFFERENCE the changed tile's units give the original
+  // outputs except where the generated model marks an output that may differ.
   wire [`CUT_OUT_W-1:0] changed_cut_out;
   wire [`CUT_IN_W-1:0]  gold_cut_in;
   wire [`CUT_IN_W-1:0]  changed_cut_in;
+  wire                  units_differ;
 
-`ifdef VALID_ONLY
+`ifdef DIFFERENCE
+  wire [`CUT_OUT_W-1:0] may_differ;
+
+  cut_difference u_difference (
+    .clk(clk), .gold_in(gold_cut_in), .changed_in(changed_cut_in), .may_differ(may_differ)
+  );
+
+`ifdef FREE_UNITS
   assign changed_cut_out = cut_changed;
 `else
+  assign changed_cut_out = (cut_gold & ~may_differ) | (cut_changed & may_differ);
+`endif
+  assign units_differ = 1'b0;
+`elsif VALID_ONLY
+  assign changed_cut_out = cut_changed;
+  assign units_differ = 1'b0;
+`else
   assign changed_cut_out = cut_gold;
+  assign units_differ = gold_cut_in != changed_cut_in;
 `endif
 
   wire         gold_reset_out;
@@ -151,13 +173,13 @@ module tile_harness (
                || gold_hit_out[35] != changed_hit_out[35]
                || (load_used && gold_load_out[49] != changed_load_out[49]);
 `elsif EVERY_CYCLE
-  assign differ = gold_cut_in != changed_cut_in
+  assign differ = units_differ
                || {gold_reset_out, gold_scan_en_out, gold_scan_out, gold_scan_return_out, gold_ray_out, gold_hit_out,
                    gold_return_out, gold_vertex_out, gold_edge_out, gold_load_out}
                != {changed_reset_out, changed_scan_en_out, changed_scan_out, changed_scan_return_out, changed_ray_out,
                    changed_hit_out, changed_return_out, changed_vertex_out, changed_edge_out, changed_load_out};
 `else
-  assign differ = gold_cut_in != changed_cut_in
+  assign differ = units_differ
                || gold_reset_out != changed_reset_out
                || gold_scan_en_out != changed_scan_en_out
                || gold_scan_out != changed_scan_out
