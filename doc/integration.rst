@@ -237,10 +237,19 @@ Views
 =====
 
 ``make views`` copies every hand-off view into ``build/views`` from the
-finished layouts and checks each copy against the layout it came from. A view
-whose check fails is deleted and make stops. ``build/views/MANIFEST`` lists
-every view with its source and sha256 sum, and the verdict of the sign-off
-run that gave the parasitics. Nothing under ``build/`` is committed.
+finished layouts, or writes it from them, and checks each view against the
+layout it came from. A view whose check fails is deleted and make stops.
+There are views of three levels: the tile, the top of release 1.0 (level
+``tiu``) and the ECO top of release 1.1 (level ``tiu_eco``, built on the
+routed 1.0 top with the 1.0 tile). Both tops are the design ``tiu`` and get
+the same views from one set of rules, each from its own layout and its own
+sign-off run. ``build/views/MANIFEST`` lists every view with its source and
+sha256 sum, and the verdict of each sign-off run that gave parasitics.
+Nothing under ``build/`` is committed.
+
+In the table, ``LEVEL`` is ``tiu`` or ``tiu_eco``. The 1.0 top is built by
+the ``top-`` targets and judged by ``make signoff-top``, the ECO top by the
+``eco-`` targets and ``make signoff-eco``.
 
 .. list-table::
    :header-rows: 1
@@ -279,35 +288,34 @@ run that gave the parasitics. Nothing under ``build/`` is committed.
      - module ``tiu_tile`` with the DEF's pins as ports, and as many
        instances of each cell as the DEF places, fillers and taps aside
    * - top GDS
-     - ``tiu/tiu.gds``
+     - ``LEVEL/LEVEL.gds``
      -
-     - ``make top-gds``
+     - ``make top-gds``, ``make eco-gds``
      - one top cell ``tiu`` with the top DEF's instances, a ``tiu_tile``
        cell with the tile DEF's instances, and no empty cell but the SRAMs
    * - synthesized netlist
-     - ``tiu/tiu_synth.v``
+     - ``LEVEL/LEVEL_synth.v``
      -
-     - ``make top-synth``
+     - ``make top-synth``, ``make eco-synth``
      - module ``tiu`` with the top DEF's pins as ports, and as many
        ``tiu_tile`` instances as the DEF places
    * - final netlist with scan
-     - ``tiu/tiu.v``
+     - ``LEVEL/LEVEL.v``
      -
-     - ``make top-finish``
+     - ``make top-finish``, ``make eco-finish``
      - as the tile netlist, against the top DEF
    * - top parasitics
-     - ``tiu/tiu_SS.spef``, ``tiu/tiu_FF.spef``
+     - ``LEVEL/LEVEL_SS.spef``, ``LEVEL/LEVEL_FF.spef``
      - SS, FF
-     - ``make signoff-top``
+     - ``make signoff-top``, ``make signoff-eco``
      - design ``tiu``, every net closed, and the sign-off run's report
        lists the sha256 sum of the top's final DEF among its inputs
    * - constraints
-     - ``tiu/tiu_func.sdc``, ``tiu/tiu_shift.sdc``
-     - func, shift
-     - committed
-     - both clocks on their ports, ``scan_en`` held at 0 (func) or 1
-       (shift), every port pattern matching a port of ``tiu.v``, and a
-       delay on every other port
+     - ``LEVEL/LEVEL_func_SS.sdc``, ``_func_FF.sdc``, ``_shift_SS.sdc``,
+       ``_shift_FF.sdc``
+     - func and shift, each at SS and FF
+     - ``make views``
+     - see below
 
 Each tile Liberty view is written in a session of its own with one corner
 loaded, and from the tile's constraints without ``set_driving_cell``. With
@@ -321,12 +329,112 @@ takes the same rules for the slow and the fast corner. The SS and FF
 parasitics are therefore one extraction, and their sums in the manifest are
 equal. A timer that wants maximum and minimum RC must derive them itself.
 
-The constraints source the sign-off command's ``sdc.tcl``, whose
-``at_mean_arrival`` names the register nearest the mean clock arrival as the
-reference pin of every port delay. A timer without that file needs the
-register named in its place. The sign-off run keeps the constraints as it
-read them, with the register named, under
-``build/signoff/tiu/timing/MODE/CORNER/``.
+Constraint views
+----------------
+
+Every port budget counts from the mean arrival of its clock at the top's own
+registers (the tiles and SRAMs are left out). The project's constraints find
+that arrival with the sign-off command's helper (``sdc.tcl``), which names
+the register nearest the mean as the reference pin of every port delay, so a
+timer without the helper can't read them. The constraint views name the
+register instead and read in OpenROAD or OpenSTA on their own.
+
+For each mode and corner, make opens the routed top in OpenROAD with that
+corner's cell libraries, the SRAM views and the tile's timing view, reads the
+parasitics of the level's sign-off run, and then reads the project's
+constraints with the helper, as the sign-off run does. It writes the
+constraints out again with the helper's lines replaced by
+``set_propagated_clock [all_clocks]`` and every port delay given the register
+that the helper picked. The first line names ``make views``, the constraint
+file, the layout and the corner. The mode does not change the pick, but the
+corner does, so each file goes with its own corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 48
+
+   * - file
+     - mode
+     - corner
+     - time it with
+   * - ``LEVEL_func_SS.sdc``
+     - func
+     - SS
+     - the SS cell libraries, ``tiu_tile_SS.lib``, ``LEVEL_SS.spef``
+   * - ``LEVEL_func_FF.sdc``
+     - func
+     - FF
+     - the FF cell libraries, ``tiu_tile_FF.lib``, ``LEVEL_FF.spef``
+   * - ``LEVEL_shift_SS.sdc``
+     - shift
+     - SS
+     - the SS cell libraries, ``tiu_tile_SS.lib``, ``LEVEL_SS.spef``
+   * - ``LEVEL_shift_FF.sdc``
+     - shift
+     - FF
+     - the FF cell libraries, ``tiu_tile_FF.lib``, ``LEVEL_FF.spef``
+
+Each view is then read back in OpenSTA alone, with no helper, on the final
+netlist ``LEVEL.v`` and the same corner's libraries, and written out as the
+timer holds it. The check fails unless no line sources or calls the helper,
+the helper is still absent after the read, the read gives no warning, and
+every port delay (port, clock, min or max, rise or fall, value and reference
+pin) and every other constraint equals what the project's constraints gave
+with the helper. Every port delay must also equal the one that the level's
+sign-off run timed in that mode and corner (the run keeps the constraints as
+it read them in ``timing/MODE/CORNER/effective.sdc``). Both clocks must be on
+their ports, ``scan_en`` held at 0 (func) or 1 (shift), every port pattern
+must match a port of the netlist, and every other port must have a delay.
+
+``make views-check-fails`` runs the same check on the two damaged views in
+``tests/cases/views_damage`` and passes only if both fail for their own
+reason. One is the functional SS view of the 1.0 top with the body of the
+project's constraints, which still source the helper, as in the 1.0 hand-off.
+The other is the same view with the ``ray_ready`` budget raised by 1 ps. They
+name the registers of the 1.0 layout, so a layout that picks other registers
+needs them written again by ``damage.py`` in that folder.
+
+The reference registers of the 1.0 top and their clocks' mean arrival are
+below. Each register's own arrival is within 0.003 ps of the mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 58
+
+   * - clock
+     - corner
+     - mean arrival
+     - reference register (clock pin)
+   * - ``core_clk``
+     - SS
+     - 356.0 ps
+     - ``u_strip_head.u_shear_p.y_sum[6]$_DFF_P_/CLK``
+   * - ``cfg_clk``
+     - SS
+     - 336.0 ps
+     - ``u_csr.csr_rdata[7]$_DFFE_PP_/CLK``
+   * - ``core_clk``
+     - FF
+     - 239.3 ps
+     - ``u_strip_head.shadow_p[29]$_DFFE_PP_/CLK``
+   * - ``cfg_clk``
+     - FF
+     - 216.7 ps
+     - ``u_csr.read_address[8]$_DFF_P_/CLK``
+
+The figures come from ``make views`` on the 1.0 layouts rebuilt from the
+release scripts, with the parasitics of a sign-off run of the top on the same
+DEF limited to parasitics and slack (``signoff run signoff/tiu.toml --only
+parasitics,slack``). That run gave the release's slack (+33.3 ps setup at SS,
++3.9 ps hold at FF) and named the same registers in both modes. The ECO top's
+views have not been built yet, so its registers are not listed.
+
+We resolve the registers in OpenROAD, the timer of the sign-off run. The
+router's timer, run once in its place on the functional SS view, measures
+the same mean arrivals to within 0.1 ps but names other registers
+(``u_strip_builder.lead_p[11]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_csr.csr_rdata[10]$_DFFE_PP_/CLK`` for ``cfg_clk``), and the views must
+carry the budgets that were signed off.
 
 
 Estimates

@@ -1,8 +1,7 @@
-# Hand-off views, copied from the finished layouts into build/views and each checked against its layout
+# Hand-off views, copied or written from the finished layouts into build/views and each checked against its layout
 
 VIEWS := $(BUILD)/views
 VIEWS_TILE := $(VIEWS)/tiu_tile
-VIEWS_TOP := $(VIEWS)/tiu
 CLEAN_DIRS += $(VIEWS)
 
 check_view = python3 flow/views/check_view.py
@@ -13,31 +12,138 @@ VIEWS_CHECKS := flow/views/check_view.py flow/views/check_gds.py
 VIEWS_PHYSICAL := FILLER* TAPCELL*
 VIEWS_PHYSICAL_QUOTED := $(foreach pattern,$(VIEWS_PHYSICAL),'$(pattern)')
 
-# The top's parasitics come from its own sign-off run, which must have read the same DEF
-VIEWS_SIGNOFF := $(BUILD)/signoff/tiu
-VIEWS_SIGNOFF_FILES := $(wildcard $(VIEWS_SIGNOFF)/report.json $(VIEWS_SIGNOFF)/parasitics/*.spef)
+# Tops
+# The 1.0 top and the ECO top of release 1.1 are both the design tiu with the 1.0 tile. Each
+# level's views come from its own layout folder and its own sign-off run, which must have read
+# that layout's DEF. The sign-off files are taken as they are and never built from here.
+VIEWS_TOPS := tiu tiu_eco
+VIEWS_LAYOUT_tiu := $(TOP)
+VIEWS_LAYOUT_tiu_eco := $(ECO)
+VIEWS_SIGNOFF_tiu := $(BUILD)/signoff/tiu
+VIEWS_SIGNOFF_tiu_eco := $(BUILD)/signoff/tiu_eco
 VIEWS_SPEF_CORNERS := SS FF
 
+# Constraint views
+# The project's constraints take each budget's reference register from the sign-off helper, which
+# an integrator's timer does not have. A view is written for every mode and sign-off corner with
+# the register named as the helper picks it on the routed layout, in a session with that corner's
+# views and the sign-off run's parasitics. It is then read back in a session without the helper,
+# and every constraint the timer holds must equal what the project's constraints gave, and every
+# port delay what the sign-off run timed.
+VIEWS_SDC_MODES := func shift
+VIEWS_SDC_CORNERS := SS FF
+VIEWS_SDC_func := $(TOP_SDC)
+VIEWS_SDC_shift := $(TOP_SHIFT_SDC)
+VIEWS_CASE_func := scan_en=0
+VIEWS_CASE_shift := scan_en=1
+VIEWS_SDC_CLOCKS := core_clk cfg_clk
+VIEWS_SDC_SCRIPTS := flow/views/resolve_sdc.tcl flow/views/check_sdc.tcl flow/views/check_view.py
+VIEWS_SDC_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TILE_LEF)
+sdc_view_libs = $(call corner_libs,$(1)) $(TOP_MACRO_LIBS) $(TILE_VIEWS)/tiu_tile_$(1).lib
+
+# Sessions and their work files
+# The budgets are resolved in OpenROAD on the DEF, as the sign-off run's timing does. The router's
+# timer measures the same mean arrivals to within about 0.1 ps but then names other registers, so
+# the views would not carry the budgets that were signed off. The view is read back in OpenSTA
+# alone, on the final netlist that the integrator gets.
+VIEWS_SDC_THREADS := 4
+STA ?= sta
+# $(call sdc_session,SCRIPT,LOG)
+sdc_session = $(OPENROAD) -no_splash -threads $(VIEWS_SDC_THREADS) -exit $(1) > $(2) 2>&1
+VIEWS_SESSIONS := $(VIEWS)/sessions
+
+# The view read without the helper and compared with the constraints read with it
+# $(call sdc_check,VIEW,LAYOUT,CORNER,MODE,SIGNOFF,WORK)
+sdc_check = SDC_NETLIST=$(basename $(2)).v SDC_MODULE=tiu SDC_LIBS='$(call sdc_view_libs,$(3))' SDC_VIEW=$(1) \
+  SDC_FOUND=$(6).found.sdc SDC_SESSION=$(6).session \
+  $(STA) -no_init -no_splash -threads $(VIEWS_SDC_THREADS) -exit flow/views/check_sdc.tcl > $(6).check.log 2>&1 \
+  || tail -5 $(6).check.log; \
+  $(check_view) sdc $(1) --netlist $(basename $(2)).v --module tiu --clocks $(VIEWS_SDC_CLOCKS) \
+  --case $(VIEWS_CASE_$(4)) --constraints $(VIEWS_SDC_$(4)) --expected $(6).expected.sdc --found $(6).found.sdc \
+  --session $(6).session --signoff $(5)/timing/$(4)/$(3)/effective.sdc
+
+# One mode at one corner of a top
+# $(call sdc_view_rule,LEVEL,MODE,CORNER)
+define sdc_view_rule
+$(VIEWS)/$(1)/$(1)_$(2)_$(3).sdc: $(VIEWS_SDC_$(2)) $(VIEWS_LAYOUT_$(1))/6_final.def $(VIEWS_LAYOUT_$(1))/6_final.v \
+    $(wildcard $(VIEWS_SIGNOFF_$(1))/report.json $(VIEWS_SIGNOFF_$(1))/parasitics/$(3).spef) \
+    $(TILE_VIEWS)/tiu_tile_$(3).lib $(TILE_LEF) $(VIEWS_SDC_SCRIPTS)
+	@mkdir -p $$(@D) $(VIEWS_SESSIONS)/$(1)
+	$$(check_view) spef $(VIEWS_SIGNOFF_$(1))/parasitics/$(3).spef --design tiu --def $(VIEWS_LAYOUT_$(1))/6_final.def \
+	  --report $(VIEWS_SIGNOFF_$(1))/report.json
+	SDC_LAYOUT=$(VIEWS_LAYOUT_$(1))/6_final.def SDC_LEFS='$$(VIEWS_SDC_LEFS)' SDC_LIBS='$$(call sdc_view_libs,$(3))' \
+	  SDC_SPEF=$(VIEWS_SIGNOFF_$(1))/parasitics/$(3).spef SDC_CORNER=$(3) SDC_CONSTRAINTS=$(VIEWS_SDC_$(2)) \
+	  SDC_TARGET=views SDC_VIEW=$$@ SDC_EXPECTED=$(VIEWS_SESSIONS)/$(1)/$(2)_$(3).expected.sdc \
+	  $$(call sdc_session,flow/views/resolve_sdc.tcl,$(VIEWS_SESSIONS)/$(1)/$(2)_$(3).resolve.log) \
+	  || { tail -20 $(VIEWS_SESSIONS)/$(1)/$(2)_$(3).resolve.log; exit 1; }
+	grep '^FIGURE' $(VIEWS_SESSIONS)/$(1)/$(2)_$(3).resolve.log
+	$$(call sdc_check,$$@,$(VIEWS_LAYOUT_$(1))/6_final.def,$(3),$(2),$(VIEWS_SIGNOFF_$(1)),$(VIEWS_SESSIONS)/$(1)/$(2)_$(3))
+endef
+
+# Every view of a top
+# The GDS holds the tile's whole layout, and the SRAMs as empty cells. ASAP7 has one set of
+# extraction rules, so the sign-off run's SS and FF files hold the same parasitics. They are
+# checked before the copy, so that a run of another layout is never handed on.
+# $(call top_views,LEVEL)
+define top_views
+$(VIEWS)/$(1)/$(1).gds: $(VIEWS_LAYOUT_$(1))/6_final.gds $(VIEWS_LAYOUT_$(1))/6_final.def $(TILE)/6_final.def $(VIEWS_CHECKS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(check_gds) -rd gds=$$@ -rd top=tiu -rd layout_def=$(VIEWS_LAYOUT_$(1))/6_final.def \
+	  -rd blocks='tiu_tile=$(TILE)/6_final.def' -rd abstract='$$(basename $$(notdir $$(MACRO_LEFS)))'
+
+$(VIEWS)/$(1)/$(1)_synth.v: $(VIEWS_LAYOUT_$(1))/1_synth.v $(VIEWS_LAYOUT_$(1))/6_final.def $(VIEWS_CHECKS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(check_view) netlist $$@ --module tiu --def $(VIEWS_LAYOUT_$(1))/6_final.def --block tiu_tile
+
+$(VIEWS)/$(1)/$(1).v: $(VIEWS_LAYOUT_$(1))/6_final.v $(VIEWS_LAYOUT_$(1))/6_final.def $(VIEWS_CHECKS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(check_view) netlist $$@ --module tiu --def $(VIEWS_LAYOUT_$(1))/6_final.def --block tiu_tile --placed \
+	  --physical $$(VIEWS_PHYSICAL_QUOTED) --source $$< --after $(VIEWS_LAYOUT_$(1))/6_final.def
+
+$(foreach corner,$(VIEWS_SPEF_CORNERS),
+$(VIEWS)/$(1)/$(1)_$(corner).spef: $(VIEWS_LAYOUT_$(1))/6_final.def \
+    $(wildcard $(VIEWS_SIGNOFF_$(1))/report.json $(VIEWS_SIGNOFF_$(1))/parasitics/$(corner).spef) $(VIEWS_CHECKS)
+	@mkdir -p $$(@D)
+	$$(check_view) spef $(VIEWS_SIGNOFF_$(1))/parasitics/$(corner).spef --design tiu \
+	  --def $(VIEWS_LAYOUT_$(1))/6_final.def --report $(VIEWS_SIGNOFF_$(1))/report.json
+	cp $(VIEWS_SIGNOFF_$(1))/parasitics/$(corner).spef $$@
+)
+
+$(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(VIEWS_SDC_CORNERS),$(call sdc_view_rule,$(1),$(mode),$(corner))
+))
+endef
+
 # Each view with its source
+# $(call top_view_sources,LEVEL)
+top_view_sources = \
+  $(VIEWS)/$(1)/$(1).gds=$(VIEWS_LAYOUT_$(1))/6_final.gds \
+  $(VIEWS)/$(1)/$(1)_synth.v=$(VIEWS_LAYOUT_$(1))/1_synth.v \
+  $(VIEWS)/$(1)/$(1).v=$(VIEWS_LAYOUT_$(1))/6_final.v \
+  $(foreach corner,$(VIEWS_SPEF_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef=$(VIEWS_SIGNOFF_$(1))/parasitics/$(corner).spef) \
+  $(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(VIEWS_SDC_CORNERS),\
+    $(VIEWS)/$(1)/$(1)_$(mode)_$(corner).sdc=$(VIEWS_SDC_$(mode))))
 VIEW_SOURCES := \
   $(VIEWS_TILE)/tiu_tile.gds=$(TILE)/6_final.gds \
   $(VIEWS_TILE)/tiu_tile.lef=$(TILE_LEF) \
   $(foreach corner,SS TT FF,$(VIEWS_TILE)/tiu_tile_$(corner).lib=$(TILE_VIEWS)/tiu_tile_$(corner).lib) \
   $(VIEWS_TILE)/tiu_tile.v=$(TILE)/6_final.v \
-  $(VIEWS_TOP)/tiu.gds=$(TOP)/6_final.gds \
-  $(VIEWS_TOP)/tiu_synth.v=$(TOP)/1_synth.v \
-  $(VIEWS_TOP)/tiu.v=$(TOP)/6_final.v \
-  $(foreach corner,$(VIEWS_SPEF_CORNERS),$(VIEWS_TOP)/tiu_$(corner).spef=$(VIEWS_SIGNOFF)/parasitics/$(corner).spef) \
-  $(VIEWS_TOP)/tiu_func.sdc=$(TOP_SDC) \
-  $(VIEWS_TOP)/tiu_shift.sdc=$(TOP_SHIFT_SDC)
+  $(foreach level,$(VIEWS_TOPS),$(call top_view_sources,$(level)))
 VIEW_FILES := $(foreach pair,$(VIEW_SOURCES),$(firstword $(subst =, ,$(pair))))
 
-.PHONY: views
+.PHONY: views $(addprefix views-,tiu_tile $(VIEWS_TOPS))
 views: $(VIEWS)/MANIFEST
 
 $(VIEWS)/MANIFEST: $(VIEW_FILES) flow/views/check_view.py
-	$(check_view) manifest $@ --report $(VIEWS_SIGNOFF)/report.json $(VIEW_SOURCES)
+	$(check_view) manifest $@ $(foreach level,$(VIEWS_TOPS),--report $(level)=$(VIEWS_SIGNOFF_$(level))/report.json) \
+	  $(VIEW_SOURCES)
 	cat $@
+
+# One level's views alone
+views-tiu_tile: $(filter $(VIEWS_TILE)/%,$(VIEW_FILES))
+$(foreach level,$(VIEWS_TOPS),$(eval views-$(level): $(filter $(VIEWS)/$(level)/%,$(VIEW_FILES))))
 
 # Tile
 $(VIEWS_TILE)/tiu_tile.gds: $(TILE)/6_final.gds $(TILE)/6_final.def $(VIEWS_CHECKS)
@@ -62,37 +168,25 @@ $(VIEWS_TILE)/tiu_tile.v: $(TILE)/6_final.v $(TILE)/6_final.def $(VIEWS_CHECKS)
 	$(check_view) netlist $@ --module tiu_tile --def $(TILE)/6_final.def --placed --physical $(VIEWS_PHYSICAL_QUOTED) \
 	  --source $< --after $(TILE)/6_final.def
 
-# Top
-# The top's GDS holds the tile's whole layout, and the SRAMs as empty cells.
-$(VIEWS_TOP)/tiu.gds: $(TOP)/6_final.gds $(TOP)/6_final.def $(TILE)/6_final.def $(VIEWS_CHECKS)
-	@mkdir -p $(@D)
-	cp $< $@
-	$(check_gds) -rd gds=$@ -rd top=tiu -rd layout_def=$(TOP)/6_final.def \
-	  -rd blocks='tiu_tile=$(TILE)/6_final.def' -rd abstract='$(basename $(notdir $(MACRO_LEFS)))'
+# Tops
+$(foreach level,$(VIEWS_TOPS),$(eval $(call top_views,$(level))))
 
-$(VIEWS_TOP)/tiu_synth.v: $(TOP)/1_synth.v $(TOP)/6_final.def $(VIEWS_CHECKS)
-	@mkdir -p $(@D)
-	cp $< $@
-	$(check_view) netlist $@ --module tiu --def $(TOP)/6_final.def --block tiu_tile
-
-$(VIEWS_TOP)/tiu.v: $(TOP)/6_final.v $(TOP)/6_final.def $(VIEWS_CHECKS)
-	@mkdir -p $(@D)
-	cp $< $@
-	$(check_view) netlist $@ --module tiu --def $(TOP)/6_final.def --block tiu_tile --placed \
-	  --physical $(VIEWS_PHYSICAL_QUOTED) --source $< --after $(TOP)/6_final.def
-
-# ASAP7 has one set of extraction rules, so the sign-off run's SS and FF files hold the same
-# parasitics. They are checked before the copy, so that a run of another layout is never handed on.
-$(VIEWS_TOP)/tiu_%.spef: $(TOP)/6_final.def $(VIEWS_SIGNOFF_FILES) $(VIEWS_CHECKS)
-	@mkdir -p $(@D)
-	$(check_view) spef $(VIEWS_SIGNOFF)/parasitics/$*.spef --design tiu --def $(TOP)/6_final.def \
-	  --report $(VIEWS_SIGNOFF)/report.json
-	cp $(VIEWS_SIGNOFF)/parasitics/$*.spef $@
-
-$(VIEWS_TOP)/tiu_func.sdc: $(TOP_SDC) $(VIEWS_TOP)/tiu.v $(VIEWS_CHECKS)
-	cp $< $@
-	$(check_view) sdc $@ --netlist $(VIEWS_TOP)/tiu.v --module tiu --clocks core_clk cfg_clk --case scan_en=0
-
-$(VIEWS_TOP)/tiu_shift.sdc: $(TOP_SHIFT_SDC) $(VIEWS_TOP)/tiu.v $(VIEWS_CHECKS)
-	cp $< $@
-	$(check_view) sdc $@ --netlist $(VIEWS_TOP)/tiu.v --module tiu --clocks core_clk cfg_clk --case scan_en=1
+# The constraint check must fail on the damaged views in tests/cases/views_damage, each a copy of
+# the 1.0 top's functional view at SS: one that still sources the helper as the 1.0 hand-off did,
+# and one with a budget raised by 1 ps. They name the registers of the 1.0 layout, so a layout
+# that picks other registers needs them written again by damage.py.
+VIEWS_DAMAGE_CASES := tests/cases/views_damage
+VIEWS_DAMAGED := $(VIEWS_SESSIONS)/damaged
+# $(call sdc_damaged,CASE)
+sdc_damaged = $(call sdc_check,$(VIEWS_DAMAGE_CASES)/tiu_func_SS.$(1).sdc,$(TOP)/6_final.def,SS,func,$(VIEWS_SIGNOFF_tiu),$(VIEWS_DAMAGED)/$(1))
+.PHONY: views-check-fails
+views-check-fails: $(VIEWS)/tiu/tiu_func_SS.sdc $(wildcard $(VIEWS_DAMAGE_CASES)/*.sdc)
+	@rm -rf $(VIEWS_DAMAGED)
+	@mkdir -p $(VIEWS_DAMAGED)
+	@for case in helper budget; do cp $(VIEWS_SESSIONS)/tiu/func_SS.expected.sdc $(VIEWS_DAMAGED)/$$case.expected.sdc; done
+	@{ status=0; \
+	$(call expect_failure,constraint view that still sources the helper,$(VIEWS_DAMAGED)/helper.log,sources or calls the sign-off helper,\
+	  { $(call sdc_damaged,helper); } > $(VIEWS_DAMAGED)/helper.log 2>&1); \
+	$(call expect_failure,constraint view with one budget raised by 1 ps,$(VIEWS_DAMAGED)/budget.log,port delays differ in value,\
+	  { $(call sdc_damaged,budget); } > $(VIEWS_DAMAGED)/budget.log 2>&1); \
+	exit $$status; } | tee $(VIEWS_DAMAGED)/views_check_fails.rpt
