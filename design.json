@@ -68,11 +68,11 @@
       "+test=groups",
       "+test=strips,segments",
       "+test=short_batches,final_writes",
-      "+test=errors",
+      "+test=errors,error_clears",
       "+test=core_reset,reset_pulses,pass_reset",
       "+test=cfg_reset,scan",
-      "+test=registers,status,counters,enable",
-      "+test=repeats",
+      "+test=registers,register_pairs,status,counters,enable",
+      "+test=repeats,strobes",
       "+test=arithmetic"
     ]
   },

@@ -685,7 +685,9 @@ The slave decodes the full 12-bit byte address, with 32-bit data. Only the
 word addresses of the register map are mapped, so an address whose bits [1:0]
 are not 0 is unmapped. An unmapped address reads 0 and ignores writes.
 ``csr_awprot``, ``csr_arprot`` and ``csr_wstrb`` are ignored, and every write
-is a full-word write. Every response is OKAY (``csr_bresp`` and ``csr_rresp``
+is a full-word write. Release 1.1 honours ``csr_wstrb`` (section
+`Byte-lane write strobes in release 1.1`_), and ignores only the protection
+bits. Every response is OKAY (``csr_bresp`` and ``csr_rresp``
 are 0). The
 slave has one write and one read outstanding at most, and reads and writes
 proceed independently of each other.
@@ -796,6 +798,43 @@ read of STATUS, ERROR or a counter includes every event that took place at
 least four ``core_clk`` cycles before the acceptance edge of the read, and may
 include later ones up to the acceptance edge, but none after it.
 
+Byte-lane write strobes in release 1.1
+--------------------------------------
+
+Release 1.0 takes every write as a full-word write. In release 1.1 a write
+changes only the byte lanes whose ``csr_wstrb`` bit is 1, where lane n holds
+data bits [8n + 7 : 8n]. Every writable bit of the map is in lane 0, so a
+write to CONTROL or ERROR acts exactly when ``csr_wstrb[0]`` is 1 and the
+other three strobe bits change nothing. A write with no strobe bit set
+changes nothing, and is still accepted and answered OKAY with the usual
+timing. Handshakes, responses and reads are the same in both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 31 31
+
+   * - register
+     - writable bits
+     - release 1.0
+     - release 1.1
+   * - CONTROL
+     - [0] enable
+     - every write sets enable to data bit 0
+     - a write sets enable to data bit 0 when ``csr_wstrb[0]`` is 1, and
+       leaves it otherwise
+   * - ERROR
+     - [1:0]
+     - a 1 in data bit 0 or 1 clears that bit
+     - a 1 in data bit 0 or 1 clears that bit when ``csr_wstrb[0]`` is 1.
+       Without it the clear is lost and the bits stay as they are.
+   * - ID, STATUS, CLUSTERS, RAYS, HITS, STALLS, TILES, unmapped addresses
+     - none
+     - writes are ignored
+     - writes are ignored
+
+For example, a write of 0x0000_0000 to CONTROL with ``csr_wstrb`` = 0b1110
+disables the ports in release 1.0 and leaves them enabled in release 1.1.
+
 
 Resets
 ======
@@ -889,55 +928,106 @@ the cycle between edges 1 and 2.
 Requests that meet
 ==================
 
+The last column gives the releases to which a row applies. The testbench of
+each release runs on that release's RTL. In release 1.1 every write in a row
+that applies to both releases strobes lane 0, and the rows of 1.1 alone cover
+the other strobe patterns. The tests ``register_pairs``, ``error_clears`` and
+``strobes`` were added in release 1.0.1, on the unchanged 1.0 RTL.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 28 34 28 10
 
    * - case
      - outcome
      - testbench
+     - release
    * - ERROR bit set by an event and cleared by a write at the same
        ``core_clk`` edge
      - the set wins and the bit stays 1
-     - not aimed at, since the event's edge is not seen at the ports; ``errors`` sets and clears every bit
+     - ``error_clears`` moves the clear one cycle at a time across the event
+       of each bit and checks that the outcome at the ports changes once. The
+       edge itself is not seen at the ports, where the sign-off testbench
+       stays. An RTL run of ``error_clears`` with a checker bound to the
+       register slave (``make check-error-clears``, one of the project's own
+       checks) asserts the rule there, and fails unless a clear met an event
+       on each bit. That run is on the RTL only, never on a netlist.
+     - 1.0, 1.1
    * - read and write of one register accepted at the same edge
      - the read returns the old value and the write takes effect
      - ``registers`` (CONTROL, both values)
+     - 1.0, 1.1
    * - counter event in the last four ``core_clk`` cycles before a read
      - may or may not be in that read, and is in every later one
      - ``counters``
+     - 1.0, 1.1
    * - read and write of different registers at one edge
-     - independent
-     - not aimed at
+     - independent. The read returns its own register's value and the write
+       takes effect.
+     - ``register_pairs`` (CONTROL and then ERROR written at the edge at
+       which each other register of the map is read)
+     - 1.0, 1.1
    * - final hit and tag write on the hit memory in one cycle
      - the final hit is written first and ``ray_ready`` is low for that
        cycle, so the ray is accepted later and nothing is lost
      - ``final_writes``
+     - 1.0, 1.1
    * - fill and ray transfers at one edge
      - independent
      - ``random``, ``workload``
+     - 1.0, 1.1
    * - ``hit_ready`` low while the final hits of a batch are written
      - the final hits are written and wait in the hit memory, and
        ``hit_valid`` and ``hit_data`` hold until the transfer
      - ``final_writes``, ``backpressure``
+     - 1.0, 1.1
    * - CONTROL.enable written to 0 while a transfer is offered
      - the transfer may still happen at E + 1 and none later
      - ``enable``, ``registers``
+     - 1.0, 1.1
    * - core reset at the edge of a transfer
      - the transfer is accepted and dropped
      - ``core_reset``, ``reset_pulses``
+     - 1.0, 1.1
    * - cfg reset at the acceptance edge of a request
      - the request is dropped with no response
      - ``cfg_reset``
+     - 1.0, 1.1
    * - order in which tiles and passes visit a ray's triangles
      - free, since the merge result does not depend on it
      - ``strips``, ``segments`` (the model merges in its own order)
+     - 1.0, 1.1
    * - fill and decoder on the record banks, decoder and strip builder on the
        vertex buffers, loading and issue on the ray memory, drain and final
        hits on the hit memory
      - never on the same bank, buffer or slot, because each pair works on
        the two halves of a double buffer
      - ``banks``, ``workload``
+     - 1.0, 1.1
+   * - write to CONTROL or ERROR with any strobe pattern
+     - the write takes effect in full
+     - ``strobes`` (all 16 patterns on both registers)
+     - 1.0
+   * - write to CONTROL or ERROR and a read of the same register at one edge,
+       with any strobe pattern
+     - the read returns the old value, and the write takes effect when
+       ``csr_wstrb[0]`` is 1 and not otherwise
+     - ``strobes`` (all 16 patterns on both registers)
+     - 1.1
+   * - write with no strobe bit set
+     - nothing changes, and the write is answered OKAY
+     - ``strobes``
+     - 1.1
+   * - ERROR clear with data bits 1:0 set and ``csr_wstrb[0]`` at 0
+     - the bits stay set, whatever the other lanes hold
+     - ``strobes``
+     - 1.1
+   * - strobed write of CONTROL or ERROR while batches run
+     - with ``csr_wstrb[0]`` at 1 it acts as in 1.0, so enable 0 holds the
+       ports from E + 2 on. Without it the traffic goes on and the error bit
+       stays set.
+     - ``strobes`` (patterns 1110, 0001, 0000, 1111 and 0010)
+     - 1.1
 
 
 Test ports

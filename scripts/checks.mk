@@ -1,6 +1,17 @@
 # The project's own checks: flat timing, clocks, floorplan targets, scan shift and four states
 
+# The top under check: the 1.0 top, or the 1.1 ECO top with CHECK_LEVEL=tiu_eco, which keeps the
+# 1.0 floorplan and reads the patched RTL
+CHECK_LEVEL ?= tiu
+ifeq ($(CHECK_LEVEL),tiu_eco)
+CHECK_TOP_DIR := $(ECO)
+CHECKS := $(BUILD)/checks_eco
+CHECK_RTL_FILES := $(ECO_RTL_FILES)
+else
+CHECK_TOP_DIR := $(TOP)
 CHECKS := $(BUILD)/checks
+CHECK_RTL_FILES := $(RTL_FILES)
+endif
 CLEAN_DIRS += $(CHECKS)
 
 # Limits of the specification
@@ -30,24 +41,24 @@ CHECK_MACRO_HALO := $(shell awk '$$1 == "set" && $$2 == "macro_halo" { print $$3
 # wrote for it. Before sign-off has run, it takes the flow's netlist and the flow's
 # parasitics, or our own extraction where the flow wrote none. ASAP7 has one set of
 # extraction rules, so one file serves both corners.
-CHECK_STAGE ?= $(if $(and $(wildcard $(TILE)/6_final.odb),$(wildcard $(TOP)/6_final.odb)),final,place)
+CHECK_STAGE ?= $(if $(and $(wildcard $(TILE)/6_final.odb),$(wildcard $(CHECK_TOP_DIR)/6_final.odb)),final,place)
 SIGNOFF_OUT := $(BUILD)/signoff
 ifeq ($(CHECK_STAGE),final)
 CHECK_TILE_DB := $(TILE)/6_final.odb
-CHECK_TOP_DB := $(TOP)/6_final.odb
+CHECK_TOP_DB := $(CHECK_TOP_DIR)/6_final.odb
 signed_off = $(and $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef))
-level_dir = $(if $(filter tiu_tile,$(1)),$(TILE),$(TOP))
+level_dir = $(if $(filter tiu_tile,$(1)),$(TILE),$(CHECK_TOP_DIR))
 check_netlist = $(if $(call signed_off,$(1)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(call level_dir,$(1))/6_final.v)
 flow_spef = $(or $(wildcard $(call level_dir,$(1))/6_final.spef),$(CHECKS)/parasitics/$(1).spef)
 check_spef = $(if $(call signed_off,$(1)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(call flow_spef,$(1)))
 CHECK_TILE_NETLIST := $(call check_netlist,tiu_tile)
-CHECK_TOP_NETLIST := $(call check_netlist,tiu)
+CHECK_TOP_NETLIST := $(call check_netlist,$(CHECK_LEVEL))
 CHECK_FLAT_CLOCKS := propagated
 else
 CHECK_TILE_DB := $(TILE)/4_place.odb
-CHECK_TOP_DB := $(TOP)/4_place.odb
+CHECK_TOP_DB := $(CHECK_TOP_DIR)/4_place.odb
 CHECK_TILE_NETLIST := $(TILE)/4_place.v
-CHECK_TOP_NETLIST := $(TOP)/4_place.v
+CHECK_TOP_NETLIST := $(CHECK_TOP_DIR)/4_place.v
 check_spef =
 CHECK_FLAT_CLOCKS := ideal
 endif
@@ -65,7 +76,7 @@ check_step = if $(3); then echo "PASS $(1)"; else status=1; echo "FAIL $(1), fro
 check_inputs = for file in $(1); do [ -s $$file ] || { echo "FAIL $$file is missing"; exit 1; }; done
 
 # Extraction of the final levels that have no parasitics of their own, when missing or stale
-CHECK_EXTRACTED = $(filter $(CHECKS)/parasitics/%,$(foreach level,tiu_tile tiu,$(call check_spef,$(level),SS)))
+CHECK_EXTRACTED = $(filter $(CHECKS)/parasitics/%,$(foreach level,tiu_tile $(CHECK_LEVEL),$(call check_spef,$(level),SS)))
 check_extract = $(foreach spef,$(CHECK_EXTRACTED),database=$(call level_dir,$(basename $(notdir $(spef))))/6_final.odb; \
   [ $(spef) -nt $$database ] || { mkdir -p $(dir $(spef)); EXTRACT_DB=$$database EXTRACT_SPEF=$(spef) \
   $(call check_pnr,scripts/extract_spef.tcl,$(spef:.spef=.log)) || { echo "FAIL extraction of $$database"; exit 1; }; };)
@@ -75,9 +86,9 @@ check_extract = $(foreach spef,$(CHECK_EXTRACTED),database=$(call level_dir,$(ba
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECKS='$(3)' FLAT_SDC=$(4) FLAT_LIBS='$(5)' \
   FLAT_CLOCKS=$(6) FLAT_REPORT=$(7) FLAT_EXTRA_SPEF='$(8)' \
   FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-  FLAT_TILE_SPEF='$(call check_spef,tiu_tile,$(2))' FLAT_TOP_SPEF='$(call check_spef,tiu,$(2))'
+  FLAT_TILE_SPEF='$(call check_spef,tiu_tile,$(2))' FLAT_TOP_SPEF='$(call check_spef,$(CHECK_LEVEL),$(2))'
 FLAT_INPUTS = $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) \
-  $(foreach corner,SS FF,$(call check_spef,tiu_tile,$(corner)) $(call check_spef,tiu,$(corner)))
+  $(foreach corner,SS FF,$(call check_spef,tiu_tile,$(corner)) $(call check_spef,$(CHECK_LEVEL),$(corner)))
 
 # Cell models for gate-level simulation: the kit's, and copies renamed to the other thresholds
 CELL_MODEL_DIR := $(PLATFORM)/verilog/stdcell
@@ -95,8 +106,9 @@ $(CHECKS)/cells/SL_%.v: $(CELL_MODEL_DIR)/%.v
 SCAN_TB := tests/scan/scan_shift_checker.sv
 MACRO_MODELS := $(filter rtl/macros/%,$(RTL_FILES))
 
-.PHONY: own-checks check-flat-timing check-clocks check-targets check-scan check-fourstate own-checks-fail
-own-checks: check-flat-timing check-clocks check-targets check-scan check-fourstate
+.PHONY: own-checks check-flat-timing check-clocks check-targets check-scan check-fourstate check-error-clears
+.PHONY: own-checks-fail
+own-checks: check-flat-timing check-clocks check-targets check-scan check-fourstate check-error-clears
 
 # Flat timing: functional mode at SS (setup, hold) and FF (hold), shift mode likewise
 check-flat-timing:
@@ -178,8 +190,26 @@ check-fourstate:
 	@mkdir -p $(CHECKS)/fourstate
 	@status=0; \
 	$(call check_step,four-state,$(CHECKS)/fourstate/sim.log,$(call check_sim,$(CHECKS)/fourstate,fourstate_tb,\
-	  $(abspath $(RTL_FILES) tests/fourstate/fourstate_tb.sv),-v $(CLOCK_GATE_MODEL),$(CHECKS)/fourstate/sim.log)); \
+	  $(abspath $(CHECK_RTL_FILES) tests/fourstate/fourstate_tb.sv),-v $(CLOCK_GATE_MODEL),$(CHECKS)/fourstate/sim.log)); \
 	grep -h 'UNKNOWN\|passed\|ERROR' $(CHECKS)/fourstate/sim.log > $(CHECKS)/fourstate.rpt || true; \
+	exit $$status
+
+# ERROR set and clear at one core_clk edge
+# The edge is not seen at the ports, so a checker bound to the register slave judges the rule in an
+# RTL run of the testbench's error_clears test, and fails the run unless a clear met an event on
+# each bit. The sign-off testbench may not reach inside the design, so the checker runs only here.
+CHECK_BENCH := $(if $(filter tiu_eco,$(CHECK_LEVEL)),$(ECO_SRC)/tb/tiu_tb.sv,tb/tiu_tb.sv)
+CHECK_BENCH_PERIOD_NS := 0.833
+# $(call error_clears_sim,FOLDER,RTL_FILES)
+error_clears_sim = $(call check_sim,$(1),tiu_tb,\
+  $(abspath $(2) model/tiu_model_pkg.sv $(CHECK_BENCH) tb/csr_error_checker.sv),\
+  -v $(CLOCK_GATE_MODEL) +test=error_clears +period_ns=$(CHECK_BENCH_PERIOD_NS),$(1)/sim.log)
+
+check-error-clears:
+	@mkdir -p $(CHECKS)/error_clears
+	@status=0; \
+	$(call check_step,error clears,$(CHECKS)/error_clears/sim.log,$(call error_clears_sim,$(CHECKS)/error_clears,$(CHECK_RTL_FILES))); \
+	grep -h 'error clear checker\|ERROR\|BENCH' $(CHECKS)/error_clears/sim.log > $(CHECKS)/error_clears.rpt || true; \
 	exit $$status
 
 # Every check on a damaged input, each expected to fail with its own message
@@ -224,6 +254,11 @@ own-checks-fail: $(filter $(CHECKS)/%,$(CELL_MODELS))
 	  $(call check_sim,$(FAILS)/scan,tile_scan_tb,$(call scan_files,$(FAILS)/scan/tile.v,tile_scan_tb),\
 	  $(call check_cell_options,$(abspath $(CELL_MODELS))) +incdir+.,$(FAILS)/scan/sim.log)); \
 	$(call expect_failure,four-state with unknown valids for a cycle,$(FAILS)/fourstate/sim.log,UNKNOWN,\
-	  $(call check_sim,$(FAILS)/fourstate,fourstate_tb,$(abspath $(RTL_FILES) tests/fourstate/fourstate_tb.sv),\
+	  $(call check_sim,$(FAILS)/fourstate,fourstate_tb,$(abspath $(CHECK_RTL_FILES) tests/fourstate/fourstate_tb.sv),\
 	  -v $(CLOCK_GATE_MODEL) +inject_x,$(FAILS)/fourstate/sim.log)); \
+	rm -rf $(FAILS)/error_clears; mkdir -p $(FAILS)/error_clears/src; \
+	tar -cf - $(CHECK_RTL_FILES) | tar -xf - -C $(FAILS)/error_clears/src; \
+	patch -s -d $(FAILS)/error_clears/src -p1 < tests/cases/checks_damage/csr_clear_wins.patch; \
+	$(call expect_failure,error clears with the clear winning over the event,$(FAILS)/error_clears/sim.log,cleared at the edge of its own error event,\
+	  $(call error_clears_sim,$(FAILS)/error_clears,$(addprefix $(FAILS)/error_clears/src/,$(CHECK_RTL_FILES)))); \
 	exit $$status; } | tee $(CHECKS)/own_checks_fail.rpt

@@ -150,6 +150,7 @@ module tiu_tb;
   // gap check
   int fill_stop_at;
   int ray_stop_at;
+  longint fill_accept_cycle;
   bit offer_at_reset;
   bit idle_ready_check;
 
@@ -287,6 +288,7 @@ module tiu_tb;
         if (fill_last)
           accepted_clusters++;
         accepted_beats++;
+        fill_accept_cycle = cycle;
         void'(fill_queue.pop_front());
         void'(fill_last_queue.pop_front());
         fill_pending = 0;
@@ -446,7 +448,19 @@ module tiu_tb;
     #(period_ns / 4.0);
   endtask
 
-  task automatic csr_write(input logic [11:0] address, input logic [31:0] data);
+  // Release 1.0 ignores the byte strobes and writes every register in full, so an ordinary write
+  // draws its strobes at random
+  localparam int ANY_STROBE = -1;
+
+  function automatic logic [3:0] any_strobe();
+    return 4'(source.next());
+  endfunction
+
+  function automatic bit write_lands(logic [3:0] strobe);
+    return 1'b1;
+  endfunction
+
+  task automatic csr_write(input logic [11:0] address, input logic [31:0] data, input int strobe = ANY_STROBE);
     bit accepted;
     int wait_cycles;
     cfg_drive_point();
@@ -455,7 +469,7 @@ module tiu_tb;
     csr_awprot = 3'(source.next());
     csr_wvalid = 1'b1;
     csr_wdata = data;
-    csr_wstrb = 4'(source.next());
+    csr_wstrb = (strobe == ANY_STROBE) ? any_strobe() : 4'(strobe);
     accepted = 0;
     wait_cycles = 0;
     while (!accepted) begin
@@ -2291,6 +2305,361 @@ module tiu_tb;
     drain();
   endtask
 
+  // a malformed record and an overflowed one, a ray each, drained, so that ERROR reads 3
+  task automatic set_error_bits();
+    record_builder builder;
+    builder = stimulus.normal_builder();
+    builder.codes[source.range(1, builder.codes.size() - 1)][15:14] = 2'b00;
+    send_cluster(builder, '{stimulus.random_ray()});
+    builder = stimulus.normal_builder();
+    send_cluster(builder, '{stimulus.random_ray()}, 260);
+    drain();
+    expect_register(ADDRESS_ERROR, 32'h3, '1);
+  endtask
+
+  // what a read of each register returns while the block is quiet
+  function automatic logic [31:0] quiet_value(logic [11:0] address, bit enable, logic [3:0] status);
+    case (address)
+      ADDRESS_ID: return ID_VALUE;
+      ADDRESS_CONTROL: return 32'(enable);
+      ADDRESS_STATUS: return 32'(status);
+      ADDRESS_ERROR: return 32'(expected_error);
+      ADDRESS_CLUSTERS: return 32'(accepted_clusters);
+      ADDRESS_RAYS: return 32'(accepted_rays);
+      ADDRESS_HITS: return 32'(sent_hits);
+      ADDRESS_STALLS: return 32'(stall_cycles);
+      default: return 32'(TILE_COUNT);
+    endcase
+  endfunction
+
+  task automatic meet_other_register(logic [11:0] write_address, logic [31:0] data, logic [11:0] read_address,
+                                     logic [31:0] expected);
+    logic [31:0] value;
+    fork
+      csr_write(write_address, data);
+      csr_read(read_address, value);
+    join
+    if (write_accept_cycle != read_accept_cycle)
+      fail($sformatf("write of %03h and read of %03h accepted at different edges", write_address, read_address));
+    if (value !== expected)
+      fail($sformatf("read of %03h at the edge of a write of %08h to %03h gives %08h, expected %08h",
+                     read_address, data, write_address, value, expected));
+  endtask
+
+  // A record whose rays are held keeps STATUS.busy at 1 while the pairs run
+  task automatic hold_one_record();
+    ray_hold = 1;
+    send_random_cluster(4, 10);
+    wait_cycles(300);
+  endtask
+
+  // CONTROL and ERROR each written at the edge at which every other register is read. Traffic,
+  // both error bits and a held record give every register a value of its own first.
+  task automatic test_register_pairs();
+    logic [11:0] others[$];
+    bit enable;
+    int cleared;
+    set_knobs(10, 10, 60, 0);
+    for (int index = 0; index < 4; index++)
+      send_random_cluster(source.range(10, 40), 10);
+    drain();
+    set_knobs(0, 0, 100, 0);
+
+    // CONTROL, enable toggled at every pair
+    set_error_bits();
+    hold_one_record();
+    enable = 1;
+    others = '{ADDRESS_ID, ADDRESS_STATUS, ADDRESS_ERROR, ADDRESS_CLUSTERS, ADDRESS_RAYS, ADDRESS_HITS,
+               ADDRESS_STALLS, ADDRESS_TILES};
+    foreach (others[index]) begin
+      meet_other_register(ADDRESS_CONTROL, {31'(source.next()), !enable}, others[index],
+                          quiet_value(others[index], enable, 4'h1));
+      enable = !enable;
+      expect_register(ADDRESS_CONTROL, 32'(enable), '1);
+    end
+    if (!enable)
+      csr_write(ADDRESS_CONTROL, 32'h1);
+    expect_register(ADDRESS_ERROR, 32'h3, '1);
+    ray_hold = 0;
+    drain();
+
+    // ERROR, one bit cleared at every pair, with CONTROL at 0 for its own pair
+    others = '{ADDRESS_ID, ADDRESS_CONTROL, ADDRESS_STATUS, ADDRESS_CLUSTERS, ADDRESS_RAYS, ADDRESS_HITS,
+               ADDRESS_STALLS, ADDRESS_TILES};
+    foreach (others[index]) begin
+      cleared = index % 2;
+      if (cleared == 0) begin
+        set_error_bits();
+        hold_one_record();
+      end
+      enable = others[index] != ADDRESS_CONTROL;
+      if (!enable)
+        csr_write(ADDRESS_CONTROL, 32'h0);
+      meet_other_register(ADDRESS_ERROR, {30'(source.next()), 2'(1 << cleared)}, others[index],
+                          quiet_value(others[index], enable, 4'h1));
+      expected_error[cleared] = 1'b0;
+      expect_register(ADDRESS_ERROR, 32'(expected_error), '1);
+      if (!enable)
+        csr_write(ADDRESS_CONTROL, 32'h1);
+      if (cleared == 1) begin
+        ray_hold = 0;
+        drain();
+      end
+    end
+  endtask
+
+  // One trial of the ERROR clear sweep. The record is sent up to its last beat, and once the block
+  // is quiet the beat and the clearing write are released so that the clear acts offset cycles
+  // after the beat's edge. Returns the bit as read after the record's ray has drained.
+  task automatic error_clear_trial(word_queue_t words, int error_bit, int offset, output bit still_set,
+                                   output longint clear_offset);
+    int release_steps;
+    int write_waits;
+    logic [31:0] value;
+    fill_stop_at = accepted_beats + fill_queue.size() + words.size() - 1;
+    send_words(words, '{stimulus.random_ray()});
+    while (accepted_beats != fill_stop_at)
+      @(negedge core_clk);
+    wait_cycles(20);
+
+    // from a cfg_clk falling edge, the beat is accepted release_steps + 1 cycles later and the
+    // clear acts 2 write_waits + 6 cycles later
+    if (offset >= 5) begin
+      release_steps = (offset - 5) % 2;
+      write_waits = (offset - 5 + release_steps) / 2;
+    end else begin
+      release_steps = 5 - offset;
+      write_waits = 0;
+    end
+    cfg_drive_point();
+    fork
+      begin
+        repeat (release_steps) begin
+          @(posedge core_clk);
+          #(period_ns / 8.0);
+        end
+        fill_stop_at = -1;
+      end
+      begin
+        repeat (write_waits)
+          @(negedge cfg_clk);
+        csr_write(ADDRESS_ERROR, 32'(1 << error_bit));
+      end
+    join
+    while (fill_queue.size() > 0)
+      @(negedge core_clk);
+    clear_offset = write_accept_cycle + 2 - fill_accept_cycle;
+
+    drain();
+    csr_read(ADDRESS_ERROR, value);
+    still_set = value[error_bit];
+    if (value[1 - error_bit])
+      fail($sformatf("ERROR reads %08h in a sweep of bit %0d", value, error_bit));
+    if (still_set)
+      csr_write(ADDRESS_ERROR, 32'(1 << error_bit));
+    expected_error = '0;
+    expect_register(ADDRESS_ERROR, 32'h0, '1);
+  endtask
+
+  // Where the error event falls, in cycles after the last beat's edge, from ERROR reads back to
+  // back. A read holds every event four cycles before its acceptance edge and none after it.
+  task automatic error_event_window(word_queue_t words, int error_bit, output int first, output int last);
+    logic [31:0] value;
+    int read_edge;
+    fill_stop_at = accepted_beats + fill_queue.size() + words.size() - 1;
+    send_words(words, '{stimulus.random_ray()});
+    while (accepted_beats != fill_stop_at)
+      @(negedge core_clk);
+    wait_cycles(20);
+    cfg_drive_point();
+    fill_stop_at = -1;
+    first = -2;
+    last = -1;
+    value = '0;
+    for (int reads = 0; reads < 200 && !value[error_bit]; reads++) begin
+      csr_read(ADDRESS_ERROR, value);
+      read_edge = int'(read_accept_cycle + 1 - fill_accept_cycle);
+      if (value[error_bit])
+        last = read_edge;
+      else
+        first = read_edge - 3;
+    end
+    if (last < 0)
+      fail($sformatf("ERROR[%0d] never set by its record", error_bit));
+    drain();
+    csr_write(ADDRESS_ERROR, 32'(1 << error_bit));
+    expected_error = '0;
+    expect_register(ADDRESS_ERROR, 32'h0, '1);
+  endtask
+
+  // ERROR clears swept one core_clk cycle at a time across the edge at which a malformed and an
+  // overflowed record set their bits. At the ports a clear at or before the event leaves the bit
+  // set and a later one clears it. The edge where both meet cannot be seen at the ports, so an RTL
+  // run of this test with the error clear checker bound to the register slave judges it.
+  task automatic test_error_clears();
+    record_builder builder;
+    word_queue_t words[2];
+    int first;
+    int last;
+    int last_set;
+    bit still_set;
+    bit cleared_seen;
+    longint clear_offset;
+    set_knobs(0, 0, 100, 0);
+
+    builder = stimulus.normal_builder();
+    builder.codes[source.range(1, builder.codes.size() - 1)][15:14] = 2'b00;
+    words[0] = builder.encode(source);
+    builder = stimulus.normal_builder();
+    builder.total_beats = 260;
+    words[1] = builder.encode(source);
+
+    for (int error_bit = 0; error_bit < 2; error_bit++) begin
+      error_event_window(words[error_bit], error_bit, first, last);
+      first = first - 1;
+      last = last + 1;
+      last_set = first - 1;
+      cleared_seen = 0;
+      for (int offset = first; offset <= last; offset++) begin
+        error_clear_trial(words[error_bit], error_bit, offset, still_set, clear_offset);
+        if (clear_offset != offset)
+          fail($sformatf("ERROR[%0d] clear acted %0d cycles after the last beat, meant %0d", error_bit,
+                         clear_offset, offset));
+        if (still_set && cleared_seen)
+          fail($sformatf("ERROR[%0d] set after a clear %0d cycles after the last beat, cleared after an earlier one",
+                         error_bit, offset));
+        if (still_set)
+          last_set = offset;
+        else
+          cleared_seen = 1;
+      end
+      if (last_set < first || !cleared_seen)
+        fail($sformatf("ERROR[%0d]: the sweep from %0d to %0d never crosses the error event", error_bit, first, last));
+      $display("ERROR[%0d]: clears %0d to %0d cycles after the last beat leave the bit set, %0d to %0d clear it",
+               error_bit, first, last_set, last_set + 1, last);
+    end
+  endtask
+
+  // a well-formed record and its rays
+  task automatic send_good_cluster(int ray_count);
+    record_builder builder;
+    cluster_model cluster;
+    ray_t rays[$];
+    builder = stimulus.normal_builder();
+    cluster = stimulus.model_of(builder);
+    for (int index = 0; index < ray_count; index++)
+      rays.push_back(stimulus.cluster_ray(cluster, 10));
+    send_cluster(builder, rays);
+  endtask
+
+  // Every strobe pattern on CONTROL and on ERROR, each with a read of the same register at the
+  // write's edge, then strobed writes while batches run
+  task automatic test_strobes();
+    record_builder builder;
+    logic [31:0] value;
+    logic [3:0] strobes[$];
+    bit lands;
+    bit enable;
+    int strobe;
+    int accepted_before;
+    set_knobs(0, 0, 100, 0);
+
+    // CONTROL from 1 and from 0
+    for (int pattern = 0; pattern < 32; pattern++) begin
+      strobe = pattern % 16;
+      enable = pattern < 16;
+      lands = write_lands(4'(strobe));
+      csr_write(ADDRESS_CONTROL, 32'(enable), 4'hF);
+      fork
+        csr_write(ADDRESS_CONTROL, {31'(source.next()), !enable}, strobe);
+        csr_read(ADDRESS_CONTROL, value);
+      join
+      if (write_accept_cycle != read_accept_cycle)
+        fail("CONTROL write and read accepted at different edges");
+      if (value != 32'(enable))
+        fail($sformatf("strobes %b: CONTROL read at the edge of its write gives %08h, expected %0d", 4'(strobe),
+                       value, enable));
+      expect_register(ADDRESS_CONTROL, 32'(lands ? !enable : enable), '1);
+    end
+    csr_write(ADDRESS_CONTROL, 32'h1, 4'hF);
+
+    // ERROR with both bits set, clearing data in every lane
+    for (strobe = 0; strobe < 16; strobe++) begin
+      lands = write_lands(4'(strobe));
+      if (expected_error != 2'b11)
+        set_error_bits();
+      fork
+        csr_write(ADDRESS_ERROR, {30'(source.next()), 2'b11}, strobe);
+        csr_read(ADDRESS_ERROR, value);
+      join
+      if (write_accept_cycle != read_accept_cycle)
+        fail("ERROR write and read accepted at different edges");
+      if (value != 32'h3)
+        fail($sformatf("strobes %b: ERROR read at the edge of its clear gives %08h, expected 3", 4'(strobe), value));
+      if (lands)
+        expected_error = 2'b00;
+      expect_register(ADDRESS_ERROR, 32'(expected_error), '1);
+    end
+
+    // ones above bit 1 clear nothing
+    if (expected_error != 2'b11)
+      set_error_bits();
+    csr_write(ADDRESS_ERROR, 32'hFFFF_FFFC, 4'hF);
+    expect_register(ADDRESS_ERROR, 32'h3, '1);
+    csr_write(ADDRESS_ERROR, 32'h3, 4'hF);
+    expected_error = 2'b00;
+    expect_register(ADDRESS_ERROR, 32'h0, '1);
+
+    // strobed writes of ERROR and of CONTROL.enable 0 while batches run
+    strobes = '{4'b1110, 4'b0001, 4'b0000, 4'b1111, 4'b0010};
+    foreach (strobes[round]) begin
+      lands = write_lands(strobes[round]);
+      builder = stimulus.normal_builder();
+      builder.codes[source.range(1, builder.codes.size() - 1)][15:14] = 2'b00;
+      send_cluster(builder, '{stimulus.random_ray(), stimulus.random_ray()});
+      for (int index = 0; index < 4; index++)
+        send_good_cluster(source.range(20, 64));
+      value = '0;
+      for (int reads = 0; reads < 200 && !value[0]; reads++)
+        csr_read(ADDRESS_ERROR, value);
+      if (!value[0])
+        fail("ERROR.MALFORMED never set by its record");
+      if (ray_queue.size() == 0)
+        fail("strobed writes: no rays left to send");
+      csr_write(ADDRESS_ERROR, {30'(source.next()), 2'b01}, strobes[round]);
+      if (lands)
+        expected_error[0] = 1'b0;
+      expect_register(ADDRESS_ERROR, 32'(expected_error), '1);
+
+      if (lands) begin
+        write_accept_cycle = 64'h7fff_ffff_ffff;
+        ports_blocked = 1;
+      end
+      csr_write(ADDRESS_CONTROL, {31'(source.next()), 1'b0}, strobes[round]);
+      wait_cycles(2);
+      accepted_before = accepted_rays + accepted_beats;
+      wait_cycles(600);
+      if (lands && accepted_rays + accepted_beats != accepted_before)
+        fail($sformatf("strobes %b: transfer accepted after CONTROL.enable was written to 0", strobes[round]));
+      if (!lands && accepted_rays + accepted_beats == accepted_before)
+        fail($sformatf("strobes %b: no transfer after a write of CONTROL that does not land", strobes[round]));
+      expect_register(ADDRESS_CONTROL, 32'(!lands), '1);
+      $display("strobes %b during a batch: %0s, %0d rays and %0d beats left", strobes[round],
+               lands ? "ports held" : "traffic goes on", ray_queue.size(), fill_queue.size());
+      ports_blocked = 0;
+      csr_write(ADDRESS_CONTROL, 32'h1, 4'hF);
+      drain();
+      check_counters();
+
+      // A bit left set would hide the next round's event, whose clear would then come too early
+      if (expected_error[0]) begin
+        csr_write(ADDRESS_ERROR, 32'h1, 4'hF);
+        expected_error[0] = 1'b0;
+        expect_register(ADDRESS_ERROR, 32'h0, '1);
+      end
+    end
+  endtask
+
   // Main sequence
 
   initial begin
@@ -2327,6 +2696,7 @@ module tiu_tb;
     ray_pending = 0;
     fill_stop_at = -1;
     ray_stop_at = -1;
+    fill_accept_cycle = 0;
     offer_at_reset = 0;
     idle_ready_check = 0;
     accepted_clusters = 0;
@@ -2424,6 +2794,9 @@ module tiu_tb;
       "counters": test_counters();
       "enable": test_enable();
       "banks": test_banks();
+      "register_pairs": test_register_pairs();
+      "error_clears": test_error_clears();
+      "strobes": test_strobes();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
