@@ -1353,7 +1353,9 @@ module tiu_tb;
     builder = stimulus.normal_builder();
     builder.bad_width_block = source.range(0, builder.width_x.size() - 1);
     error_case(builder, -1, 2'b01, "width 13 to 16");
+    // spare words after the record would make up for the dropped one
     builder = stimulus.normal_builder();
+    builder.tail_words = 0;
     builder.drop_words = 1;
     error_case(builder, -1, 2'b01, "too short");
     builder = stimulus.normal_builder();
