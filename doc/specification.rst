@@ -960,16 +960,31 @@ record with the model and runs the following cases:
    * - ``reset_pulses`` and ``core_reset`` (run ``+test=core_reset,reset_pulses``)
      - a one-cycle core reset in mid-traffic, then an access in the first
        cycle after the 36-cycle stretch
+   * - ``register_pairs`` (run ``+test=registers,register_pairs,status,counters,enable``)
+     - CONTROL and then ERROR written at the edge at which each other register
+       is read, with both outcomes checked
+   * - ``error_clears`` (run ``+test=errors,error_clears``)
+     - the ERROR clear moved one cycle at a time across the event of each
+       bit. A checker bound to the register slave judges the edge at which
+       they meet in an RTL run of the project's own (``make
+       check-error-clears``), since the sign-off testbench stays at the ports
+   * - ``strobes`` (run ``+test=repeats,strobes``)
+     - every strobe pattern on CONTROL and ERROR, with a read of the same
+       register at the edge of the write, and strobed writes while batches
+       run. Release 1.0 writes in full whatever the strobes, and the
+       testbench patch of release 1.1 expects only lane 0 to write
 
 A plusarg may name several tests, which then run in turn. The sign-off command
-takes at most twelve runs, so ``+test=registers,status`` is one of them.
+takes at most twelve runs, so ``+test=registers,register_pairs,status,counters,enable``
+is one of them.
 
 The project's own scripts measure what the sign-off command does not: the
 utilization of each tile and of the top region, channel widths and facing pin
 offsets (the floorplan check), insertion delay and skew across tiles and top,
 flat timing of the tile-to-tile and feedthrough paths at SS and FF, the SLVT
-share, the hold buffer area, a scan shift simulation through every chain, and
-a four-state simulation in which no control output is unknown after reset.
+share, the hold buffer area, a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, and
+the RTL run of ``error_clears`` with the register slave's checker bound.
 Before routing, the spine trial times the drawn clock spines (see
 `Clock distribution`_).
 
@@ -999,3 +1014,50 @@ Coverage runs in CI with the other function checks. A later change to the RTL
 needs a reason from a report, a review or a failing test, and is made as an
 ECO: a patch in ``eco/`` that make applies to a copy, with its own sign-off
 configuration.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 makes the register slave honour the byte-lane write strobes. In
+1.0 every write is a full-word write, but the core's register master issues
+byte writes. A write that strobes only lane 1, 2 or 3 of CONTROL then also
+writes bit 0 and sets ``enable`` to data bit 0, which for a byte write aimed
+at another lane is usually 0 and stops the TIU. The same write to ERROR clears
+bits that it did not aim at. In 1.1 a write changes only the lanes whose
+strobe is set (see the interface document, section "Byte-lane write strobes
+in release 1.1"). Everything else at the ports is as in 1.0, the ID register
+included.
+
+Every writable bit of the map is in lane 0, so only ``csr_wstrb[0]`` matters,
+and the change needs no new register. The slave already registers the write
+address at the edge before it accepts a write. In 1.1 it registers address
+bit 0 as set when ``csr_wstrb[0]`` is 0, so a write without the lane 0 strobe
+is decoded as the odd address beside its target, which is unmapped, and is
+still answered OKAY. The change is one gate in front of an existing register,
+so the scan chains, the clock tree and the register count stay as they are.
+
+The 1.0 design is released, so the change is an ECO. The RTL change is the
+patch ``eco/csr_strobes.patch``. Make applies it, and the testbench's patch
+for the new cases, to a copy of the sources under ``build/tiu_eco/src``
+(``make eco-sources``), so ``rtl/`` stays as released and make still rebuilds
+the 1.0 databases from it.
+
+The ECO stage (``flow/eco``) starts from the routed 1.0 top database. It
+synthesizes the patched copy with the 1.0 top's settings and compares the two
+netlists to find the registers whose input logic changed. The cells of those
+registers' new input cones are added to the 1.0 database and placed in free
+sites next to the logic they join, and no 1.0 cell moves. A new register
+would join the clock tree at its nearest leaf buffer, but this change has
+none. The gates that the change leaves without a load are removed, and only
+the nets whose pins changed are routed again before the filler is replaced
+and the GDS is merged with the 1.0 tile. Timing repair, where needed, reads
+the parasitics of a sign-off extraction of the routed 1.0 top for the nets
+that the ECO leaves alone, with estimates for the nets that it routes. The
+tile is not touched, so its GDS, LEF and Liberty views stay those of 1.0, and
+an integrator takes only the top's views again.
+
+The ECO has its own sign-off configuration, ``signoff/tiu_eco.toml``, with the
+limits of the 1.0 top and a frozen table against the routed 1.0 top. It keeps
+the ports, pins, pin order, outline, clock tree and placement, and names the
+removed gates as its exceptions. Equivalence compares the ECO netlist with the
+patched RTL resynthesized.

@@ -30,39 +30,23 @@ Applied by make with patch -p1 to a copy of rtl/; rtl/ itself stays as released 
    output logic        csr_bvalid,
    input  logic        csr_bready,
    output logic [1:0]  csr_bresp,
-@@ -45,6 +46,7 @@
+@@ -62,8 +63,10 @@
+   logic        unused;
  
-   logic [11:0] write_address;
-   logic [1:0]  write_data;
-+  logic        write_lane0;
-   logic [11:0] read_address;
-   logic        write_accept;
-   logic        read_accept;
-@@ -65,6 +67,7 @@
+   // request capture
++  // Every writable bit sits in byte lane 0, so a write without the lane 0 strobe is given an odd
++  // address, which is unmapped and changes nothing. Lanes 1 to 3 have nothing to write.
    always_ff @(posedge cfg_clk) begin
-     write_address <= csr_awaddr;
+-    write_address <= csr_awaddr;
++    write_address <= {csr_awaddr[11:1], csr_awaddr[0] | !csr_wstrb[0]};
      write_data <= csr_wdata[1:0];
-+    write_lane0 <= csr_wstrb[0];
      read_address <= csr_araddr;
    end
- 
-@@ -85,15 +88,16 @@
-       end else if (csr_bready) begin
-         csr_bvalid <= 1'b0;
-       end
--      if (write_accept && write_address == 12'h004) begin
-+      if (write_accept && write_lane0 && write_address == 12'h004) begin
-         enable <= write_data[0];
-       end
--      clear_request <= (write_accept && write_address == 12'h00C) ? write_data : 2'b00;
-+      clear_request <= (write_accept && write_lane0 && write_address == 12'h00C) ? write_data : 2'b00;
-     end
+@@ -93,7 +96,7 @@
    end
  
--  // only CONTROL[0] and ERROR[1:0] are writable
+   // only CONTROL[0] and ERROR[1:0] are writable
 -  assign unused = ^csr_wdata[31:2];
-+  // only CONTROL[0] and ERROR[1:0] are writable, all in byte lane 0, so a write changes a
-+  // register only when its lane 0 strobe is set and the other lanes' strobes change nothing
 +  assign unused = ^{csr_wdata[31:2], csr_wstrb[3:1]};
    assign csr_wready = csr_awready;
    assign csr_bresp = 2'b00;

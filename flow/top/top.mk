@@ -115,7 +115,7 @@ runs/tiu/tiu.png: $(TOP)/6_final.def flow/top/picture.tcl
 
 # Sign-off of the top: slack and electrical between layouts, then the whole run
 signoff-top-quick: $(TOP)/6_final.def
-	signoff run signoff/tiu.toml --only slack,electrical --out $(TOP_QUICK)
+	$(SIGNOFF) run signoff/tiu.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(TOP_QUICK)
 
 signoff-top: $(TOP)/6_final.def $(TOP)/6_final.gds
-	signoff run signoff/tiu.toml
+	$(SIGNOFF) run signoff/tiu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tiu
