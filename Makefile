@@ -203,6 +203,11 @@ $(TILE_EQUIV)/passed: $(TILE)/4_place.equiv.v $(TILE)/1_synth.v
 .PHONY: ci-flow
 ci-flow: tile-place tile-check tile-check-fails ci-equiv
 
+# Proofs of the mutants that no test at the ports can tell apart, each with a twin that must fail
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 tests/mutants/prove.py --work $(BUILD)/mutant_proofs
+
 # Top level
 -include flow/top/top.mk
 
@@ -215,55 +220,100 @@ ci-flow: tile-place tile-check tile-check-fails ci-equiv
 
 # Sign-off
 # Each level is judged by the installed sign-off command from its configuration in signoff/.
-# The full run builds both levels from the checkout first, then judges the tile, the top and the
-# project's own checks in that order, builds the hand-off views from the judged layouts, and
-# fails at the end if any of them failed.
-# signoff-top comes with the top's make include.
+# The full run builds both 1.0 levels from the checkout first. The tile is judged while the ECO is
+# built from the routed 1.0 top, and then the 1.0 top and the ECO top side by side, since a top's
+# run needs the tile's passing run. The project's own checks of both tops follow, then the
+# hand-off views of the judged layouts, and the run fails at the end if any of them failed. Every
+# sign-off run has a pinned job count.
+# signoff-top comes with the top's make include, signoff-eco with the ECO's.
 SIGNOFF ?= signoff
+SIGNOFF_JOBS := 4
 .PHONY: signoff signoff-tile signoff-tile-quick views
 signoff-tile: $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.gds
-	$(SIGNOFF) run signoff/tiu_tile.toml --out $(BUILD)/signoff/tiu_tile
+	$(SIGNOFF) run signoff/tiu_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tiu_tile
 
 signoff-tile-quick: $(TILE)/6_final.def
-	$(SIGNOFF) run signoff/tiu_tile.toml --only slack,electrical --out $(BUILD)/signoff/tile_quick
+	$(SIGNOFF) run signoff/tiu_tile.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/tile_quick
 
 # Hand-off views
 -include flow/views.mk
 
 signoff: tile-gds tile-views top-gds top-finish
 	failed=0; \
-	$(MAKE) signoff-tile || failed=1; \
-	$(MAKE) signoff-top || failed=1; \
-	$(MAKE) own-checks || failed=1; \
+	$(MAKE) -k -j 2 signoff-tile eco-gds || failed=1; \
+	$(MAKE) -k -j 2 signoff-top signoff-eco || failed=1; \
+	$(MAKE) own-checks > $(BUILD)/own-checks.log 2>&1 & top=$$!; \
+	$(MAKE) own-checks CHECK_LEVEL=tiu_eco > $(BUILD)/own-checks-eco.log 2>&1 & eco=$$!; \
+	wait $$top || failed=1; \
+	wait $$eco || failed=1; \
+	cat $(BUILD)/own-checks.log $(BUILD)/own-checks-eco.log; \
 	$(MAKE) views || failed=1; \
+	$(MAKE) views-check-fails || failed=1; \
 	exit $$failed
 
 # Continuous integration
-# Every landing runs the function checks of both levels, the tile flow through placement with its
-# floorplan check and equivalence, and the early constraint checks of both levels. Each step runs
-# even when an earlier one failed; the last line counts them.
-CI_STEPS := ci-function-top ci-function-tile ci-flow ci-early-tile ci-early-top
-.PHONY: ci $(CI_STEPS)
+# Every landing runs the function checks of every configuration, the tile flow through placement
+# with its floorplan check and equivalence, the early constraint checks of every level and the
+# mutant proofs. The lanes run side by side, each at a pinned share of the cores, and each step
+# runs even when another failed; the last line counts them. A step's log is kept in build/ci.
+CI := $(BUILD)/ci
+CI_JOBS := 4
+CI_FLOW_THREADS := 3
+CI_LANES := ci-function-top ci-function-tile ci-function-eco ci-flow-lane
+CI_STEPS := ci-function-top ci-function-tile ci-function-eco ci-flow ci-early-tile ci-early-top ci-early-eco \
+  ci-mutant-proofs
+.PHONY: ci ci-lanes $(CI_LANES) $(CI_STEPS) $(addsuffix -step,$(CI_STEPS))
 ci:
+	rm -rf $(CI)
+	mkdir -p $(CI)
+	$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) ci-lanes || true
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  if [ -e $(CI)/$$step.passed ]; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed, from $(CI)/$$step.log:"; tail -15 $(CI)/$$step.log; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-function-top:
-	$(SIGNOFF) run signoff/tiu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tiu
+# One step with its log; a failed step leaves no mark
+# $(call ci_step,STEP)
+ci_step = { $(MAKE) --no-print-directory $(1)-step THREADS=$(CI_FLOW_THREADS) > $(CI)/$(1).log 2>&1 && touch $(CI)/$(1).passed; } || true
 
-ci-function-tile:
-	$(SIGNOFF) run signoff/tiu_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tiu_tile
+ci-lanes: $(CI_LANES)
 
-ci-early-tile: $(TILE)/4_place.def
-	$(SIGNOFF) run signoff/tiu_tile.toml --early $< --out $(BUILD)/signoff/ci_tiu_tile.early
+ci-function-top ci-function-tile ci-function-eco:
+	$(call ci_step,$@)
 
-ci-early-top: $(TOP)/1_synth.v
-	$(SIGNOFF) run signoff/tiu.toml --early $< --out $(BUILD)/signoff/ci_tiu.early
+# The early tile check reads the placed tile that the flow step builds, and the early checks of the
+# tops and the mutant proofs are short, so they share one lane
+ci-flow-lane:
+	$(call ci_step,ci-flow)
+	$(call ci_step,ci-early-tile)
+	$(call ci_step,ci-early-top)
+	$(call ci_step,ci-early-eco)
+	$(call ci_step,ci-mutant-proofs)
+
+ci-function-top-step:
+	$(SIGNOFF) run signoff/tiu.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tiu
+
+ci-function-tile-step:
+	$(SIGNOFF) run signoff/tiu_tile.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tiu_tile
+
+ci-function-eco-step: eco-sources
+	$(SIGNOFF) run signoff/tiu_eco.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tiu_eco
+
+ci-flow-step: ci-flow
+
+ci-mutant-proofs-step: mutant-proofs
+
+ci-early-tile-step: $(TILE)/4_place.def
+	$(SIGNOFF) run signoff/tiu_tile.toml -j $(CI_JOBS) --early $< --out $(BUILD)/signoff/ci_tiu_tile.early
+
+ci-early-top-step: $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/tiu.toml -j $(CI_JOBS) --early $< --out $(BUILD)/signoff/ci_tiu.early
+
+ci-early-eco-step: $(ECO)/1_synth.v
+	$(SIGNOFF) run signoff/tiu_eco.toml -j $(CI_JOBS) --early $< --out $(BUILD)/signoff/ci_tiu_eco.early
 
 .PHONY: clean
 clean:
