@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 6971d44, tagged ``v1.0``: the ten-tile design with the RTL of b009682.
+Release 1.0 is commit 6971d44: the ten-tile design with the RTL of b009682.
 It was built and judged from a clean clone with an empty build folder (a new folder under
 ``/var/cache`` linked as ``build``), with the installed sign-off command 1.6d, eight threads, and
 the continuous integration run in a second clone on the same machine at the same time::
@@ -44,8 +44,12 @@ clean clone of the same commit) passed 5 of 5 steps.
 Figures
 -------
 
-Both levels gave the same figures as the whole runs of the same layout before the release
-(tile at dfb524f, top at de09e16).
+The top gave the same figures as its whole run of the same layout before the release (de09e16).
+The tile's rows of ``runs/signoff.csv`` were not of this layout. They still held the eight-tile
+tile's figures (die area 5,255.33 um2, 19,398 synthesized cells, setup +33.1 ps, hold +9.9 ps,
+wire length 111,950 um), and the record check passed only because each lies within 2% of the
+ten-tile figures below. Release 1.0.1 records the tile from a whole run of the release layout with
+``--record`` (``runs/release_1_1.rst``).
 
 ==========================================  ======================  ======================
 Figure                                      tile                    top
@@ -104,6 +108,12 @@ What was not checked
 - The sign-off command times the top with the tile's Liberty views, not flat. The flat timing and
   clock checks are the project's own, run on both netlists with the sign-off parasitics.
 - ASAP7 has one set of extraction rules, so the SS and FF parasitics are the same file.
+- The rtl check of the top decided 262 of its 18,578 compare points on 20,000 random cycles, not
+  by proof, so it is not a full proof of the netlist against the RTL.
+- Equivalence compares functional mode only, with the scan enable held low. Scan is left to the
+  project's own shift simulation through every chain.
+- DRC ran on 156 of the top's 780 windows of 10 um, since the command draws a fifth of a large
+  die. Further draws of the same layout are recorded in ``runs/drc_windows.rst``.
 - No ``[[fault]]`` is listed, so the release runs planted no fault of the project's own.
 - The views' constraints source the sign-off command's helper for the port budgets.
 - The mutants that survive (tile 7, 12, 90, 100, 107; top 94, 97) and the two request cases not

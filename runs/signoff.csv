@@ -13,17 +13,31 @@ tiu,setup_slack_ns,0.033253
 tiu,synth_cells,19265
 tiu,timed_endpoints,27652
 tiu,wire_length_um,254617
+tiu_eco,bench_batch_cycles,225
+tiu_eco,bench_cycles,4886
+tiu_eco,cell_area_um2,3626.6
+tiu_eco,core_area_um2,75444.6
+tiu_eco,die_area_um2,75444.6
+tiu_eco,excepted_endpoints,0
+tiu_eco,exceptions,2
+tiu_eco,hold_slack_ns,0.003864
+tiu_eco,period_ns,0.833
+tiu_eco,power_mw,278.421
+tiu_eco,setup_slack_ns,0.03325
+tiu_eco,synth_cells,19230
+tiu_eco,timed_endpoints,27652
+tiu_eco,wire_length_um,254664
 tiu_tile,bench_batch_cycles,225
 tiu_tile,bench_cycles,4886
-tiu_tile,cell_area_um2,3305.69
-tiu_tile,core_area_um2,4782.47
-tiu_tile,die_area_um2,5255.33
+tiu_tile,cell_area_um2,3272.64
+tiu_tile,core_area_um2,4785.51
+tiu_tile,die_area_um2,5266.53
 tiu_tile,excepted_endpoints,0
 tiu_tile,exceptions,2
-tiu_tile,hold_slack_ns,0.009912
+tiu_tile,hold_slack_ns,0.009465
 tiu_tile,period_ns,0.833
 tiu_tile,power_mw,17.3529
-tiu_tile,setup_slack_ns,0.033099
-tiu_tile,synth_cells,19398
-tiu_tile,timed_endpoints,14468
-tiu_tile,wire_length_um,111950
+tiu_tile,setup_slack_ns,0.029181
+tiu_tile,synth_cells,19361
+tiu_tile,timed_endpoints,14332
+tiu_tile,wire_length_um,112169
