@@ -273,3 +273,112 @@ about 15 cycles and a 10-word burst in every 32-cycle pass, with the shadows
 loaded in time), the buffer occupancy at batches of about 225 cycles, the
 hold of a one-register return hop, whose data path gains about a tile width
 of wire, and the tile outline.
+
+Release 1.1
+-----------
+
+The byte-lane strobe change of release 1.1 was reviewed the same way, against
+the requirements, the interface and specification as changed, and the RTL
+patch, with a directed bench of the register slave on both releases. The rows
+below are its findings. The last one concerns the 1.0 testbench and was found
+on the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - The first patch added a register that samples ``csr_wstrb[0]``, and the
+       ECO placed it as a plain flip-flop, off the scan chains, while every
+       flip-flop of the design is a scan flip-flop.
+     - high
+     - The patch registers write address bit 0 as set when ``csr_wstrb[0]``
+       is 0, so a write without lane 0 decodes as an unmapped odd address.
+       The change is one gate in front of an existing scan register, and no
+       register, scan cell or clock net is added.
+     - the ECO plan (no new register, no clock leaf), the frozen check of
+       ``tiu_eco`` and the scan chain and shift checks on the ECO layout
+       (``make own-checks CHECK_LEVEL=tiu_eco``)
+   * - 19
+     - The specification promised a testbench patch, but ``eco/`` held only
+       the RTL patch, and the 1.0 testbench expects every write to land, so
+       ``strobes``, ``registers`` and ``error_clears`` failed on the 1.1 RTL.
+     - medium
+     - ``eco/tb_strobes.patch`` makes an ordinary write strobe lane 0 and
+       expects a write to land only with ``csr_wstrb[0]`` at 1.
+     - the function checks of ``signoff/tiu_eco.toml`` (all 12 testbench
+       runs pass on the patched RTL)
+   * - 20
+     - Rows of the table of meeting requests marked for both releases said
+       that a write takes effect, with no strobe condition, which does not
+       hold in 1.1 for a write without lane 0.
+     - medium
+     - The table says that in 1.1 every write of those rows strobes lane 0,
+       and the rows of 1.1 alone give the other patterns.
+     - ``registers``, ``register_pairs``, ``enable`` and ``strobes`` on the
+       1.1 RTL
+   * - 21
+     - Rows marked for release 1.0 named ``strobes``, ``register_pairs`` and
+       ``error_clears``, which the signed-off 1.0 testbench did not contain.
+     - medium
+     - The table says that the three tests came in release 1.0.1, on the
+       unchanged 1.0 RTL.
+     - the function checks of ``signoff/tiu.toml`` in CI and in the release
+       run
+   * - 22
+     - The specification's test plan listed none of the new tests and named
+       an outdated run.
+     - medium
+     - The plan lists ``register_pairs``, ``error_clears`` and ``strobes``
+       with their runs, and the run list is corrected.
+     - the specification's Verification section
+   * - 23
+     - ID reads 0x5449_5501 in both releases, so software cannot tell whether
+       a byte write to lanes 1 to 3 of CONTROL is safe (1.1) or stops the TIU
+       (1.0).
+     - medium
+     - None in the RTL. The change keeps every other port behaviour of 1.0,
+       the ID included. The integration notes say that software which must
+       run on both releases writes CONTROL and ERROR with lane 0 strobed.
+     - ``registers`` (ID read on both releases)
+   * - 24
+     - The hand-off of release 1.1 was not written down: which views change,
+       and the constraint views' reference registers of the ECO layout.
+     - medium
+     - ``make views`` builds the ECO top's views beside the 1.0 ones, with
+       its constraint views resolved on the ECO layout, and the integration
+       notes say that only the top's views are taken again. The change
+       touches no clock net.
+     - ``make views`` and its check on both tops
+   * - 25
+     - The interface stated flatly that ``csr_wstrb`` is ignored and every
+       write is a full-word write.
+     - low
+     - The sentence is marked as release 1.0, with the lane 0 condition of
+       1.1.
+     - the interface, section AXI4-Lite slave
+   * - 26
+     - The specification said that a lane 1 to 3 write in 1.0 clears
+       ``enable``, while it sets ``enable`` to data bit 0.
+     - low
+     - Reworded.
+     - the specification, section Release 1.1 ECO
+   * - 27
+     - The specification said that ECO timing repair uses an extraction of
+       the same layout, while it uses the 1.0 layout's extraction with
+       estimates for the new nets.
+     - low
+     - Reworded.
+     - the specification, section Release 1.1 ECO
+   * - 28
+     - In the 1.0 testbench's ``errors`` test, the too-short record kept its
+       length under some simulator seeds, since a dropped spare tail word
+       left it whole, and the test failed at seeds 1 and 3.
+     - medium
+     - The case builds its record with no spare words.
+     - every testbench run in the simulator at seeds 1 to 3

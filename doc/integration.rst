@@ -13,6 +13,24 @@ views. What the block does at its ports is in the TIU interface, and how it is
 built is in the TIU specification.
 
 
+Release 1.1
+===========
+
+Release 1.1 honours the byte-lane write strobes of the register interface and
+is otherwise the same at every port. It is a functional ECO on the routed 1.0
+top: two gates and the strobe's port buffer are added in free sites, five nets
+are routed again, and no 1.0 cell moves. The outline, pins, pin order, clock
+tree and placement are those of 1.0, and the tile is not touched. An
+integrator of 1.0 takes again only the top's views of level ``tiu_eco``
+(``build/views/tiu_eco``: GDS, synthesized and final netlists, SS and FF
+parasitics, and the four constraint views). The tile's GDS, abstract, netlist
+and Liberty views stay those of 1.0, and both releases name the top module and
+its GDS cell ``tiu``.
+
+The ID register reads the same in both releases. Software that must run on
+either writes CONTROL and ERROR with ``csr_wstrb[0]`` set, which both
+releases treat alike.
+
 Outline, orientation and keep-outs
 ==================================
 

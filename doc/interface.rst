@@ -684,11 +684,11 @@ AXI4-Lite slave
 The slave decodes the full 12-bit byte address, with 32-bit data. Only the
 word addresses of the register map are mapped, so an address whose bits [1:0]
 are not 0 is unmapped. An unmapped address reads 0 and ignores writes.
-``csr_awprot``, ``csr_arprot`` and ``csr_wstrb`` are ignored, and every write
-is a full-word write. Release 1.1 honours ``csr_wstrb`` (section
-`Byte-lane write strobes in release 1.1`_), and ignores only the protection
-bits. Every response is OKAY (``csr_bresp`` and ``csr_rresp``
-are 0). The
+Release 1.0 ignores ``csr_awprot``, ``csr_arprot`` and ``csr_wstrb``, and
+every write is a full-word write. Release 1.1 honours ``csr_wstrb`` (section
+`Byte-lane write strobes in release 1.1`_), so there the register writes
+below act only with ``csr_wstrb[0]`` at 1, and ignores only the protection
+bits. Every response is OKAY (``csr_bresp`` and ``csr_rresp`` are 0). The
 slave has one write and one read outstanding at most, and reads and writes
 proceed independently of each other.
 
