@@ -30,9 +30,23 @@ testbench at both levels, and ``release.rst`` the release run.
 .. include:: tiu/table.rst
    :start-line: 3
 
+ECO top of release 1.1
+======================
+
+``tiu_eco/eco.rst`` records the functional ECO of release 1.1 on the routed 1.0 top: the plan,
+the cells added and the nets routed again, and the timing before and after.
+
+Releases, DRC draws and CI
+==========================
+
+``release.rst`` records the release run of 1.0 and ``release_1_1.rst`` the release run of 1.0.1
+and 1.1. ``drc_windows.rst`` records the further DRC draws of the 1.0 top, and ``ci.rst`` the CI
+times before and after its lanes ran side by side.
+
 Sign-off excerpts
 =================
 
-``tiu_tile/signoff_excerpt.txt`` and ``tiu/signoff_excerpt.txt`` keep the
-verdict lines, the failing items and the figures of the last runs. The
+``tiu_tile/signoff_excerpt.txt``, ``tiu/signoff_excerpt.txt`` and
+``tiu_eco/signoff_excerpt.txt`` keep the verdict lines, the failing items and the figures of the
+last runs. The
 layout pictures are ``tiu_tile/tiu_tile.png`` and ``tiu/tiu.png``.

@@ -9,13 +9,24 @@ hit of every ray leaves on the hit port in arrival order.
 
 ![Top layout: SRAMs and feeder logic at the west end, ten tiles in a row, clock spines along the north edge](runs/tiu/tiu.png)
 
-**Status: release 1.0 is signed off.** Release 1.0 is commit 6971d44 (tag
-`v1.0`), with the RTL frozen at b009682. One `make signoff` from a clean clone
-of 6971d44 with an empty build folder rebuilt both levels to GDS in 71
-minutes and gave SIGNOFF PASS for the tile (28 checks) and for the top (30
-checks). The project's own checks passed and `make views` built and checked
-every hand-off view. `signoff run --release` then gave SIGNOFF PASS at both
-levels. `signoff/pending` is empty. `runs/release.rst` records the run.
+**Status: release 1.0 is signed off; the release run of 1.0.1 and 1.1 is not
+yet recorded.** Release 1.0 (6971d44) gave SIGNOFF PASS at both levels
+(`runs/release.rst`). Release 1.0.1 keeps its layout and adds the corrections
+below, and release 1.1 is a functional ECO on its routed top (`tiu_eco`). On
+the layouts that make rebuilds from 4fdd56a, the whole sign-off runs so far
+gave: for the tile, every check passing but `design`, on a testbench bind
+that has since moved to the project's own checks; for the ECO top, every
+check passing but `levels`, which waits for that tile run to pass
+(`runs/tiu_eco/eco.rst`). The project's own checks passed on the ECO top.
+One `make signoff` from a clean clone of 4fdd56a and `signoff run --release`
+at the three levels were running when this was written, and
+`signoff/pending` is empty.
+
+| release | what it is | commit |
+|---|---|---|
+| 1.0 | the ten-tile design, RTL frozen at b009682 | 6971d44, recorded at 018c9ed |
+| 1.0.1 | the 1.0 layout, unchanged, with stand-alone constraint views, the tile's own sign-off record, tests for the two untested request meetings, complete lists of what sign-off left out and more DRC draws | 4fdd56a (built and judged) |
+| 1.1 | byte-lane write strobes on the register interface, a functional ECO on the routed 1.0 top (`tiu_eco`); the tile is that of 1.0 | 4fdd56a (built and judged) |
 
 ## Targets and results
 
@@ -25,6 +36,8 @@ levels. `signoff/pending` is empty. `runs/release.rst` records the run.
 | ray read to hit writeback | at most 60 cycles | 55 (3N + 7 + D, N = 10, D = 18) | by construction, b009682 |
 | tile setup / hold, SS and FF, extracted | 0 ps | +29.2 / +9.5 ps | release run (PASS), 6971d44 |
 | top setup / hold, SS and FF, extracted | 0 ps | +33.3 / +3.9 ps | release run (PASS), 6971d44 |
+| ECO top setup / hold, SS and FF, extracted | 0 ps | +33.3 / +3.9 ps (+568.7 / +10.5 ps at the changed register) | whole run of `tiu_eco` (all but `levels` passed), 4fdd56a's layout |
+| ECO: cells added / removed / moved, nets routed again (goals) | 3 / 0 / 0 / 5 | 3 / 0 / 0 / 5 | `tiu_eco` goals and frozen checks, 4fdd56a's layout |
 | flat hops, hold at FF: tile to tile, hit return, scan return, top to tile 0, scan hop in shift | 0 ps | +22.1, +31.4, +21.3, +17.2, +14.3 ps | `make check-flat-timing` on the sign-off parasitics, release run, 6971d44 |
 | insertion delay / skew, tiles and top, SS | 595 / 100 ps | 398.0 / 59.5 ps | `make check-clocks`, release run, 6971d44 |
 | start utilization, tile / top region | 58% / 52% | 57.7% / 51.8% | `make check-targets`, release run, 6971d44 |
@@ -56,22 +69,32 @@ run records in `runs/` give the history, the eight-tile layouts included.
 
 Closed: the ten tiles with a one-register hit return, the floorplan and
 middle-fed clock spines, the review of the ten-tile change (design review rows
-13 to 17), the hand-off views, the interface cases where requests meet, and
-every target above.
+13 to 17) and of the 1.1 change (rows 18 to 28), the hand-off views with
+constraint views that read without the sign-off command's helper, the tile's
+sign-off record of its ten-tile layout, every row of the interface's table of
+requests that meet, the 1.1 strobe cases, and every target above.
 
 Open or listed, without a pending row:
-- Two rows of the interface's table of requests that meet are not aimed at by
-  a test: an ERROR bit set and cleared at one edge, and a read and a write of
-  different registers at one edge.
-- Tile mutants 7, 12, 90, 100 and 107 and top mutants 94 and 97 survive.
-  `runs/mutants.rst` proves 7, 12, 100, 107 and 94 unseen at the ports under
-  the row's conditions, proves 90 for its valid bits only, and explains 97
-  without a proof.
+- Top mutant 97 (the strip builder's `walk_state == WALK_WAIT` condition)
+  survives with neither a test nor a proof. From a start of ones it only moves
+  hits by a few cycles, which the interface leaves free (`runs/mutants.rst`).
+  Tile mutants 7, 12, 90, 100 and 107 and top mutant 94 survive and are proved
+  unseen at the ports, 90 now on every output.
+- The ERROR set-and-clear edge is judged by a checker bound to the register
+  slave in an RTL run of the project's own (`make check-error-clears`), since
+  the sign-off testbench may not reach inside the design. It is not run on a
+  netlist.
+- What sign-off leaves out: the rtl check of the top decides 262 of its 18,578
+  compare points on 20,000 random cycles and is not a full proof; equivalence
+  compares functional mode only, with scan left to the project's shift
+  simulation; DRC draws 156 of the top's 780 windows of 10 um in a run, and
+  six further draws together covered 386 of them (`runs/drc_windows.rst`); there is
+  no antenna check, since the kit has no antenna rules.
 - The SRAM views are typical only, so power, IR drop and every path through an
   SRAM are estimates.
-- The constraint views source the sign-off command's helper for the port
-  budgets, so an integrator takes the constraints as the sign-off run read
-  them (see the integration notes).
+- The ID register reads the same in both releases (design review row 23).
+- CI passed 8 of 8 steps in four lanes on a loaded machine (3,434 s). Its time
+  on an idle machine is not measured (`runs/ci.rst`).
 
 ## Use
 
@@ -79,28 +102,38 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's function checks on both levels (lock, design,
-testbench, coverage, mutants), the tile flow from synthesis through placement
-with its floorplan and scan check and the equivalence proof, and the early
-constraint checks of both levels. `make signoff` rebuilds both levels from the
-checkout to GDS, runs the whole sign-off of the tile and then of the top, then
-the project's own checks (`make own-checks`), and builds the hand-off views
-(`make views`, listed in the integration notes).
+It runs four lanes side by side at four jobs each: the sign-off command's
+function checks (lock, design, testbench, coverage, mutants) of the tile, the
+1.0 top and the 1.1 top, and a lane with the tile flow from synthesis through
+placement with its floorplan and scan check and the equivalence proof, the
+early constraint checks of all three levels and the mutant proofs. Each
+step's log is kept in `build/ci`. `make signoff` rebuilds both 1.0 levels from
+the checkout to GDS, judges the tile while the ECO is built on the routed 1.0
+top, then the 1.0 top and the ECO top side by side, runs the project's own
+checks on both tops (`make own-checks`, `make own-checks CHECK_LEVEL=tiu_eco`)
+and builds the hand-off views (`make views`, listed in the integration notes).
+
+The 1.0 RTL in `rtl/` is frozen. Release 1.1 is the patches in `eco/`, which
+`make eco-sources` applies to a copy under `build/tiu_eco/src`, and the ECO
+stage in `flow/eco`, with its own sign-off configuration
+`signoff/tiu_eco.toml`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the flow's synthesis, layout, simulation and equivalence tools, which
 `tools/README.rst` names with their versions and steps. OpenROAD and KLayout
-draw the pictures, merge the GDS and run the spine trial before routing.
+draw the pictures, merge the GDS, resolve the constraint views and run the
+spine trial before routing.
 
 ## Contents
 
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | the RTL, one module per file; `rtl/files.f` lists it in order |
+| `rtl/` | the RTL of release 1.0, one module per file; `rtl/files.f` lists it in order |
+| `eco/` | the release 1.1 patches of the RTL and the testbench |
 | `model/`, `tb/` | reference model and self-checking top testbench |
 | `constraints/` | constraints by level and mode |
-| `flow/` | layout stages of the tile, the top, their shared procedures and the hand-off views |
+| `flow/` | layout stages of the tile, the top and the 1.1 ECO, their shared procedures and the hand-off views |
 | `scripts/`, `tests/` | the project's own checks, their testbenches and damage cases, and the mutant proofs |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | run table, run records, sign-off excerpts and layout pictures |
