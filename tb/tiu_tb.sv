@@ -1703,6 +1703,19 @@ module tiu_tb;
     expect_register(ADDRESS_CONTROL, 32'h1, '1);
     check_counters();
 
+    // the misaligned addresses beside CONTROL and ERROR, with data that would change them
+    set_error_bits();
+    for (int offset = 1; offset < 4; offset++) begin
+      csr_write(ADDRESS_CONTROL + 12'(offset), 32'h0);
+      csr_write(ADDRESS_ERROR + 12'(offset), 32'hFFFF_FFFF);
+      expect_register(ADDRESS_ERROR + 12'(offset), 32'h0, '1);
+    end
+    expect_register(ADDRESS_CONTROL, 32'h1, '1);
+    expect_register(ADDRESS_ERROR, 32'h3, '1);
+    csr_write(ADDRESS_ERROR, 32'h3);
+    expected_error = '0;
+    expect_register(ADDRESS_ERROR, 32'h0, '1);
+
     // some traffic, then every counter
     set_knobs(20, 20, 60, 0);
     for (int index = 0; index < 4; index++)
