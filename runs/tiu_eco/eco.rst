@@ -67,8 +67,23 @@ shift FF      +1,742.69 → +1,742.69  +3.86 → +3.86
 At the changed register pin in functional mode the setup slack is +568.7 ps at SS and +690.4 ps
 at FF, and the hold slack +45.9 ps at SS and +10.5 ps at FF, on the path from ``csr_wstrb[0]``.
 
+Testbench and mutants on the patched design
+-------------------------------------------
+
+The function checks of ``signoff/tiu_eco.toml`` (lock, design, testbench, coverage, mutants)
+passed on the patched copy: 12 of 12 testbench runs, a batch interval of 225 cycles, line
+coverage 99.85% and branch coverage 99.86%, and 30 of 30 and 18 of 20 mutants caught. The draw
+puts no mutant on the changed lines, and the survivors are 94 and 97, as on 1.0
+(``runs/mutants.rst``). Six hand-made faults on the strobe line were then run through the
+testbench. Five were caught at once. The sixth, which loses address bit 0 of a write, passed
+every run, so the registers test now writes harmful data to the odd addresses beside CONTROL and
+ERROR (03dee49), which catches it on both releases.
+
 What was not checked
 --------------------
+
+- The gate-level runs of the new tests were part of the whole sign-off runs of the ECO top, but
+  the hand-made faults of the strobe line ran on the RTL only.
 
 - The ECO stage adds a new register, where a patch has one, as a plain flip-flop off the scan
   chains. This patch adds none, so the scan chains are those of 1.0, but a later patch with a new
