@@ -109,7 +109,8 @@ What was not checked
   clock checks are the project's own, run on both netlists with the sign-off parasitics.
 - ASAP7 has one set of extraction rules, so the SS and FF parasitics are the same file.
 - The rtl check of the top decided 262 of its 18,578 compare points on 20,000 random cycles, not
-  by proof, so it is not a full proof of the netlist against the RTL.
+  by proof, so it is not a full proof of the netlist against the RTL. The tile's run of the same
+  layout in release 1.0.1 decided 847 of its 10,546 points that way.
 - Equivalence compares functional mode only, with the scan enable held low. Scan is left to the
   project's own shift simulation through every chain.
 - DRC ran on 156 of the top's 780 windows of 10 um, since the command draws a fifth of a large

@@ -9,18 +9,19 @@ hit of every ray leaves on the hit port in arrival order.
 
 ![Top layout: SRAMs and feeder logic at the west end, ten tiles in a row, clock spines along the north edge](runs/tiu/tiu.png)
 
-**Status: release 1.0 is signed off; the release run of 1.0.1 and 1.1 is not
-yet recorded.** Release 1.0 (6971d44) gave SIGNOFF PASS at both levels
-(`runs/release.rst`). Release 1.0.1 keeps its layout and adds the corrections
-below, and release 1.1 is a functional ECO on its routed top (`tiu_eco`). On
-the layouts that make rebuilds from 4fdd56a, the whole sign-off runs so far
-gave: for the tile, every check passing but `design`, on a testbench bind
-that has since moved to the project's own checks; for the ECO top, every
-check passing but `levels`, which waits for that tile run to pass
-(`runs/tiu_eco/eco.rst`). The project's own checks passed on the ECO top.
-One `make signoff` from a clean clone of 4fdd56a and `signoff run --release`
-at the three levels were running when this was written, and
-`signoff/pending` is empty.
+**Status: release 1.0 is signed off; releases 1.0.1 and 1.1 are not yet
+signed off as a whole.** Release 1.0 (6971d44) gave SIGNOFF PASS at both
+levels (`runs/release.rst`). Release 1.0.1 keeps its layout and adds the
+corrections below, and release 1.1 is a functional ECO on its routed top
+(`tiu_eco`). Both are built from 4fdd56a. In the release run from a clean
+clone of 4fdd56a (`runs/release_1_1.rst`), `make signoff` rebuilt every
+layout and gave SIGNOFF PASS for the tile, and `signoff run --release` gave
+SIGNOFF PASS for the tile. `make signoff` was stopped before it judged the
+two tops, since the session's time would not cover them, and the release
+runs of the 1.0 top and the ECO top had not finished when this was written.
+Their earlier whole runs on the same layouts passed every check but `levels`,
+which waited for a passing tile run (`runs/tiu_eco/eco.rst`). The project's
+own checks passed on the ECO top. `signoff/pending` is empty.
 
 | release | what it is | commit |
 |---|---|---|
@@ -85,7 +86,8 @@ Open or listed, without a pending row:
   the sign-off testbench may not reach inside the design. It is not run on a
   netlist.
 - What sign-off leaves out: the rtl check of the top decides 262 of its 18,578
-  compare points on 20,000 random cycles and is not a full proof; equivalence
+  compare points, and that of the tile 847 of 10,546, on 20,000 random cycles,
+  so neither is a full proof; equivalence
   compares functional mode only, with scan left to the project's shift
   simulation; DRC draws 156 of the top's 780 windows of 10 um in a run, and
   six further draws together covered 386 of them (`runs/drc_windows.rst`); there is
@@ -93,6 +95,8 @@ Open or listed, without a pending row:
 - The SRAM views are typical only, so power, IR drop and every path through an
   SRAM are estimates.
 - The ID register reads the same in both releases (design review row 23).
+- One whole `make signoff` with SIGNOFF PASS at all three levels, and the
+  release runs of the two tops, are still to be recorded.
 - CI passed 8 of 8 steps in four lanes on a loaded machine (3,434 s). Its time
   on an idle machine is not measured (`runs/ci.rst`).
 
