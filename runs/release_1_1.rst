@@ -36,12 +36,15 @@ Run                                   Verdict
 top, own checks, views
 tile, ``signoff run --release``       SIGNOFF PASS tiu_tile: 28 passed; not applicable: frozen,
                                       macros, antenna, rebuilt, levels, faults (8,570 s)
-1.0 top, ``signoff run --release``    not finished when this was written: lock, placement, size,
-                                      design, structure, crossings, equiv, lvs, parasitics,
-                                      electrical, slack and corners had passed
-ECO top, ``signoff run --release``    not finished when this was written: lock, placement, size,
-                                      structure, design, grid, equiv, frozen, crossings and lvs
-                                      had passed
+1.0 top, ``signoff run --release``    not finished at 00:44, after 101 minutes: lock, placement,
+                                      size, design, structure, crossings, equiv, lvs,
+                                      parasitics, electrical, slack and corners had passed, and
+                                      nothing had failed
+ECO top, ``signoff run --release``    not finished at 00:44, after 101 minutes: lock, placement,
+                                      size, structure, design, grid, equiv, frozen, crossings,
+                                      lvs, parasitics, electrical, slack, corners, macros,
+                                      exceptions, clocks, constrained, sdc and rtl had passed, and
+                                      nothing had failed
 ====================================  ==========================================================
 
 The record check of the tile compared its 16 figures with the rows that the ``--record`` run of
