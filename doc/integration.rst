@@ -412,8 +412,8 @@ The other is the same view with the ``ray_ready`` budget raised by 1 ps. They
 name the registers of the 1.0 layout, so a layout that picks other registers
 needs them written again by ``damage.py`` in that folder.
 
-The reference registers of the 1.0 top and their clocks' mean arrival are
-below. Each register's own arrival is within 0.003 ps of the mean.
+The reference registers of both tops and their clocks' mean arrival are
+below. Each register's own arrival is within 0.004 ps of the mean.
 
 .. list-table::
    :header-rows: 1
@@ -440,14 +440,12 @@ below. Each register's own arrival is within 0.003 ps of the mean.
      - 216.7 ps
      - ``u_csr.read_address[8]$_DFF_P_/CLK``
 
-The figures come from ``make views`` on the 1.0 layouts rebuilt from the
-release scripts, with the parasitics of a sign-off run of the top on the same
-DEF limited to parasitics and slack (``signoff run signoff/tiu.toml --only
-parasitics,slack``). That run gave the release's slack (+33.3 ps setup at SS,
-+3.9 ps hold at FF) and named the same registers in both modes. The ECO top's
-views have not been built yet, so its registers are not listed.
+The figures come from ``make views`` in the release run of 02683fc, with the
+parasitics of the whole sign-off runs of both tops in that run (SIGNOFF PASS).
+The 1.0 top and the ECO top give the same means and name the same registers in
+every mode and corner, since the ECO moved no cell of the clock tree.
 
-We resolve the registers in OpenROAD, the timer of the sign-off run. The
+The registers are resolved in OpenROAD, the timer of the sign-off run. The
 router's timer, run once in its place on the functional SS view, measures
 the same mean arrivals to within 0.1 ps but names other registers
 (``u_strip_builder.lead_p[11]$_DFF_P_/CLK`` for ``core_clk`` and

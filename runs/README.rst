@@ -46,7 +46,7 @@ times before and after its lanes ran side by side.
 Sign-off excerpts
 =================
 
-``tiu_tile/signoff_excerpt.txt`` and ``tiu/signoff_excerpt.txt`` keep the verdict lines, the
-failing items and the figures of the last whole runs (the tile's of release 1.0.1, the top's of
-release 1.0). The ECO top has none yet, since its release run had not finished. The
-layout pictures are ``tiu_tile/tiu_tile.png`` and ``tiu/tiu.png``.
+``tiu_tile/signoff_excerpt.txt``, ``tiu/signoff_excerpt.txt`` and ``tiu_eco/signoff_excerpt.txt``
+keep the logs of the three release runs of 02683fc (releases 1.0.1 and 1.1): the verdict lines,
+each check's notes and the figures. The layout pictures are ``tiu_tile/tiu_tile.png`` and
+``tiu/tiu.png``; the ECO top's layout differs from the 1.0 top's by three cells.

@@ -39,6 +39,12 @@ early checks of tile, top and ECO top  367 s
 mutant proofs                          130 s
 =====================================  ==========
 
-Not measured: the time of the four-lane CI on an idle machine. Each lane now holds one function
-step, which took about 12 minutes alone at 1.0, so the idle run should take about as long as the
-slowest lane, but that is an estimate and not a run.
+The CI run of the landing of 02683fc, on the CI service's machine and not on this one, passed
+in 3,019 s (50 min 19 s); that figure is the service's, and the machine's cores and load are not
+known here. The four-lane CI on an idle machine of this kind was not measured.
+
+Open: CI misses the requirements' aim of 20 minutes by a factor of about 2.5. Each function step
+is one sign-off run whose testbench, coverage and mutant builds compile the whole design in
+Verilator before a run of under two seconds (the workload run takes 0.6 s of simulation), so the
+time is in the sign-off command's builds, which the project does not control. Dropping a level's
+function step would bring the time down and is not done, since each release's RTL is judged.

@@ -9,25 +9,21 @@ hit of every ray leaves on the hit port in arrival order.
 
 ![Top layout: SRAMs and feeder logic at the west end, ten tiles in a row, clock spines along the north edge](runs/tiu/tiu.png)
 
-**Status: release 1.0 is signed off; releases 1.0.1 and 1.1 are not yet
-signed off as a whole.** Release 1.0 (6971d44) gave SIGNOFF PASS at both
-levels (`runs/release.rst`). Release 1.0.1 keeps its layout and adds the
-corrections below, and release 1.1 is a functional ECO on its routed top
-(`tiu_eco`). Both are built from 4fdd56a. In the release run from a clean
-clone of 4fdd56a (`runs/release_1_1.rst`), `make signoff` rebuilt every
-layout and gave SIGNOFF PASS for the tile, and `signoff run --release` gave
-SIGNOFF PASS for the tile. `make signoff` was stopped before it judged the
-two tops, since the session's time would not cover them, and the release
-runs of the 1.0 top and the ECO top had not finished when this was written.
-Their earlier whole runs on the same layouts passed every check but `levels`,
-which waited for a passing tile run (`runs/tiu_eco/eco.rst`). The project's
-own checks passed on the ECO top. `signoff/pending` is empty.
+**Status: releases 1.0, 1.0.1 and 1.1 are signed off.** Release 1.0
+(6971d44) gave SIGNOFF PASS at both levels (`runs/release.rst`). Release 1.0.1
+keeps its layout and adds the corrections below, and release 1.1 is a
+functional ECO on its routed top (`tiu_eco`). Both are judged in the release
+run of 02683fc (`runs/release_1_1.rst`): from a clean clone, `make signoff`
+rebuilt every layout, gave SIGNOFF PASS for `tiu_tile`, `tiu` and `tiu_eco`,
+passed the project's own checks on both tops and wrote and checked the
+hand-off views, and `signoff run --release` gave SIGNOFF PASS for
+all three. `signoff/pending` is empty.
 
 | release | what it is | commit |
 |---|---|---|
 | 1.0 | the ten-tile design, RTL frozen at b009682 | 6971d44, recorded at 018c9ed |
-| 1.0.1 | the 1.0 layout, unchanged, with stand-alone constraint views, the tile's own sign-off record, tests for the two untested request meetings, complete lists of what sign-off left out and more DRC draws | 4fdd56a (built and judged) |
-| 1.1 | byte-lane write strobes on the register interface, a functional ECO on the routed 1.0 top (`tiu_eco`); the tile is that of 1.0 | 4fdd56a (built and judged) |
+| 1.0.1 | the 1.0 layout, unchanged, with stand-alone constraint views, the tile's own sign-off record, tests for the two untested request meetings, complete lists of what sign-off left out and more DRC draws | 02683fc (release run) |
+| 1.1 | byte-lane write strobes on the register interface, a functional ECO on the routed 1.0 top (`tiu_eco`); the tile is that of 1.0 | 02683fc (release run) |
 
 ## Targets and results
 
@@ -37,8 +33,8 @@ own checks passed on the ECO top. `signoff/pending` is empty.
 | ray read to hit writeback | at most 60 cycles | 55 (3N + 7 + D, N = 10, D = 18) | by construction, b009682 |
 | tile setup / hold, SS and FF, extracted | 0 ps | +29.2 / +9.5 ps | release run (PASS), 6971d44 |
 | top setup / hold, SS and FF, extracted | 0 ps | +33.3 / +3.9 ps | release run (PASS), 6971d44 |
-| ECO top setup / hold, SS and FF, extracted | 0 ps | +33.3 / +3.9 ps (+568.7 / +10.5 ps at the changed register) | whole run of `tiu_eco` (all but `levels` passed), 4fdd56a's layout |
-| ECO: cells added / removed / moved, nets routed again (goals) | 3 / 0 / 0 / 5 | 3 / 0 / 0 / 5 | `tiu_eco` goals and frozen checks, 4fdd56a's layout |
+| ECO top setup / hold, SS and FF, extracted | 0 ps | +33.3 / +3.9 ps (+568.7 / +10.5 ps at the changed register) | release run (PASS), 02683fc |
+| ECO: cells added / removed / moved, nets routed again (goals) | 3 / 0 / 0 / 5 | 3 / 0 / 0 / 5 | `tiu_eco` goals and frozen checks, release run (PASS), 02683fc |
 | flat hops, hold at FF: tile to tile, hit return, scan return, top to tile 0, scan hop in shift | 0 ps | +22.1, +31.4, +21.3, +17.2, +14.3 ps | `make check-flat-timing` on the sign-off parasitics, release run, 6971d44 |
 | insertion delay / skew, tiles and top, SS | 595 / 100 ps | 398.0 / 59.5 ps | `make check-clocks`, release run, 6971d44 |
 | start utilization, tile / top region | 58% / 52% | 57.7% / 51.8% | `make check-targets`, release run, 6971d44 |
@@ -95,10 +91,9 @@ Open or listed, without a pending row:
 - The SRAM views are typical only, so power, IR drop and every path through an
   SRAM are estimates.
 - The ID register reads the same in both releases (design review row 23).
-- One whole `make signoff` with SIGNOFF PASS at all three levels, and the
-  release runs of the two tops, are still to be recorded.
-- CI passed 8 of 8 steps in four lanes on a loaded machine (3,434 s). Its time
-  on an idle machine is not measured (`runs/ci.rst`).
+- CI takes 3,019 s on the CI service (the landing of 02683fc), against the
+  requirements' aim of 20 minutes; the time is in the sign-off command's
+  testbench builds (`runs/ci.rst`).
 
 ## Use
 
