@@ -41,9 +41,33 @@ mutant proofs                          130 s
 
 The CI run of the landing of 02683fc, on the CI service's machine and not on this one, passed
 in 3,019 s (50 min 19 s); that figure is the service's, and the machine's cores and load are not
-known here. The four-lane CI on an idle machine of this kind was not measured.
+known here.
 
-Open: CI misses the requirements' aim of 20 minutes by a factor of about 2.5. Each function step
+``.ci/run`` on a clean clone of 96339e5, on this machine with nothing else running (started
+06:21 UTC on 2026-12-21, after the release run had ended), passed 8 of 8 steps in 3,190 s
+(53 min 10 s). The load average stayed between 3 and 8 on 15 cores. A step's time runs from the
+start of the run to the mark that the step left:
+
+=====================================  ==========  ===========================================
+Step                                   Time        sign-off checks inside it
+=====================================  ==========  ===========================================
+function checks of the 1.0 top         3,160 s     testbench 1,858 s, coverage 2,825 s,
+                                                   mutants 3,157 s (checks overlap)
+function checks of the tile            2,958 s     testbench 2,827 s, mutants 2,955 s
+function checks of the ECO top         3,188 s     testbench 1,838 s, mutants 3,185 s
+tile flow, floorplan check,            48 s
+equivalence
+early checks of tile, top and ECO top  289 s
+mutant proofs                          99 s
+=====================================  ==========  ===========================================
+
+The three function steps ran side by side and each took nearly twice as long as the whole of
+1.0's serial CI (1,703 s for five steps one after another), so running them side by side made CI
+slower on this machine: their testbench, coverage and mutant builds compete, though the cores
+were not full. A serial order was not measured again with the steps of 1.1.
+
+Open: CI misses the requirements' aim of 20 minutes by a factor of about 2.6, on the CI
+service and on this machine alike. Each function step
 is one sign-off run whose testbench, coverage and mutant builds compile the whole design in
 Verilator before a run of under two seconds (the workload run takes 0.6 s of simulation), so the
 time is in the sign-off command's builds, which the project does not control. Dropping a level's

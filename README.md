@@ -91,9 +91,11 @@ Open or listed, without a pending row:
 - The SRAM views are typical only, so power, IR drop and every path through an
   SRAM are estimates.
 - The ID register reads the same in both releases (design review row 23).
-- CI takes 3,019 s on the CI service (the landing of 02683fc), against the
-  requirements' aim of 20 minutes; the time is in the sign-off command's
-  testbench builds (`runs/ci.rst`).
+- CI takes 3,019 s on the CI service (the landing of 02683fc) and 3,190 s on
+  an idle machine here (96339e5), against the requirements' aim of 20
+  minutes; the time is in the sign-off command's testbench, coverage and
+  mutant builds, and the lanes side by side gained nothing over 1.0's serial
+  run of 1,703 s with fewer steps (`runs/ci.rst`).
 
 ## Use
 
