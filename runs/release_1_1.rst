@@ -21,7 +21,9 @@ had begun (the tile's at 01:38, the tops' at 03:34, once the tile's run had pass
 
 ``make signoff`` rebuilt both 1.0 levels to GDS and started the tile's sign-off run 2 min 30 s
 after the start. The final DEF of the tile, the 1.0 top and the ECO top are byte for byte those
-of the 4fdd56a release run and of the working build. The ECO planned and placed 3 cells added,
+of the 4fdd56a release run and of the working build. The RTL in ``rtl/``, the constraints and the
+tile's and top's layout scripts are unchanged since 6971d44 (``git diff``), and the lock check
+passes, so the 1.0 RTL is unchanged and the tile's views are built from the inputs of 1.0. The ECO planned and placed 3 cells added,
 0 removed, 0 moved and 5 nets routed again, as before. ``make signoff`` ended with exit code 0
 after 16,819 s (4 h 40 min): the tile's run took 6,961 s, then the two tops' runs side by side
 8,882 s (1.0 top) and 8,950 s (ECO top), then the project's own checks of both tops and the
