@@ -14,3 +14,7 @@ check_sim = ( cd $(1) && $(SIM) sim --timescale 1ns/1ps --threads $(CHECK_THREAD
 # Gate-level netlists run on the cells' behavioral models, with their timing checks left out
 # $(call check_cell_options,MODEL_FILES)
 check_cell_options = -nospecify $(addprefix -v ,$(1))
+
+# Every register of one module starts at 1, as in the sign-off mutant runs
+# $(call check_ones_start,MODULE)
+check_ones_start = --two-state=1 --two-state-module $(1)

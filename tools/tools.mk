@@ -33,6 +33,9 @@ equiv_ref = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) \
 # $(call equiv_run,FOLDER,JOB)
 equiv_run = cd $$(realpath $(1)) && $(EQUIV) --config $(2) 2>&1 | tee equiv.log
 
+# Cone proofs of the ECO plan, one job a netlist pair
+CONE_PROVER = python3 tools/equiv_cones.py --tool $(EQUIV)
+
 # A script whose output goes to the terminal, such as a check
 # $(call pnr_script,SCRIPT)
 pnr_script = $(PNR) -no_splash -threads $(THREADS) -exit $(1)
