@@ -13,7 +13,7 @@ eco_files = $(top_files) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF
 # the patches rather than the copies
 ECO_SYNTH_STAMP := $(call stamp,$(ECO)/stamps/synth,\
   $(TOP_RTL) $(ECO_PATCHES) tools/synth.tcl tools/tools.mk $(TOP_SDC),$(ECO_TOP_RTL) $(SLOW_LIBS) $(TOP_MACRO_LIBS) $(DONT_USE))
-ECO_PLAN_STAMP := $(call stamp,$(ECO)/stamps/plan,flow/eco/netlist_diff.py,$(SLOW_LIBS) $(TOP_MACRO_LIBS))
+ECO_PLAN_STAMP := $(call stamp,$(ECO)/stamps/plan,flow/eco/netlist_diff.py tools/equiv_cones.py,$(SLOW_LIBS) $(TOP_MACRO_LIBS))
 ECO_PATCH_STAMP := $(call stamp,$(ECO)/stamps/patch,flow/eco/patch.tcl $(ECO_SETTINGS) $(TOP_SDC),$(FAST_LIBS))
 ECO_PLACE_STAMP := $(call stamp,$(ECO)/stamps/place,flow/eco/place.tcl $(ECO_SETTINGS) $(TOP_SDC),$(DONT_USE) $(FAST_LIBS))
 ECO_ROUTE_STAMP := $(call stamp,$(ECO)/stamps/route,flow/eco/route.tcl $(ECO_SETTINGS),)
@@ -39,7 +39,8 @@ $(ECO)/1_synth.v: $(ECO_SYNTH_STAMP) | $(ECO_SRC)/applied
 # Registers whose logic changed and the cells that the patch copies, from both netlists
 $(ECO)/2_patch.plan: $(ECO)/1_synth.v $(TOP)/1_synth.v $(TILE_VIEW_SLOW) $(ECO_PLAN_STAMP)
 	python3 flow/eco/netlist_diff.py --old $(TOP)/1_synth.v --new $(ECO)/1_synth.v \
-	  --libs '$(SLOW_LIBS) $(TOP_MACRO_LIBS) $(TILE_VIEW_SLOW)' --plan $@ | tee $(ECO)/2_patch.plan.log
+	  --libs '$(SLOW_LIBS) $(TOP_MACRO_LIBS) $(TILE_VIEW_SLOW)' --prover '$(CONE_PROVER)' --plan $@ \
+	  | tee $(ECO)/2_patch.plan.log
 
 # Slack and electrical checks of the routed 1.0 top, which extract the parasitics that the ECO
 # stages read

@@ -4,11 +4,12 @@
 Registers and macros are paired by the name that synthesis gives them, less its cell-type suffix.
 An input pin of one of them changes when the logic in front of it differs. Cones of the same
 structure (cell functions, pins and leaves) are equal. The others are simulated on random values
-of their leaves, and those that agree there go to ABC's combinational equivalence check, which
-proves them equal or names a pin that differs. The plan lists the new netlist's cone cells of
-every changed pin, the new registers and their clocks, for the layout script that copies them
-into the routed database, then the release's gates that only the changed pins read and the
-patch's figures before any timing repair.
+of their leaves, and those that agree there go to the equivalence prover (--prover), which has to
+prove every one of them equal. A pin that it shows to differ or leaves undecided stops the script,
+to be looked at by hand, since the random values missed its difference or nothing is known of it.
+The plan lists the new netlist's cone cells of every changed pin, the new registers and their
+clocks, for the layout script that copies them into the routed database, then the release's gates
+that only the changed pins read and the patch's figures before any timing repair.
 """
 
 import argparse
@@ -16,13 +17,13 @@ import gzip
 import os
 import random
 import re
+import shlex
+import shutil
 import subprocess
 import sys
-import tempfile
 from collections import defaultdict
 
 SIMULATED_VECTORS = 4096
-PROOF_SECONDS = 600
 SUFFIX = re.compile(r"^(.*?)\$_[A-Z0-9_]+_$")
 
 
@@ -390,30 +391,12 @@ def same_in_simulation(old, new, pairs):
             new.evaluate(new_net, values, mask, compiled, new_memo) for old_net, new_net in pairs]
 
 
-def cover(cell, pin, inputs, compiled):
-    """Rows of a gate output's on-set, for BLIF."""
-    key = (id(cell), pin)
-    if key not in compiled:
-        compiled[key] = compile_function(cell["functions"][pin])
-    count = len(inputs)
-    width = 1 << count
-    mask = (1 << width) - 1
-    pins = {}
-    for index, name in enumerate(inputs):
-        half = 1 << index
-        pins[name] = (((1 << half) - 1) << half) * (mask // ((1 << (2 * half)) - 1))
-    value = eval(compiled[key], {"mask": mask, "pins": pins})
-    return ["".join("1" if (row >> index) & 1 else "0" for index in range(count)) + " 1"
-            for row in range(width) if (value >> row) & 1]
-
-
-def write_blif(design, outputs, leaf_names, path):
-    """The cones in front of the given nets as one combinational BLIF model."""
+def write_verilog(design, outputs, leaf_names, path):
+    """The cones in front of the given nets as one module of library cells, with the leaves as
+    inputs and output o<i> for the i-th net."""
     names = {}
-    lines = [".model cones", ".inputs " + " ".join(leaf_names.values()),
-             ".outputs " + " ".join(f"o{index}" for index in range(len(outputs)))]
-    compiled = {}
-    constants = set()
+    wires = []
+    body = []
     stack = list(outputs)
     while stack:
         net = stack.pop()
@@ -421,59 +404,73 @@ def write_blif(design, outputs, leaf_names, path):
             continue
         leaf = design.leaf(net)
         if leaf is not None:
-            if leaf[0] == "constant":
-                names[net] = f"c{leaf[1]}"
-                if names[net] not in constants:
-                    constants.add(names[net])
-                    lines += [f".names c{leaf[1]}"] + (["1"] if leaf[1] == "1" else [])
-            else:
-                names[net] = leaf_names[leaf]
+            names[net] = f"1'b{leaf[1]}" if leaf[0] == "constant" else leaf_names[leaf]
             continue
-        instance, pin = design.driver[net]
+        instance = design.driver[net][0]
         master, connections = design.netlist.instances[instance]
         inputs = design.gate_inputs(instance)
-        waiting = [connections[name] for name in inputs if connections[name] not in names]
+        waiting = [connections[pin] for pin in inputs if connections[pin] not in names]
         if waiting:
             stack.append(net)
             stack.extend(waiting)
             continue
-        names[net] = f"n{len(names)}"
-        lines.append(".names " + " ".join([names[connections[name]] for name in inputs] + [names[net]]))
-        lines += cover(design.cells[master], pin, inputs, compiled) or []
-    for index, net in enumerate(outputs):
-        lines += [f".names {names[net]} o{index}", "1 1"]
-    lines.append(".end")
-    with open(path, "w") as blif:
-        blif.write("\n".join(lines) + "\n")
+        pins = []
+        for pin, connected in sorted(connections.items()):
+            if pin_direction(design.cells[master], pin) == "output":
+                names[connected] = f"n{len(wires)}"
+                wires.append(names[connected])
+            pins.append(f".{pin}({names[connected]})")
+        body.append(f"  {master} g{len(body)} ({', '.join(pins)});")
+    ports = list(leaf_names.values()) + [f"o{index}" for index in range(len(outputs))]
+    lines = [f"module cones ({', '.join(ports)});"]
+    lines += [f"  input {name};" for name in leaf_names.values()]
+    lines += [f"  output o{index};" for index in range(len(outputs))]
+    lines += [f"  wire {name};" for name in wires]
+    lines += body
+    lines += [f"  assign o{index} = {names[net]};" for index, net in enumerate(outputs)]
+    lines.append("endmodule")
+    with open(path, "w") as verilog:
+        verilog.write("\n".join(lines) + "\n")
 
 
-def prove_equal(old, new, pairs, abc):
-    """Indexes of the pairs that ABC proves equal. A pin that it shows to differ leaves the set
-    and the rest is checked again; an undecided check leaves every pin still in it unproved."""
+def prove_equal(old, new, pairs, labels, arguments, folder):
+    """Has the prover show every pair equal, or stops the script. The prover gets both cone
+    netlists, their output names, the Liberty files and a work folder, and prints a line
+    'proved NAME' for each output that it proves. Only its exit 0 with every output proved passes."""
+    if not pairs:
+        return []
     leaves = set()
     for old_net, new_net in pairs:
         leaves |= old.leaf_sets[old_net] | new.leaf_sets[new_net]
     leaf_names = {leaf: f"l{index}" for index, leaf in enumerate(sorted(l for l in leaves if l[0] != "constant"))}
-    remaining = list(range(len(pairs)))
-    with tempfile.TemporaryDirectory() as folder:
-        while remaining:
-            old_path, new_path = os.path.join(folder, "old.blif"), os.path.join(folder, "new.blif")
-            write_blif(old, [pairs[index][0] for index in remaining], leaf_names, old_path)
-            write_blif(new, [pairs[index][1] for index in remaining], leaf_names, new_path)
-            result = subprocess.run([abc, "-c", f"cec -T {PROOF_SECONDS} {old_path} {new_path}"],
-                                    capture_output=True, text=True)
-            log = result.stdout + result.stderr
-            if "Networks are equivalent" in log:
-                return remaining
-            failed = re.search(r"Verification failed for at least \d+ outputs?:\s*(.*)", log)
-            if "NOT EQUIVALENT" not in log or not failed:
-                print(f"netlist_diff: the equivalence check gave no answer on {len(remaining)} pins")
-                return []
-            outputs = {int(name[1:]) for name in failed.group(1).split() if re.fullmatch(r"o\d+", name)}
-            if not outputs:
-                return []
-            remaining = [index for position, index in enumerate(remaining) if position not in outputs]
-    return remaining
+    os.makedirs(folder, exist_ok=True)
+    old_path, new_path = os.path.join(folder, "old.v"), os.path.join(folder, "new.v")
+    write_verilog(old, [old_net for old_net, _ in pairs], leaf_names, old_path)
+    write_verilog(new, [new_net for _, new_net in pairs], leaf_names, new_path)
+    outputs_path = os.path.join(folder, "outputs")
+    with open(outputs_path, "w") as outputs:
+        outputs.write("".join(f"o{index}\n" for index in range(len(pairs))))
+
+    command = shlex.split(arguments.prover) + [
+        "--golden", old_path, "--candidate", new_path, "--outputs", outputs_path,
+        "--libs", arguments.libs, "--work", os.path.join(folder, "job")]
+    result = subprocess.run(command, stdout=subprocess.PIPE, text=True)
+    states = {}
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if len(fields) == 2:
+            states[fields[1]] = fields[0]
+    proved = [index for index in range(len(pairs)) if states.get(f"o{index}") == "proved"]
+    if result.returncode == 0 and len(proved) == len(pairs):
+        return proved
+
+    differing = [labels[index] for index in range(len(pairs)) if states.get(f"o{index}") == "differs"]
+    print(f"netlist_diff: the equivalence proof in {folder} ended with exit {result.returncode}: "
+          f"{len(proved)} of {len(pairs)} pins proved, {len(differing)} shown to differ")
+    for label in differing:
+        print(f"  differs: {label}")
+    sys.exit(f"netlist_diff: {len(pairs) - len(proved)} pins of {folder} are not proved unchanged, "
+             "which this patch does not handle")
 
 
 def clock_source(design, net):
@@ -504,7 +501,8 @@ def main():
     parser.add_argument("--libs", required=True, help="Liberty files, separated by blanks")
     parser.add_argument("--plan", required=True, help="patch plan to write")
     parser.add_argument("--prefix", default="eco_", help="prefix of the new gates' and nets' names")
-    parser.add_argument("--abc", default="yosys-abc", help="ABC executable for the equivalence proofs")
+    parser.add_argument("--prover", required=True,
+                        help="command that proves the cones of two Verilog netlists equal, output by output")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.libs.split())
@@ -523,9 +521,9 @@ def main():
 
     # Output ports keep their logic
     ports = [port for port in sorted(new.netlist.outputs) if old.signature(port) != new.signature(port)]
-    if ports and len(prove_equal(old, new, [(port, port) for port in ports], arguments.abc)) != len(ports):
-        sys.exit(f"netlist_diff: the logic in front of outputs {ports} is not proved unchanged, "
-                 "which this patch does not handle")
+    proofs = os.path.splitext(arguments.plan)[0] + ".proof"
+    shutil.rmtree(proofs, ignore_errors=True)
+    prove_equal(old, new, [(port, port) for port in ports], ports, arguments, os.path.join(proofs, "ports"))
 
     # Registers and macro pins whose inputs differ
     candidates = []
@@ -550,10 +548,11 @@ def main():
     pairs = [(old_net, new_net) for _, _, old_net, new_net in candidates]
     agree = same_in_simulation(old, new, pairs)
     simulated = [index for index, same in enumerate(agree) if same]
-    proved = {simulated[index] for index in prove_equal(old, new, [pairs[index] for index in simulated], arguments.abc)}
+    labels = [f"{candidates[index][0]}/{candidates[index][1]}" for index in simulated]
+    proved = {simulated[index] for index in prove_equal(old, new, [pairs[index] for index in simulated], labels,
+                                                         arguments, os.path.join(proofs, "registers"))}
     changed = [(old_name, pin, old_net, new_net) for index, (old_name, pin, old_net, new_net)
                in enumerate(candidates) if index not in proved]
-    unproved = [f"{candidates[index][0]}/{candidates[index][1]}" for index in simulated if index not in proved]
 
     # Cone cells of every changed pin and every new register
     targets = [new_net for _, _, _, new_net in changed]
@@ -658,8 +657,6 @@ def main():
         print(f"  {old_name}/{pin}")
     print(f"netlist_diff: {len(candidates)} pins of another structure, {len(simulated)} of them agree in "
           f"{SIMULATED_VECTORS} random cycles, {len(proved)} proved equal")
-    if unproved:
-        print(f"netlist_diff: patched since unproved or shown to differ by the proof: {' '.join(unproved)}")
     print(f"netlist_diff: cone cells to copy: {len(gates)}")
     print_masters(new, gates)
     print(f"netlist_diff: inputs read for the first time, each with a port buffer: {' '.join(sorted(first_read)) or 'none'}")
