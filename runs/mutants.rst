@@ -164,10 +164,12 @@ Mutant  Level  Change                                      Outcome
                                                            low. Proved (``load_valid_reset``).
 94      top    tile 3's in-edge pass-start register not    survives, as 107. Proved
                reset                                       (``pass_start_reset``).
-97      top    ``walk_state == WALK_WAIT`` held at 0 as    listed: from a start of ones it only moves hits
-               the load condition of the strip builder's   by a few cycles, which the interface leaves
-               code word count                             free. From a start of zeros every run stops.
-                                                           No test or proof (below).
+97      top    ``walk_state == WALK_WAIT`` held at 0 as    caught by the project's own strip fetch
+               the load condition of the strip builder's   checker (``check-strip-fetch``), which fails
+               code word count                             on a fetch past the record's code words from a
+                                                           start of ones. The sign-off command's mutant
+                                                           check still counts it as a survivor, since
+                                                           the testbench passes (below).
 ======  =====  ==========================================  ==============================================
 
 Mutant 97
@@ -220,7 +222,61 @@ mean interval between the last hits of consecutive batches, at 272 cycles. A tes
 hit cycles would check this implementation's schedule, not the interface, and no port can set
 the count's power-up value, which the original loads before its first read. No proof can stand
 in either, because the mutant does change the ports' timing, and from zeros their function.
-Mutant 97 therefore stays listed as a survivor.
+Mutant 97 therefore stays a survivor of the sign-off command's mutant check.
+
+Strip fetch checker
+~~~~~~~~~~~~~~~~~~~
+
+The ports leave the fetch cycles free, but a checker inside the design can judge the fetches
+themselves. We bind ``tb/strip_fetch_checker.sv`` into the strip builder. In the cycle in which
+the walk leaves ``WALK_WAIT`` it takes the code count that the vertex decoder hands over for the
+walked buffer, and a record of NC codes has (NC + 1) / 2 code words. Every ``do_fetch`` cycle is
+one fetch, and a fetch of a word at or past that count, or outside a walk, fails the run with
+``$error``. At the end the checker prints how many fetches it checked in how many walks, and a
+run that checked none fails as well. As with the ERROR clear checker, the run is one of the
+project's own (``scripts/strip_fetch.mk``), because the sign-off testbench stays at the ports.
+
+The run is the testbench's ``+test=strips,segments,repeats``. These give strips that restart and
+end mid-segment, fans, empty strips, vertices 64 and 65, two records in one vertex buffer, strip
+lengths of 1 to 20 triangles and long runs of empty STARTs. Every register of the top starts at
+1, as in the mutant runs (``+verilator+rand+reset+1``). The mutant shows only from a power-up
+count above the record's, and ones give 127 against at most 64 words, so every walk can overrun.
+From zeros or from an unknown start the held count stops the first walk instead, which the
+testbench fails (``no progress``), and the checker then reports that it checked no fetch.
+
+``check-strip-fetch-fails`` copies the RTL to ``build/checks/strip_fetch_fail`` and applies
+``tests/mutants/walk_wait_load.patch``. The patch holds the load condition of ``words_total`` at 0
+and leaves the loads of ``codes`` and ``malformed`` as they are, as in mutant 97. The target
+passes only when the run fails with the checker's message. Both targets gave the same figures on
+the 1.0 RTL and on the 1.1 ECO copy (``CHECK_LEVEL=tiu_eco``), in about 5 s a run:
+
+======  =======  =====  ===============  ==========
+RTL     Fetches  Walks  Past the words   Testbench
+======  =======  =====  ===============  ==========
+design  1,328    38     0                BENCH PASS
+mutant  1,366    38     38               BENCH PASS
+======  =======  =====  ===============  ==========
+
+The mutant adds one fetch to each walk, of the first word past the record. The testbench passes
+on it, and the checker fails it::
+
+    make check-strip-fetch
+    PASS strip fetches
+    BENCH PASS
+    strip fetch checker: 1328 code word fetches in 38 walks, 0 past the record's words
+
+    make check-strip-fetch-fails
+    failed as expected: strip fetches with the code word count never loaded: ERROR: tb/strip_fetch_checker.sv:69: 38 code word fetches past the record's words
+    BENCH PASS
+    strip fetch checker: 1366 code word fetches in 38 walks, 38 past the record's words
+
+The first of the mutant run's messages in full::
+
+    ERROR: tb/strip_fetch_checker.sv:58: code word 23 fetched in walk 1, whose record has 46 codes in 23 words
+
+The checker takes the record's count from the decoder, so a wrong count in the decoder itself
+passes it, and the testbench's hit checks cover that case. It runs with one seed and from ones
+only, and not on a netlist.
 
 Scores
 ------
@@ -234,11 +290,11 @@ top    all, 30        30      30
 top    control, 20    18      18
 =====  =============  ======  =====
 
-Every remaining survivor but 97 is proved above, and 97 is listed with its reason. The tile
-level needs 26 and 14, the top the same. Reruns of both checks on the current RTL and bench drew
-the same mutants and left the same survivors. The tile level caught 28 of 30 and 17 of 20,
-leaving 7, 12, 90, 100 and 107 (1,121 s), and the top 30 of 30 and 18 of 20, leaving 94 and 97
-(1,159 s)::
+Every remaining survivor but 97 is proved above, and 97 is caught by the strip fetch checker.
+The tile level needs 26 and 14, the top the same. Reruns of both checks on the current RTL and
+bench drew the same mutants and left the same survivors. The tile level caught 28 of 30 and 17
+of 20, leaving 7, 12, 90, 100 and 107 (1,121 s), and the top 30 of 30 and 18 of 20, leaving 94
+and 97 (1,159 s)::
 
     signoff run signoff/tiu_tile.toml -j 4 --only mutants --out build/mutant_trials/tile_mutants
     signoff run signoff/tiu.toml -j 4 --only mutants --out build/mutant_trials/top_mutants
@@ -250,9 +306,9 @@ The proofs cover one tile with its neighbours as modelled above, or the scan ret
 and not the whole top. They start from zeros, the two ``_ones`` cases from ones, and they take a
 clock gate to pass exactly the edges that its enable allows. The difference model treats a unit
 register as reading its whole cone, which can only mark more outputs than really differ. Mutant
-97 has neither a test nor a proof, and the trace comparison covers the twelve bench runs with
-one seed. Mutant 12 is equivalent only because all ten tiles carry it and ten is even. In one
-tile alone it would put a constant 1 on ``scan_out[5]``, which ``scan`` rejects.
-``scan`` accepts chains of up to 5,744 flip-flops, and a longer chain fails it. The tile's final
-netlist used above is the one of the last tile sign-off run, since the tile layout is being
-rebuilt.
+97 has no proof and no test in the sign-off testbench, only the strip fetch checker, and the
+trace comparison covers the twelve bench runs with one seed. Mutant 12 is equivalent only
+because all ten tiles carry it and ten is even. In one tile alone it would put a constant 1 on
+``scan_out[5]``, which ``scan`` rejects. ``scan`` accepts chains of up to 5,744 flip-flops, and
+a longer chain fails it. The tile's final netlist used above is the one of the last tile
+sign-off run, since the tile layout is being rebuilt.
