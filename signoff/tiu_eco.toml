@@ -88,19 +88,24 @@ start = "build/tiu/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # Targets of the ECO, as planned in build/tiu_eco/2_patch.plan (figure lines) before the layout
-# stages ran: two gates and a port buffer, no cell moved, and five nets routed again
+# stages ran: two gates and a port buffer, no cell moved, and five nets routed again. Each goal is
+# the planned figure exactly, so a smaller change fails as a larger one does.
 [[goal]]
 figure = "cells_added"
+min = 3
 max = 3
 
 [[goal]]
 figure = "cells_removed"
+min = 0
 max = 0
 
 [[goal]]
 figure = "cells_moved"
+min = 0
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+min = 5
 max = 5
