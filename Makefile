@@ -203,6 +203,11 @@ $(TILE_EQUIV)/passed: $(TILE)/4_place.equiv.v $(TILE)/1_synth.v
 .PHONY: ci-flow
 ci-flow: tile-place tile-check tile-check-fails ci-equiv
 
+# The cone proofs of the ECO plan on an equal pair and on a pair with one gate changed
+.PHONY: check-cone-proof
+check-cone-proof:
+	PROVER='$(CONE_PROVER)' tests/cases/cone_proof/run.sh $(BUILD)/cone_proof
+
 # Proofs of the mutants that no test at the ports can tell apart, each with a twin that must fail
 .PHONY: mutant-proofs
 mutant-proofs:
@@ -217,6 +222,7 @@ mutant-proofs:
 
 # The project's own checks
 -include scripts/checks.mk
+-include scripts/strip_fetch.mk
 
 # Sign-off
 # Each level is judged by the installed sign-off command from its configuration in signoff/.
@@ -252,21 +258,32 @@ signoff: tile-gds tile-views top-gds top-finish
 	exit $$failed
 
 # Continuous integration
-# Every landing runs the function checks of every configuration, the tile flow through placement
-# with its floorplan check and equivalence, the early constraint checks of every level and the
-# mutant proofs. The lanes run side by side, each at a pinned share of the cores, and each step
-# runs even when another failed; the last line counts them. A step's log is kept in build/ci.
+# Every landing runs the function checks of every distinct RTL and testbench, the tile flow through
+# placement with its floorplan check and equivalence, the early constraint checks of every level
+# whose constraints differ, the mutant proofs, the project's RTL checkers and the cone proof test.
+# The 1.2 levels share the RTL and testbench of their starts, so the function checks of tiu_tile
+# stand for tiu_tile_spares and those of tiu_eco for tiu_spares, and every configuration is read
+# by the sign-off command's validator. The steps run one after another, each with the whole of its
+# pinned job count, since side by side their testbench builds slowed each other (runs/ci.rst).
+# Each step runs even when another failed; the last line counts them. A step's log and time are
+# kept in build/ci.
 CI := $(BUILD)/ci
-CI_JOBS := 4
-CI_FLOW_THREADS := 3
-CI_LANES := ci-function-top ci-function-tile ci-function-eco ci-flow-lane
-CI_STEPS := ci-function-top ci-function-tile ci-function-eco ci-flow ci-early-tile ci-early-top ci-early-eco \
-  ci-mutant-proofs
-.PHONY: ci ci-lanes $(CI_LANES) $(CI_STEPS) $(addsuffix -step,$(CI_STEPS))
+CI_JOBS := 12
+CI_FLOW_THREADS := 8
+CI_STEPS := ci-function-tile ci-function-top ci-function-eco ci-flow ci-early-tile ci-early-top ci-early-eco \
+  ci-mutant-proofs ci-own-tests ci-configs
+CI_STANDS_FOR := tiu_tile=tiu_tile_spares tiu_eco=tiu_spares
+.PHONY: ci $(addsuffix -step,$(CI_STEPS))
 ci:
 	rm -rf $(CI)
 	mkdir -p $(CI)
-	$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) ci-lanes || true
+	for pair in $(CI_STANDS_FOR); do echo "ci: the function checks of $${pair%%=*} stand for $${pair#*=}"; done
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step-step THREADS=$(CI_FLOW_THREADS) > $(CI)/$$step.log 2>&1 \
+	    && touch $(CI)/$$step.passed; \
+	  echo "$$step $$(( $$(date +%s) - start )) s" | tee -a $(CI)/times; \
+	done
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if [ -e $(CI)/$$step.passed ]; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
@@ -275,23 +292,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# One step with its log; a failed step leaves no mark
-# $(call ci_step,STEP)
-ci_step = { $(MAKE) --no-print-directory $(1)-step THREADS=$(CI_FLOW_THREADS) > $(CI)/$(1).log 2>&1 && touch $(CI)/$(1).passed; } || true
+# The strip fetch checker on the 1.0 and the 1.1 RTL, each with its failing twin, and the cone
+# proof test
+ci-own-tests-step: eco-sources
+	$(MAKE) --no-print-directory check-strip-fetch check-strip-fetch-fails
+	$(MAKE) --no-print-directory check-strip-fetch check-strip-fetch-fails CHECK_LEVEL=tiu_eco
+	$(MAKE) --no-print-directory check-cone-proof
 
-ci-lanes: $(CI_LANES)
-
-ci-function-top ci-function-tile ci-function-eco:
-	$(call ci_step,$@)
-
-# The early tile check reads the placed tile that the flow step builds, and the early checks of the
-# tops and the mutant proofs are short, so they share one lane
-ci-flow-lane:
-	$(call ci_step,ci-flow)
-	$(call ci_step,ci-early-tile)
-	$(call ci_step,ci-early-top)
-	$(call ci_step,ci-early-eco)
-	$(call ci_step,ci-mutant-proofs)
+ci-configs-step:
+	for config in signoff/*.toml; do echo "$$config"; $(SIGNOFF) validate $$config || exit 1; done
 
 ci-function-top-step:
 	$(SIGNOFF) run signoff/tiu.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tiu
