@@ -220,6 +220,9 @@ mutant-proofs:
 -include flow/eco/sources.mk
 -include flow/eco/eco.mk
 
+# Release 1.2: spare cells on the released tile and ECO top
+-include flow/spares/spares.mk
+
 # The project's own checks
 -include scripts/checks.mk
 -include scripts/strip_fetch.mk
@@ -244,7 +247,27 @@ signoff-tile-quick: $(TILE)/6_final.def
 # Hand-off views
 -include flow/views.mk
 
-signoff: tile-gds tile-views top-gds top-finish
+# Release 1.2 is judged from a clean build: every layout of the chain is built first (1.0 tile and
+# top, 1.1 ECO top, 1.2 tile and top), the 1.0 and 1.1 layouts are compared with the checksums of
+# their signed-off builds, then the 1.2 tile is judged, and the 1.2 top once the tile's run has
+# passed, since the top's run reads it. The project's own checks of the 1.2 top and the hand-off
+# views of release 1.2 follow, and the run fails at the end if any of them failed.
+signoff: spares-gds
+	failed=0; \
+	$(MAKE) check-released || failed=1; \
+	$(MAKE) check-released-fails || failed=1; \
+	$(MAKE) signoff-tile-spares || failed=1; \
+	$(MAKE) signoff-spares || failed=1; \
+	$(MAKE) -k own-checks check-spares-fails CHECK_LEVEL=tiu_spares > $(BUILD)/own-checks-spares.log 2>&1 || failed=1; \
+	cat $(BUILD)/own-checks-spares.log; \
+	$(MAKE) views || failed=1; \
+	$(MAKE) views-check-fails || failed=1; \
+	exit $$failed
+
+# The sign-off of releases 1.0 and 1.1 as it was released: the tile while the ECO is built on the
+# routed 1.0 top, then the 1.0 top and the ECO top side by side, their own checks and their views
+.PHONY: signoff-released
+signoff-released: tile-gds tile-views top-gds top-finish
 	failed=0; \
 	$(MAKE) -k -j 2 signoff-tile eco-gds || failed=1; \
 	$(MAKE) -k -j 2 signoff-top signoff-eco || failed=1; \
@@ -253,9 +276,36 @@ signoff: tile-gds tile-views top-gds top-finish
 	wait $$top || failed=1; \
 	wait $$eco || failed=1; \
 	cat $(BUILD)/own-checks.log $(BUILD)/own-checks-eco.log; \
-	$(MAKE) views || failed=1; \
-	$(MAKE) views-check-fails || failed=1; \
+	$(MAKE) views-released || failed=1; \
+	$(MAKE) views-check-fails VIEWS_DAMAGE_TOP=tiu || failed=1; \
 	exit $$failed
+
+# Released layouts
+# The 1.0 and 1.1 layouts and the 1.0 tile's views must rebuild to the checksums of their
+# signed-off builds in runs/released.sha256. make released-sums writes that file from a build, to
+# be committed only for a build whose layouts were signed off.
+RELEASED_FILES := $(addprefix $(TILE)/,1_synth.v 6_final.def 6_final.gds 6_final.v tiu_tile.lef) \
+  $(TILE_VIEW_LIBS) $(addprefix $(TOP)/,1_synth.v 6_final.def 6_final.gds 6_final.v) \
+  $(addprefix $(ECO)/,1_synth.v 2_patch.plan 6_final.def 6_final.gds 6_final.v)
+RELEASED_SUMS := runs/released.sha256
+released_sums = python3 scripts/released_sums.py
+.PHONY: released-sums check-released check-released-fails
+released-sums: $(RELEASED_FILES)
+	$(released_sums) $(RELEASED_SUMS) $(RELEASED_FILES) \
+	  --header "Checksums of the signed-off 1.0 and 1.1 layouts, written by make released-sums (scripts/released_sums.py)"
+
+check-released: $(RELEASED_FILES)
+	$(released_sums) $(RELEASED_SUMS)
+
+# The check must fail on a copy of the released 1.0 tile netlist with one character changed
+RELEASED_FAIL := $(BUILD)/released_fail
+check-released-fails: $(TILE)/6_final.v
+	@rm -rf $(RELEASED_FAIL)
+	@mkdir -p $(RELEASED_FAIL)
+	sed '0,/wire /s/wire /wire  /' $< > $(RELEASED_FAIL)/6_final.v
+	grep ' $<$$' $(RELEASED_SUMS) | sed 's| $<$$| $(RELEASED_FAIL)/6_final.v|' > $(RELEASED_FAIL)/changed.sha256
+	! $(released_sums) $(RELEASED_FAIL)/changed.sha256 > $(RELEASED_FAIL)/check.log 2>&1
+	grep '^FAIL $(RELEASED_FAIL)/6_final.v: sum' $(RELEASED_FAIL)/check.log
 
 # Continuous integration
 # Every landing runs the function checks of every distinct RTL and testbench, the tile flow through

@@ -382,3 +382,89 @@ on the way.
      - medium
      - The case builds its record with no spare words.
      - every testbench run in the simulator at seeds 1 to 3
+
+Release 1.2
+-----------
+
+The spare plan of release 1.2 was reviewed by one reader before the sign-off
+runs, against the requirements, the specification's section Release 1.2 spare
+cells, the spare stage and its first layouts. The reader checked every spare
+of both layouts against the DEFs, the LEFs and the SS Liberty. The rows below
+are the findings, each with what settled it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 29
+     - The distance rule took a BUFx2 as the driver of both legs of a fix's
+       detour, but the spare drives the leg back, and 10 of the first plan's
+       14 spares were x1 cells (NAND2x1 6.4, AO22x1 6.5, SDFHx1 6.9 ps/fF on
+       the slower edge). A 35 um leg from a NAND2x1 costs 43.6 ps, and the
+       rule averaged the rising and falling edges.
+     - high
+     - Every spare is an x2 cell or stronger, the derivation takes the
+       slower edge of the weakest spare (the flip-flop, 3.57 ps/fF), and the
+       budget is stated as 6% of the period, which gives 35 um. The leg out
+       of an x1 cell of the design is listed with its 21 um reach.
+     - the specification's Group and Distance sections; the spare check
+       (``make check-spares CHECK_LEVEL=tiu_spares``) on the kinds and their
+       cells and on the 35 um reach of every cell
+   * - 30
+     - ``make signoff`` did not build or judge the 1.2 levels, and the only
+       runs on the 1.2 layouts were checks of the frozen table.
+     - high
+     - ``make signoff`` builds every layout of the chain, checks the 1.0 and
+       1.1 layouts against their released checksums, judges
+       ``tiu_tile_spares`` and then ``tiu_spares`` whole, and runs the own
+       checks, the spare check's failure cases and the views of 1.2.
+     - the whole sign-off runs of both 1.2 levels and the clean run of
+       ``make signoff`` (release record of 1.2)
+   * - 31
+     - In the top, five groups spread 31 to 66 um from their middles, and
+       the tie nets of the further group climbed to M5, M6 and M7 with
+       122 um of wire, taking upper tracks that a fix would need.
+     - medium
+     - The tie nets are routed on M2 to M4 only. The spread stays where M2
+       is busy, and the specification says so, since the distance rule is
+       kept for every cell.
+     - the spare check, which fails a tie net with wire above M4
+   * - 32
+     - The placement rule kept an M2 track free over each spare input only,
+       so 26 spare outputs and 32 tie-cell outputs had no clear via landing
+       by the same rule.
+     - medium
+     - The rule covers every signal pin of a spare, outputs included.
+     - the spare stage's placement, and the router's markers on both
+       routed layouts (none)
+   * - 33
+     - The specification gave 1.546 um2 for a group that takes 1.910 um2, a
+       comment in the settings still said 30 um, and the integration notes had
+       nothing on release 1.2.
+     - low
+     - Corrected with the x2 mix (2.143 um2 a group), and the integration
+       notes say what an integrator takes again.
+     - the specification and the integration notes
+   * - 34
+     - The dont-touch marks of the spares are in the layout database only,
+       and a session that starts from a DEF loses them.
+     - low
+     - The spare stage marks them again in its last session, the
+       specification says that a session from a DEF must set them by name,
+       and the spare check fails a spare without the mark.
+     - the spare check and its failure case ``touch``
+   * - 35
+     - Every spare is a regular-threshold cell while 44% of the tile's cells
+       are low-threshold, the mix has no clock gate although the tile has 22,
+       and a spare flip-flop has no reset and joins no scan chain, so a fix
+       must wire both, and its distance to a clock leaf is not checked.
+     - note
+     - None. A threshold is a base layer, a clock gate fix changes the clock
+       tree, which a metal fix leaves alone, and the flip-flop stays off the
+       chains by the plan. Listed in the release record.
+     - not covered

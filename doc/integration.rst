@@ -31,6 +31,30 @@ The ID register reads the same in both releases. Software that must run on
 either writes CONTROL and ERROR with ``csr_wstrb[0]`` set, which both
 releases treat alike.
 
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with spare cells in the tile and in the top, for
+fixes in metal alone after tape-out. It does the same at every port as 1.1.
+The spares and their tie cells go into free sites of the routed layouts, only
+their tie nets are routed, and no released cell or wire moves. The outline,
+pins, pin order, clock tree and placement of both levels are those of 1.1,
+and the cell names stay ``tiu_tile`` and ``tiu``.
+
+An integrator takes again every view of both levels: the tile's GDS,
+abstract, netlist and Liberty by corner (``build/views/tiu_tile_spares``),
+and the top's GDS, netlists, parasitics and constraint views
+(``build/views/tiu_spares``). The tile's abstract has the same pins as 1.0's;
+its obstructions change only where the tie wires and the spares' implant
+layers are. The spares' timing arcs are not part of any path, and the tile's
+Liberty views are written again from its new layout.
+
+The spares, their tie cells and their tie nets start with ``spare_``. A later
+fix uses them by metal and vias only, so the core must keep them: a flow that
+repairs or optimizes the block must mark them dont-touch by name, since the
+DEF and the netlists carry no such mark.
+
 Outline, orientation and keep-outs
 ==================================
 
@@ -254,20 +278,27 @@ straps is not part of the 3% and must be budgeted by the core.
 Views
 =====
 
-``make views`` copies every hand-off view into ``build/views`` from the
-finished layouts, or writes it from them, and checks each view against the
-layout it came from. A view whose check fails is deleted and make stops.
-There are views of three levels: the tile, the top of release 1.0 (level
-``tiu``) and the ECO top of release 1.1 (level ``tiu_eco``, built on the
-routed 1.0 top with the 1.0 tile). Both tops are the design ``tiu`` and get
-the same views from one set of rules, each from its own layout and its own
-sign-off run. ``build/views/MANIFEST`` lists every view with its source and
-sha256 sum, and the verdict of each sign-off run that gave parasitics.
-Nothing under ``build/`` is committed.
+``make views`` copies every hand-off view of release 1.2 into ``build/views``
+from the finished layouts, or writes it from them, and checks each view
+against the layout it came from. A view whose check fails is deleted and make
+stops. ``make views-released`` does the same for releases 1.0 and 1.1, once
+``make signoff-released`` has judged them. There are views of five levels:
+the 1.0 tile (``tiu_tile``), the 1.2 tile (``tiu_tile_spares``), the top of
+release 1.0 (``tiu``), the ECO top of release 1.1 (``tiu_eco``, with the 1.0
+tile) and the top of release 1.2 (``tiu_spares``, with the 1.2 tile). The
+tiles are the design ``tiu_tile`` and the tops the design ``tiu``, and each
+gets the same views from one set of rules, from its own layout and its own
+sign-off run. ``build/views/MANIFEST`` (1.2) and
+``build/views/MANIFEST.released`` (1.0 and 1.1) list every view with its
+source and sha256 sum, and the verdict of each sign-off run that gave
+parasitics. Nothing under ``build/`` is committed.
 
-In the table, ``LEVEL`` is ``tiu`` or ``tiu_eco``. The 1.0 top is built by
-the ``top-`` targets and judged by ``make signoff-top``, the ECO top by the
-``eco-`` targets and ``make signoff-eco``.
+In the table, ``TILE`` is ``tiu_tile`` or ``tiu_tile_spares``, and ``LEVEL``
+is ``tiu``, ``tiu_eco`` or ``tiu_spares``. The 1.0 top is built by the
+``top-`` targets and judged by ``make signoff-top``, the ECO top by the
+``eco-`` targets and ``make signoff-eco``, and the 1.2 levels by the
+``spares-`` targets and ``make signoff-tile-spares`` and
+``make signoff-spares``.
 
 .. list-table::
    :header-rows: 1
@@ -279,53 +310,53 @@ the ``top-`` targets and judged by ``make signoff-top``, the ECO top by the
      - built by
      - check
    * - tile GDS
-     - ``tiu_tile/tiu_tile.gds``
+     - ``TILE/tiu_tile.gds``
      -
      - ``make tile-gds``
      - one top cell ``tiu_tile``, and as many instances of each cell as the
        tile's final DEF places
    * - tile abstract
-     - ``tiu_tile/tiu_tile.lef``
+     - ``TILE/tiu_tile.lef``
      -
-     - ``make tile-lef``
+     - ``make tile-lef``, ``make spares-tile-views``
      - a complete ``MACRO tiu_tile`` of class BLOCK, its size equal to the
        DEF's die, the DEF's pins exactly, and written after the final
        database
    * - tile timing
-     - ``tiu_tile/tiu_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``TILE/tiu_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - SS, TT, FF
-     - ``make tile-views``
+     - ``make tile-views``, ``make spares-tile-views``
      - closed groups, library ``tiu_tile_CORNER`` with the one cell
        ``tiu_tile``, nominal voltage, temperature and process equal to the
        kit's cells at that corner, the abstract's signal pins exactly, arcs
        on ``core_clk``, and written after the final database
    * - tile netlist
-     - ``tiu_tile/tiu_tile.v``
+     - ``TILE/tiu_tile.v``
      -
-     - ``make tile-finish``
+     - ``make tile-finish``, ``make spares-tile``
      - module ``tiu_tile`` with the DEF's pins as ports, and as many
        instances of each cell as the DEF places, fillers and taps aside
    * - top GDS
      - ``LEVEL/LEVEL.gds``
      -
-     - ``make top-gds``, ``make eco-gds``
+     - ``make top-gds``, ``make eco-gds``, ``make spares-gds``
      - one top cell ``tiu`` with the top DEF's instances, a ``tiu_tile``
        cell with the tile DEF's instances, and no empty cell but the SRAMs
    * - synthesized netlist
      - ``LEVEL/LEVEL_synth.v``
      -
-     - ``make top-synth``, ``make eco-synth``
+     - ``make top-synth``, ``make eco-synth`` (also the 1.2 top's)
      - module ``tiu`` with the top DEF's pins as ports, and as many
        ``tiu_tile`` instances as the DEF places
    * - final netlist with scan
      - ``LEVEL/LEVEL.v``
      -
-     - ``make top-finish``, ``make eco-finish``
+     - ``make top-finish``, ``make eco-finish``, ``make spares-top``
      - as the tile netlist, against the top DEF
    * - top parasitics
      - ``LEVEL/LEVEL_SS.spef``, ``LEVEL/LEVEL_FF.spef``
      - SS, FF
-     - ``make signoff-top``, ``make signoff-eco``
+     - ``make signoff-top``, ``make signoff-eco``, ``make signoff-spares``
      - design ``tiu``, every net closed, and the sign-off run's report
        lists the sha256 sum of the top's final DEF among its inputs
    * - constraints
@@ -405,8 +436,8 @@ their ports, ``scan_en`` held at 0 (func) or 1 (shift), every port pattern
 must match a port of the netlist, and every other port must have a delay.
 
 ``make views-check-fails`` runs the same check on the two damaged views in
-``tests/cases/views_damage`` and passes only if both fail for their own
-reason. One is the functional SS view of the 1.0 top with the body of the
+``tests/cases/views_damage``, against the 1.2 top (``VIEWS_DAMAGE_TOP=tiu``
+for the 1.0 top), and passes only if both fail for their own reason. One is the functional SS view of the 1.0 top with the body of the
 project's constraints, which still source the helper, as in the 1.0 hand-off.
 The other is the same view with the ``ray_ready`` budget raised by 1 ps. They
 name the registers of the 1.0 layout, so a layout that picks other registers

@@ -1061,3 +1061,138 @@ limits of the 1.0 top and a frozen table against the routed 1.0 top. It keeps
 the ports, pins, pin order, outline, clock tree and placement, and names the
 removed gates as its exceptions. Equivalence compares the ECO netlist with the
 patched RTL resynthesized.
+
+Release 1.2 spare cells
+-----------------------
+
+Release 1.2 adds spare cells to the routed tile of 1.0 and to the routed ECO
+top of 1.1, so that a fault found after tape-out can be fixed in metal and
+vias alone. The function is that of release 1.1, and ``rtl/`` and the 1.1
+patches stay as they are. The spares are laid out for no known change. The
+two new levels are ``tiu_tile_spares`` and ``tiu_spares``, and the top takes
+the 1.2 tile in every slot.
+
+Group
+~~~~~
+
+A metal fix usually inverts or buffers a signal, gates it with another, picks
+between two, or adds a register. Every group therefore holds the cells below.
+A spare drives the way back from itself to the loads of the fix, so every
+spare drives at least as strongly as an x2 cell. The kit's AOI21 and OAI21 go
+no higher than x1, so the group takes AO21 and OA21, which give the inverting
+forms with one of the group's inverters. The libraries have no multiplexer
+cell, and the AO22 stands in for one with an inverter. The flip-flop is the
+design's scan flop in its x2 drive. Every spare is a regular-threshold cell,
+because a threshold is an implant layer and a metal fix can't change it.
+
+=======  =======================  =====  ==========  ===============
+Kind     Cell                     Count  Inputs on   Drive at SS
+=======  =======================  =====  ==========  ===============
+inv      ``INVx2_ASAP7_75t_R``    2      low         3.20 ps/fF
+buf2     ``BUFx2_ASAP7_75t_R``    1      low         3.22 ps/fF
+buf4     ``BUFx4_ASAP7_75t_R``    1      low         1.63 ps/fF
+nand2    ``NAND2x2_ASAP7_75t_R``  2      high        3.22 ps/fF
+nor2     ``NOR2x2_ASAP7_75t_R``   2      low         3.19 ps/fF
+ao21     ``AO21x2_ASAP7_75t_R``   1      low         3.24 ps/fF
+oa21     ``OA21x2_ASAP7_75t_R``   1      high        3.25 ps/fF
+xor2     ``XOR2x2_ASAP7_75t_R``   1      low         3.26 ps/fF
+ao22     ``AO22x2_ASAP7_75t_R``   1      low         3.26 ps/fF
+flop     ``SDFHx2_ASAP7_75t_R``   2      low         3.57 ps/fF
+=======  =======================  =====  ==========  ===============
+
+The drive is the delay's growth with load on the slower edge, between 5.76 and
+23.04 fF at a 20 ps input slew. A group of 14 spares takes 2.143 um2. Its own
+``TIELOx1`` and ``TIEHIx1`` (0.087 um2 together) hold every spare input at
+the level in the table, and each tie cell also gives a fix a constant of its
+own group. The low tie cell drives 25 pins and the high one 7. A spare output
+is left open. The flip-flops have clock, data, scan-enable and scan-in pins
+tied low, so they are sinks of no clock tree and links of no scan chain.
+Names start with ``spare_``: a group's cells are ``spare_gNNN_KIND_I`` and
+``spare_gNNN_tie_low`` or ``_high``, and its tie nets ``spare_gNNN_low`` and
+``spare_gNNN_high``. The layout databases mark the spares and tie nets
+dont-touch, so that a later repair can't remove them. A DEF carries no such
+mark, so a session that starts from one must set it again by name.
+
+Distance
+~~~~~~~~
+
+A fix puts a spare into a path, so the path gains the wire out to the spare
+and back. We let that detour cost at most 6% of the 833 ps period, 50.0 ps at
+SS, or 25.0 ps for each leg. The leg back is driven by the spare, at worst by
+the flip-flop's 3.57 ps/fF. With the platform's mean signal wire of
+32.3 ohm/um and 0.173 fF/um, a leg of length L then costs
+3.57 x 0.173 x L + 0.5 x 0.0323 x 0.173 x L^2 = 0.618 L + 0.0028 L^2 ps, which
+reaches 25.0 ps at L = 34.9 um. Every standard cell must therefore have a
+spare of each kind within 35 um, counted in x plus y between cell centres. A
+budget of 5% would give 30 um, which the tile meets (23.1 um at most) but the
+top does not: its port buffers along the west die edge, beside the first
+record bank, sit in a strip whose M2 is full of port wiring, and at 30 um no
+further group found free sites in reach of them.
+
+The leg out to the spare is driven by the design's own cell. An x1 driver
+(6.4 ps/fF) reaches only 21 um within the same 25 ps, so a fix that breaks the
+net of an x1 cell farther from its spares takes a spare buffer first.
+
+Grid
+~~~~
+
+Each level's die is cut into a grid of squares of at most 26 um on a side, and
+every square that holds standard cells gets one group. The group is placed at
+the cell nearest to the middle of the box around the square's cells, so that a
+square over a channel or over the gaps between memories gets its group among
+the cells that it serves and never over a macro. No cell of the square is
+farther from that middle than half the square's width and height together,
+which leaves about 9 um for the group's own spread. Where a cell is still
+farther than 35 um from a spare of some kind, a further group is placed at
+that cell. The channels between tiles carry signal wires only, and only the
+middle one has rows, for its two clock buffers. A square over it gets its
+group there, which serves those buffers.
+
+The released wires may not move, so a spare goes only where its own M2 metal
+(the flip-flop's) clears the released M2 wires by their end spacing along a
+track and by a whole track across it, and where every signal pin keeps an M2
+track free for a via. Each cell takes the nearest such free site, the widest
+first, within a window of 12 um about the group's middle that doubles up to
+96 um where it holds too few sites. Where M2 is busy the group spreads: in the
+top's west column and in its further group, cells lie up to 65 um from the
+group's middle, though the distance rule above holds for every cell.
+
+====================================  =============  ==============
+Figure                                Tile           Top
+====================================  =============  ==============
+grid                                  2 x 6 squares  20 x 6 squares
+square, um                            17.93 x 24.48  25.68 x 24.48
+groups on the grid, further           12, 0          26, 1
+spares and tie cells                  192            432
+tie nets                              24             54
+spare area, of the cell area          26.77 um2,     60.23 um2,
+                                      0.81%          1.63%
+largest distance to a spare, any kind 23.1 um        32.7 um
+====================================  =============  ==============
+
+Layout stage
+~~~~~~~~~~~~
+
+The spare stage (``flow/spares``) runs on each start as an ECO, next to the
+1.1 ECO. The fillers come out, the groups go into free sites, and every
+released cell is checked to be where it was. The router moves routed
+neighbours to make way for new wires whatever their flags, but never special
+wiring. So the tie nets are routed in a scratch session in which every
+released signal net's wire is turned into special wiring of the same shapes,
+and the nets without wires are made special as they are. The tie nets keep to
+M2, M3 and M4, which leaves the upper tracks to the fixes. Their wires are
+then copied into the placed layout, whose other nets keep their released
+wiring. The fillers go back and the GDS is written, and for the tile its
+parasitics and views too. The stage is deterministic at a fixed thread count.
+
+Each level has its own sign-off configuration, ``signoff/tiu_tile_spares.toml``
+and ``signoff/tiu_spares.toml``, with a frozen table against its start. It
+keeps the ports, pins, pin order, outline, clock tree and placement, with the
+spares excepted by name, since their flip-flops would otherwise count as new
+cells of the clock tree. Its goals are the planned figures exactly: the cells
+added are the spares and their tie cells, none is removed, moved or resized,
+the nets routed are the new tie nets, and no released net is routed again.
+
+A later metal-only ECO takes a spare by cutting its inputs off the tie net and
+wiring them and its output to the nets of the fix. The spare, its tie cells
+and the sites around them are already in the base layers.

@@ -1,7 +1,6 @@
 # Hand-off views, copied or written from the finished layouts into build/views and each checked against its layout
 
 VIEWS := $(BUILD)/views
-VIEWS_TILE := $(VIEWS)/tiu_tile
 CLEAN_DIRS += $(VIEWS)
 
 check_view = python3 flow/views/check_view.py
@@ -12,16 +11,37 @@ VIEWS_CHECKS := flow/views/check_view.py flow/views/check_gds.py
 VIEWS_PHYSICAL := FILLER* TAPCELL*
 VIEWS_PHYSICAL_QUOTED := $(foreach pattern,$(VIEWS_PHYSICAL),'$(pattern)')
 
-# Tops
-# The 1.0 top and the ECO top of release 1.1 are both the design tiu with the 1.0 tile. Each
-# level's views come from its own layout folder and its own sign-off run, which must have read
-# that layout's DEF. The sign-off files are taken as they are and never built from here.
-VIEWS_TOPS := tiu tiu_eco
+# Levels
+# The 1.0 top and the ECO top of release 1.1 both hold the 1.0 tile, and the 1.2 top holds the
+# 1.2 tile. Each level's views come from its own layout folder and its own sign-off run, which
+# must have read that layout's DEF. The sign-off files are taken as they are and never built from
+# here. make views builds the views of release 1.2, and make views-released those of 1.0 and 1.1,
+# whose sign-off runs make signoff-released gives.
+VIEWS_TILES := tiu_tile tiu_tile_spares
+VIEWS_TOPS := tiu tiu_eco tiu_spares
+VIEWS_LAYOUT_tiu_tile := $(TILE)
+VIEWS_LAYOUT_tiu_tile_spares := $(SPARE_TILE)
+VIEWS_LEF_tiu_tile := $(TILE_LEF)
+VIEWS_LEF_tiu_tile_spares := $(SPARE_TILE_LEF)
+VIEWS_LIBS_tiu_tile := $(TILE_VIEWS)
+VIEWS_LIBS_tiu_tile_spares := $(SPARE_TILE_VIEWS)
 VIEWS_LAYOUT_tiu := $(TOP)
 VIEWS_LAYOUT_tiu_eco := $(ECO)
+VIEWS_LAYOUT_tiu_spares := $(SPARE_TOP)
+VIEWS_TILE_OF_tiu := tiu_tile
+VIEWS_TILE_OF_tiu_eco := tiu_tile
+VIEWS_TILE_OF_tiu_spares := tiu_tile_spares
 VIEWS_SIGNOFF_tiu := $(BUILD)/signoff/tiu
 VIEWS_SIGNOFF_tiu_eco := $(BUILD)/signoff/tiu_eco
+VIEWS_SIGNOFF_tiu_spares := $(BUILD)/signoff/tiu_spares
 VIEWS_SPEF_CORNERS := SS FF
+VIEWS_RELEASE := tiu_tile_spares tiu_spares
+VIEWS_RELEASED := tiu_tile tiu tiu_eco
+# The tile of a top, its abstract and its Liberty folder
+# $(call views_tile,TOP) $(call views_tile_lef,TOP) $(call views_tile_libs,TOP)
+views_tile = $(VIEWS_TILE_OF_$(1))
+views_tile_lef = $(VIEWS_LEF_$(VIEWS_TILE_OF_$(1)))
+views_tile_libs = $(VIEWS_LIBS_$(VIEWS_TILE_OF_$(1)))
 
 # Constraint views
 # The project's constraints take each budget's reference register from the sign-off helper, which
@@ -38,8 +58,9 @@ VIEWS_CASE_func := scan_en=0
 VIEWS_CASE_shift := scan_en=1
 VIEWS_SDC_CLOCKS := core_clk cfg_clk
 VIEWS_SDC_SCRIPTS := flow/views/resolve_sdc.tcl flow/views/check_sdc.tcl flow/views/check_view.py
-VIEWS_SDC_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TILE_LEF)
-sdc_view_libs = $(call corner_libs,$(1)) $(TOP_MACRO_LIBS) $(TILE_VIEWS)/tiu_tile_$(1).lib
+# $(call sdc_view_lefs,TOP) $(call sdc_view_libs,CORNER,TOP)
+sdc_view_lefs = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(call views_tile_lef,$(1))
+sdc_view_libs = $(call corner_libs,$(1)) $(TOP_MACRO_LIBS) $(call views_tile_libs,$(2))/tiu_tile_$(1).lib
 
 # Sessions and their work files
 # The budgets are resolved in OpenROAD on the DEF, as the sign-off run's timing does. The router's
@@ -53,8 +74,8 @@ sdc_session = $(OPENROAD) -no_splash -threads $(VIEWS_SDC_THREADS) -exit $(1) > 
 VIEWS_SESSIONS := $(VIEWS)/sessions
 
 # The view read without the helper and compared with the constraints read with it
-# $(call sdc_check,VIEW,LAYOUT,CORNER,MODE,SIGNOFF,WORK)
-sdc_check = SDC_NETLIST=$(basename $(2)).v SDC_MODULE=tiu SDC_LIBS='$(call sdc_view_libs,$(3))' SDC_VIEW=$(1) \
+# $(call sdc_check,VIEW,LAYOUT,CORNER,MODE,SIGNOFF,WORK,TOP)
+sdc_check = SDC_NETLIST=$(basename $(2)).v SDC_MODULE=tiu SDC_LIBS='$(call sdc_view_libs,$(3),$(7))' SDC_VIEW=$(1) \
   SDC_FOUND=$(6).found.sdc SDC_SESSION=$(6).session \
   $(STA) -no_init -no_splash -threads $(VIEWS_SDC_THREADS) -exit flow/views/check_sdc.tcl > $(6).check.log 2>&1 \
   || tail -5 $(6).check.log; \
@@ -67,17 +88,17 @@ sdc_check = SDC_NETLIST=$(basename $(2)).v SDC_MODULE=tiu SDC_LIBS='$(call sdc_v
 define sdc_view_rule
 $(VIEWS)/$(1)/$(1)_$(2)_$(3).sdc: $(VIEWS_SDC_$(2)) $(VIEWS_LAYOUT_$(1))/6_final.def $(VIEWS_LAYOUT_$(1))/6_final.v \
     $(wildcard $(VIEWS_SIGNOFF_$(1))/report.json $(VIEWS_SIGNOFF_$(1))/parasitics/$(3).spef) \
-    $(TILE_VIEWS)/tiu_tile_$(3).lib $(TILE_LEF) $(VIEWS_SDC_SCRIPTS)
+    $(call views_tile_libs,$(1))/tiu_tile_$(3).lib $(call views_tile_lef,$(1)) $(VIEWS_SDC_SCRIPTS)
 	@mkdir -p $$(@D) $(VIEWS_SESSIONS)/$(1)
 	$$(check_view) spef $(VIEWS_SIGNOFF_$(1))/parasitics/$(3).spef --design tiu --def $(VIEWS_LAYOUT_$(1))/6_final.def \
 	  --report $(VIEWS_SIGNOFF_$(1))/report.json
-	SDC_LAYOUT=$(VIEWS_LAYOUT_$(1))/6_final.def SDC_LEFS='$$(VIEWS_SDC_LEFS)' SDC_LIBS='$$(call sdc_view_libs,$(3))' \
+	SDC_LAYOUT=$(VIEWS_LAYOUT_$(1))/6_final.def SDC_LEFS='$$(call sdc_view_lefs,$(1))' SDC_LIBS='$$(call sdc_view_libs,$(3),$(1))' \
 	  SDC_SPEF=$(VIEWS_SIGNOFF_$(1))/parasitics/$(3).spef SDC_CORNER=$(3) SDC_CONSTRAINTS=$(VIEWS_SDC_$(2)) \
 	  SDC_TARGET=views SDC_VIEW=$$@ SDC_EXPECTED=$(VIEWS_SESSIONS)/$(1)/$(2)_$(3).expected.sdc \
 	  $$(call sdc_session,flow/views/resolve_sdc.tcl,$(VIEWS_SESSIONS)/$(1)/$(2)_$(3).resolve.log) \
 	  || { tail -20 $(VIEWS_SESSIONS)/$(1)/$(2)_$(3).resolve.log; exit 1; }
 	grep '^FIGURE' $(VIEWS_SESSIONS)/$(1)/$(2)_$(3).resolve.log
-	$$(call sdc_check,$$@,$(VIEWS_LAYOUT_$(1))/6_final.def,$(3),$(2),$(VIEWS_SIGNOFF_$(1)),$(VIEWS_SESSIONS)/$(1)/$(2)_$(3))
+	$$(call sdc_check,$$@,$(VIEWS_LAYOUT_$(1))/6_final.def,$(3),$(2),$(VIEWS_SIGNOFF_$(1)),$(VIEWS_SESSIONS)/$(1)/$(2)_$(3),$(1))
 endef
 
 # Every view of a top
@@ -86,11 +107,12 @@ endef
 # checked before the copy, so that a run of another layout is never handed on.
 # $(call top_views,LEVEL)
 define top_views
-$(VIEWS)/$(1)/$(1).gds: $(VIEWS_LAYOUT_$(1))/6_final.gds $(VIEWS_LAYOUT_$(1))/6_final.def $(TILE)/6_final.def $(VIEWS_CHECKS)
+$(VIEWS)/$(1)/$(1).gds: $(VIEWS_LAYOUT_$(1))/6_final.gds $(VIEWS_LAYOUT_$(1))/6_final.def \
+    $(VIEWS_LAYOUT_$(call views_tile,$(1)))/6_final.def $(VIEWS_CHECKS)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 	$$(check_gds) -rd gds=$$@ -rd top=tiu -rd layout_def=$(VIEWS_LAYOUT_$(1))/6_final.def \
-	  -rd blocks='tiu_tile=$(TILE)/6_final.def' -rd abstract='$$(basename $$(notdir $$(MACRO_LEFS)))'
+	  -rd blocks='tiu_tile=$(VIEWS_LAYOUT_$(call views_tile,$(1)))/6_final.def' -rd abstract='$$(basename $$(notdir $$(MACRO_LEFS)))'
 
 $(VIEWS)/$(1)/$(1)_synth.v: $(VIEWS_LAYOUT_$(1))/1_synth.v $(VIEWS_LAYOUT_$(1))/6_final.def $(VIEWS_CHECKS)
 	@mkdir -p $$(@D)
@@ -125,65 +147,81 @@ top_view_sources = \
   $(foreach corner,$(VIEWS_SPEF_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef=$(VIEWS_SIGNOFF_$(1))/parasitics/$(corner).spef) \
   $(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(VIEWS_SDC_CORNERS),\
     $(VIEWS)/$(1)/$(1)_$(mode)_$(corner).sdc=$(VIEWS_SDC_$(mode))))
-VIEW_SOURCES := \
-  $(VIEWS_TILE)/tiu_tile.gds=$(TILE)/6_final.gds \
-  $(VIEWS_TILE)/tiu_tile.lef=$(TILE_LEF) \
-  $(foreach corner,SS TT FF,$(VIEWS_TILE)/tiu_tile_$(corner).lib=$(TILE_VIEWS)/tiu_tile_$(corner).lib) \
-  $(VIEWS_TILE)/tiu_tile.v=$(TILE)/6_final.v \
-  $(foreach level,$(VIEWS_TOPS),$(call top_view_sources,$(level)))
-VIEW_FILES := $(foreach pair,$(VIEW_SOURCES),$(firstword $(subst =, ,$(pair))))
+# $(call tile_view_sources,LEVEL)
+tile_view_sources = \
+  $(VIEWS)/$(1)/tiu_tile.gds=$(VIEWS_LAYOUT_$(1))/6_final.gds \
+  $(VIEWS)/$(1)/tiu_tile.lef=$(VIEWS_LEF_$(1)) \
+  $(foreach corner,SS TT FF,$(VIEWS)/$(1)/tiu_tile_$(corner).lib=$(VIEWS_LIBS_$(1))/tiu_tile_$(corner).lib) \
+  $(VIEWS)/$(1)/tiu_tile.v=$(VIEWS_LAYOUT_$(1))/6_final.v
+# $(call view_sources,LEVELS)
+view_sources = $(foreach level,$(1),$(if $(filter $(level),$(VIEWS_TILES)),$(call tile_view_sources,$(level)),\
+  $(call top_view_sources,$(level))))
+view_files = $(foreach pair,$(call view_sources,$(1)),$(firstword $(subst =, ,$(pair))))
 
-.PHONY: views $(addprefix views-,tiu_tile $(VIEWS_TOPS))
+.PHONY: views views-released $(addprefix views-,$(VIEWS_TILES) $(VIEWS_TOPS))
 views: $(VIEWS)/MANIFEST
+views-released: $(VIEWS)/MANIFEST.released
 
-$(VIEWS)/MANIFEST: $(VIEW_FILES) flow/views/check_view.py
-	$(check_view) manifest $@ $(foreach level,$(VIEWS_TOPS),--report $(level)=$(VIEWS_SIGNOFF_$(level))/report.json) \
-	  $(VIEW_SOURCES)
-	cat $@
+# $(call manifest_rule,MANIFEST,LEVELS)
+define manifest_rule
+$(1): $(call view_files,$(2)) flow/views/check_view.py
+	$$(check_view) manifest $$@ $(foreach level,$(filter $(VIEWS_TOPS),$(2)),--report $(level)=$(VIEWS_SIGNOFF_$(level))/report.json) \
+	  $(call view_sources,$(2))
+	cat $$@
+endef
+$(eval $(call manifest_rule,$(VIEWS)/MANIFEST,$(VIEWS_RELEASE)))
+$(eval $(call manifest_rule,$(VIEWS)/MANIFEST.released,$(VIEWS_RELEASED)))
 
 # One level's views alone
-views-tiu_tile: $(filter $(VIEWS_TILE)/%,$(VIEW_FILES))
-$(foreach level,$(VIEWS_TOPS),$(eval views-$(level): $(filter $(VIEWS)/$(level)/%,$(VIEW_FILES))))
+$(foreach level,$(VIEWS_TILES) $(VIEWS_TOPS),$(eval views-$(level): $(call view_files,$(level))))
 
-# Tile
-$(VIEWS_TILE)/tiu_tile.gds: $(TILE)/6_final.gds $(TILE)/6_final.def $(VIEWS_CHECKS)
-	@mkdir -p $(@D)
-	cp $< $@
-	$(check_gds) -rd gds=$@ -rd top=tiu_tile -rd layout_def=$(TILE)/6_final.def
+# Tiles
+# $(call tile_views,LEVEL)
+define tile_views
+$(VIEWS)/$(1)/tiu_tile.gds: $(VIEWS_LAYOUT_$(1))/6_final.gds $(VIEWS_LAYOUT_$(1))/6_final.def $(VIEWS_CHECKS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(check_gds) -rd gds=$$@ -rd top=tiu_tile -rd layout_def=$(VIEWS_LAYOUT_$(1))/6_final.def
 
-$(VIEWS_TILE)/tiu_tile.lef: $(TILE_LEF) $(TILE)/6_final.def $(VIEWS_CHECKS)
-	@mkdir -p $(@D)
-	cp $< $@
-	$(check_view) lef $@ --macro tiu_tile --def $(TILE)/6_final.def --source $< --after $(TILE)/6_final.odb
+$(VIEWS)/$(1)/tiu_tile.lef: $(VIEWS_LEF_$(1)) $(VIEWS_LAYOUT_$(1))/6_final.def $(VIEWS_CHECKS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(check_view) lef $$@ --macro tiu_tile --def $(VIEWS_LAYOUT_$(1))/6_final.def --source $$< \
+	  --after $(VIEWS_LAYOUT_$(1))/6_final.odb
 
-$(VIEWS_TILE)/tiu_tile_%.lib: $(TILE_VIEWS)/tiu_tile_%.lib $(TILE_LEF) $(VIEWS_CHECKS)
-	@mkdir -p $(@D)
-	cp $< $@
-	$(check_view) liberty $@ --library tiu_tile_$* --cell tiu_tile --clock core_clk --lef $(TILE_LEF) \
-	  --corner-lib $(firstword $(call corner_libs,$*)) --source $< --after $(TILE)/6_final.odb
+$(VIEWS)/$(1)/tiu_tile_%.lib: $(VIEWS_LIBS_$(1))/tiu_tile_%.lib $(VIEWS_LEF_$(1)) $(VIEWS_CHECKS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(check_view) liberty $$@ --library tiu_tile_$$* --cell tiu_tile --clock core_clk --lef $(VIEWS_LEF_$(1)) \
+	  --corner-lib $$(firstword $$(call corner_libs,$$*)) --source $$< --after $(VIEWS_LAYOUT_$(1))/6_final.odb
 
-$(VIEWS_TILE)/tiu_tile.v: $(TILE)/6_final.v $(TILE)/6_final.def $(VIEWS_CHECKS)
-	@mkdir -p $(@D)
-	cp $< $@
-	$(check_view) netlist $@ --module tiu_tile --def $(TILE)/6_final.def --placed --physical $(VIEWS_PHYSICAL_QUOTED) \
-	  --source $< --after $(TILE)/6_final.def
+$(VIEWS)/$(1)/tiu_tile.v: $(VIEWS_LAYOUT_$(1))/6_final.v $(VIEWS_LAYOUT_$(1))/6_final.def $(VIEWS_CHECKS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(check_view) netlist $$@ --module tiu_tile --def $(VIEWS_LAYOUT_$(1))/6_final.def --placed \
+	  --physical $$(VIEWS_PHYSICAL_QUOTED) --source $$< --after $(VIEWS_LAYOUT_$(1))/6_final.def
+endef
+$(foreach level,$(VIEWS_TILES),$(eval $(call tile_views,$(level))))
 
 # Tops
 $(foreach level,$(VIEWS_TOPS),$(eval $(call top_views,$(level))))
 
 # The constraint check must fail on the damaged views in tests/cases/views_damage, each a copy of
 # the 1.0 top's functional view at SS: one that still sources the helper as the 1.0 hand-off did,
-# and one with a budget raised by 1 ps. They name the registers of the 1.0 layout, so a layout
-# that picks other registers needs them written again by damage.py.
+# and one with a budget raised by 1 ps. They are checked against the top of the release, whose
+# budgets name the same registers as the 1.0 layout. A layout that picks other registers needs
+# them written again by damage.py.
 VIEWS_DAMAGE_CASES := tests/cases/views_damage
+VIEWS_DAMAGE_TOP ?= tiu_spares
 VIEWS_DAMAGED := $(VIEWS_SESSIONS)/damaged
 # $(call sdc_damaged,CASE)
-sdc_damaged = $(call sdc_check,$(VIEWS_DAMAGE_CASES)/tiu_func_SS.$(1).sdc,$(TOP)/6_final.def,SS,func,$(VIEWS_SIGNOFF_tiu),$(VIEWS_DAMAGED)/$(1))
+sdc_damaged = $(call sdc_check,$(VIEWS_DAMAGE_CASES)/tiu_func_SS.$(1).sdc,$(VIEWS_LAYOUT_$(VIEWS_DAMAGE_TOP))/6_final.def,SS,func,\
+  $(VIEWS_SIGNOFF_$(VIEWS_DAMAGE_TOP)),$(VIEWS_DAMAGED)/$(1),$(VIEWS_DAMAGE_TOP))
 .PHONY: views-check-fails
-views-check-fails: $(VIEWS)/tiu/tiu_func_SS.sdc $(wildcard $(VIEWS_DAMAGE_CASES)/*.sdc)
+views-check-fails: $(VIEWS)/$(VIEWS_DAMAGE_TOP)/$(VIEWS_DAMAGE_TOP)_func_SS.sdc $(wildcard $(VIEWS_DAMAGE_CASES)/*.sdc)
 	@rm -rf $(VIEWS_DAMAGED)
 	@mkdir -p $(VIEWS_DAMAGED)
-	@for case in helper budget; do cp $(VIEWS_SESSIONS)/tiu/func_SS.expected.sdc $(VIEWS_DAMAGED)/$$case.expected.sdc; done
+	@for case in helper budget; do cp $(VIEWS_SESSIONS)/$(VIEWS_DAMAGE_TOP)/func_SS.expected.sdc $(VIEWS_DAMAGED)/$$case.expected.sdc; done
 	@{ status=0; \
 	$(call expect_failure,constraint view that still sources the helper,$(VIEWS_DAMAGED)/helper.log,sources or calls the sign-off helper,\
 	  { $(call sdc_damaged,helper); } > $(VIEWS_DAMAGED)/helper.log 2>&1); \

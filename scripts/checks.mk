@@ -1,11 +1,21 @@
-# The project's own checks: flat timing, clocks, floorplan targets, scan shift and four states
+# The project's own checks: flat timing, clocks, floorplan targets, scan shift, four states and
+# spare cells
 
-# The top under check: the 1.0 top, or the 1.1 ECO top with CHECK_LEVEL=tiu_eco, which keeps the
-# 1.0 floorplan and reads the patched RTL
+# The top under check: the 1.0 top, the 1.1 ECO top with CHECK_LEVEL=tiu_eco, which keeps the 1.0
+# floorplan and reads the patched RTL, or the 1.2 top with CHECK_LEVEL=tiu_spares, which is the ECO
+# top with spare cells and the 1.2 tile
 CHECK_LEVEL ?= tiu
+CHECK_TILE_LEVEL := tiu_tile
+CHECK_TILE_DIR := $(TILE)
 ifeq ($(CHECK_LEVEL),tiu_eco)
 CHECK_TOP_DIR := $(ECO)
 CHECKS := $(BUILD)/checks_eco
+CHECK_RTL_FILES := $(ECO_RTL_FILES)
+else ifeq ($(CHECK_LEVEL),tiu_spares)
+CHECK_TOP_DIR := $(SPARE_TOP)
+CHECK_TILE_LEVEL := tiu_tile_spares
+CHECK_TILE_DIR := $(SPARE_TILE)
+CHECKS := $(BUILD)/checks_spares
 CHECK_RTL_FILES := $(ECO_RTL_FILES)
 else
 CHECK_TOP_DIR := $(TOP)
@@ -41,17 +51,17 @@ CHECK_MACRO_HALO := $(shell awk '$$1 == "set" && $$2 == "macro_halo" { print $$3
 # wrote for it. Before sign-off has run, it takes the flow's netlist and the flow's
 # parasitics, or our own extraction where the flow wrote none. ASAP7 has one set of
 # extraction rules, so one file serves both corners.
-CHECK_STAGE ?= $(if $(and $(wildcard $(TILE)/6_final.odb),$(wildcard $(CHECK_TOP_DIR)/6_final.odb)),final,place)
+CHECK_STAGE ?= $(if $(and $(wildcard $(CHECK_TILE_DIR)/6_final.odb),$(wildcard $(CHECK_TOP_DIR)/6_final.odb)),final,place)
 SIGNOFF_OUT := $(BUILD)/signoff
 ifeq ($(CHECK_STAGE),final)
-CHECK_TILE_DB := $(TILE)/6_final.odb
+CHECK_TILE_DB := $(CHECK_TILE_DIR)/6_final.odb
 CHECK_TOP_DB := $(CHECK_TOP_DIR)/6_final.odb
 signed_off = $(and $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef))
-level_dir = $(if $(filter tiu_tile,$(1)),$(TILE),$(CHECK_TOP_DIR))
+level_dir = $(if $(filter $(CHECK_TILE_LEVEL),$(1)),$(CHECK_TILE_DIR),$(CHECK_TOP_DIR))
 check_netlist = $(if $(call signed_off,$(1)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(call level_dir,$(1))/6_final.v)
 flow_spef = $(or $(wildcard $(call level_dir,$(1))/6_final.spef),$(CHECKS)/parasitics/$(1).spef)
 check_spef = $(if $(call signed_off,$(1)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(call flow_spef,$(1)))
-CHECK_TILE_NETLIST := $(call check_netlist,tiu_tile)
+CHECK_TILE_NETLIST := $(call check_netlist,$(CHECK_TILE_LEVEL))
 CHECK_TOP_NETLIST := $(call check_netlist,$(CHECK_LEVEL))
 CHECK_FLAT_CLOCKS := propagated
 else
@@ -76,7 +86,7 @@ check_step = if $(3); then echo "PASS $(1)"; else status=1; echo "FAIL $(1), fro
 check_inputs = for file in $(1); do [ -s $$file ] || { echo "FAIL $$file is missing"; exit 1; }; done
 
 # Extraction of the final levels that have no parasitics of their own, when missing or stale
-CHECK_EXTRACTED = $(filter $(CHECKS)/parasitics/%,$(foreach level,tiu_tile $(CHECK_LEVEL),$(call check_spef,$(level),SS)))
+CHECK_EXTRACTED = $(filter $(CHECKS)/parasitics/%,$(foreach level,$(CHECK_TILE_LEVEL) $(CHECK_LEVEL),$(call check_spef,$(level),SS)))
 check_extract = $(foreach spef,$(CHECK_EXTRACTED),database=$(call level_dir,$(basename $(notdir $(spef))))/6_final.odb; \
   [ $(spef) -nt $$database ] || { mkdir -p $(dir $(spef)); EXTRACT_DB=$$database EXTRACT_SPEF=$(spef) \
   $(call check_pnr,scripts/extract_spef.tcl,$(spef:.spef=.log)) || { echo "FAIL extraction of $$database"; exit 1; }; };)
@@ -86,9 +96,9 @@ check_extract = $(foreach spef,$(CHECK_EXTRACTED),database=$(call level_dir,$(ba
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECKS='$(3)' FLAT_SDC=$(4) FLAT_LIBS='$(5)' \
   FLAT_CLOCKS=$(6) FLAT_REPORT=$(7) FLAT_EXTRA_SPEF='$(8)' \
   FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-  FLAT_TILE_SPEF='$(call check_spef,tiu_tile,$(2))' FLAT_TOP_SPEF='$(call check_spef,$(CHECK_LEVEL),$(2))'
+  FLAT_TILE_SPEF='$(call check_spef,$(CHECK_TILE_LEVEL),$(2))' FLAT_TOP_SPEF='$(call check_spef,$(CHECK_LEVEL),$(2))'
 FLAT_INPUTS = $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) \
-  $(foreach corner,SS FF,$(call check_spef,tiu_tile,$(corner)) $(call check_spef,$(CHECK_LEVEL),$(corner)))
+  $(foreach corner,SS FF,$(call check_spef,$(CHECK_TILE_LEVEL),$(corner)) $(call check_spef,$(CHECK_LEVEL),$(corner)))
 
 # Cell models for gate-level simulation: the kit's, and copies renamed to the other thresholds
 CELL_MODEL_DIR := $(PLATFORM)/verilog/stdcell
@@ -107,8 +117,12 @@ SCAN_TB := tests/scan/scan_shift_checker.sv
 MACRO_MODELS := $(filter rtl/macros/%,$(RTL_FILES))
 
 .PHONY: own-checks check-flat-timing check-clocks check-targets check-scan check-fourstate check-error-clears
-.PHONY: own-checks-fail
-own-checks: check-flat-timing check-clocks check-targets check-scan check-fourstate check-error-clears
+.PHONY: own-checks-fail check-spares check-spares-fails
+OWN_CHECKS := check-flat-timing check-clocks check-targets check-scan check-fourstate check-error-clears
+ifeq ($(CHECK_LEVEL),tiu_spares)
+OWN_CHECKS += check-spares
+endif
+own-checks: $(OWN_CHECKS)
 
 # Flat timing: functional mode at SS (setup, hold) and FF (hold), shift mode likewise
 check-flat-timing:
@@ -169,13 +183,13 @@ check-scan: $(filter $(CHECKS)/%,$(CELL_MODELS))
 	@$(call check_inputs,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST))
 	@status=0; \
 	$(call check_step,tile chains,$(CHECKS)/scan/tile/chains.log,python3 scripts/scan_chains.py --top tiu_tile \
-	  --block tiu_tile --chains $(CHECK_CHAINS_TILE) --include $(CHECKS)/scan/tile/chains.svh \
+	  --block tiu_tile --chains $(CHECK_CHAINS_TILE) --spare $(CHECK_SPARE_PREFIX) --include $(CHECKS)/scan/tile/chains.svh \
 	  $(CHECK_TILE_NETLIST) > $(CHECKS)/scan/tile/chains.log 2>&1); \
 	$(call check_step,tile shift,$(CHECKS)/scan/tile/sim.log,$(call check_sim,$(CHECKS)/scan/tile,tile_scan_tb,\
 	  $(call scan_files,$(CHECK_TILE_NETLIST),tile_scan_tb),$(call check_cell_options,$(abspath $(CELL_MODELS))) +incdir+.,\
 	  $(CHECKS)/scan/tile/sim.log)); \
 	$(call check_step,top chains,$(CHECKS)/scan/top/chains.log,python3 scripts/scan_chains.py --top tiu \
-	  --block tiu_tile --chains $(CHECK_CHAINS_TOP) --include $(CHECKS)/scan/top/chains.svh \
+	  --block tiu_tile --chains $(CHECK_CHAINS_TOP) --spare $(CHECK_SPARE_PREFIX) --include $(CHECKS)/scan/top/chains.svh \
 	  $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) > $(CHECKS)/scan/top/chains.log 2>&1); \
 	$(call check_step,top shift,$(CHECKS)/scan/top/sim.log,$(call check_sim,$(CHECKS)/scan/top,top_scan_tb,\
 	  $(call scan_files,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),top_scan_tb),$(call check_cell_options,$(abspath $(CELL_MODELS))) +incdir+.,\
@@ -262,3 +276,69 @@ own-checks-fail: $(filter $(CHECKS)/%,$(CELL_MODELS))
 	$(call expect_failure,error clears with the clear winning over the event,$(FAILS)/error_clears/sim.log,cleared at the edge of its own error event,\
 	  $(call error_clears_sim,$(FAILS)/error_clears,$(addprefix $(FAILS)/error_clears/src/,$(CHECK_RTL_FILES)))); \
 	exit $$status; } | tee $(CHECKS)/own_checks_fail.rpt
+
+# Spare cells of release 1.2, as the specification plans them: per group two inverters, a buffer
+# of each strength, two NAND2, two NOR2, an AO21, an OA21, an XOR2, an AO22 and two scan
+# flip-flops, with a low and a high tie cell. A spare of each kind lies within 35 um of every
+# standard cell, the spares take the planned share of the cell area, and the tie nets keep to M4
+# and below.
+CHECK_SPARE_PREFIX := spare_
+CHECK_SPARE_DISTANCE_UM := 35
+CHECK_SPARE_KINDS := inv INVx2_ASAP7_75t_R 2 low buf2 BUFx2_ASAP7_75t_R 1 low buf4 BUFx4_ASAP7_75t_R 1 low \
+  nand2 NAND2x2_ASAP7_75t_R 2 high nor2 NOR2x2_ASAP7_75t_R 2 low ao21 AO21x2_ASAP7_75t_R 1 low \
+  oa21 OA21x2_ASAP7_75t_R 1 high xor2 XOR2x2_ASAP7_75t_R 1 low ao22 AO22x2_ASAP7_75t_R 1 low \
+  flop SDFHx2_ASAP7_75t_R 2 low
+CHECK_SPARE_TIES := low TIELOx1_ASAP7_75t_R high TIEHIx1_ASAP7_75t_R
+CHECK_SPARE_TIE_LAYERS := M1 M2 M3 M4
+CHECK_SPARE_GROUPS_tile := 12
+CHECK_SPARE_GROUPS_top := 27
+CHECK_SPARE_SHARE_tile := 0.80 0.82
+CHECK_SPARE_SHARE_top := 1.63 1.64
+# $(call spare_env,PART,DATABASE)
+spare_env = SPARE_DB=$(2) SPARE_PREFIX=$(CHECK_SPARE_PREFIX) SPARE_DISTANCE_UM=$(CHECK_SPARE_DISTANCE_UM) \
+  SPARE_KINDS='$(CHECK_SPARE_KINDS)' SPARE_TIES='$(CHECK_SPARE_TIES)' SPARE_TIE_LAYERS='$(CHECK_SPARE_TIE_LAYERS)' \
+  SPARE_GROUPS=$(CHECK_SPARE_GROUPS_$(1)) \
+  SPARE_SHARE_MIN_PCT=$(word 1,$(CHECK_SPARE_SHARE_$(1))) SPARE_SHARE_MAX_PCT=$(word 2,$(CHECK_SPARE_SHARE_$(1)))
+SPARE_CHECK_TILE_DB := $(SPARE_TILE)/6_final.odb
+SPARE_CHECK_TOP_DB := $(SPARE_TOP)/6_final.odb
+
+check-spares:
+	@mkdir -p $(CHECKS)/spares
+	@$(call check_inputs,$(SPARE_CHECK_TILE_DB) $(SPARE_CHECK_TOP_DB))
+	@status=0; \
+	$(call check_step,tile spares,$(CHECKS)/spares/tile.log,$(call spare_env,tile,$(SPARE_CHECK_TILE_DB)) \
+	  $(call check_pnr,scripts/check_spares.tcl,$(CHECKS)/spares/tile.log)); \
+	$(call check_step,top spares,$(CHECKS)/spares/top.log,$(call spare_env,top,$(SPARE_CHECK_TOP_DB)) \
+	  $(call check_pnr,scripts/check_spares.tcl,$(CHECKS)/spares/top.log)); \
+	grep -h '^spares:\|^FIGURE\|^FAIL\|^PASS' $(CHECKS)/spares/tile.log $(CHECKS)/spares/top.log > $(CHECKS)/spares.rpt || true; \
+	cat $(CHECKS)/spares.rpt; \
+	exit $$status
+
+# The spare check on damaged copies of the 1.2 tile must fail, once for each fault, with its own
+# message: a group without its flip-flops, a spare input off its tie net, a spare output that
+# drives another cell, and a spare without its dont-touch mark
+SPARE_FAILS := $(CHECKS)/fail/spares
+# $(call spare_damage,CASE)
+spare_damage = DAMAGE_DB=$(SPARE_CHECK_TILE_DB) DAMAGE_CASE=$(1) DAMAGE_OUT=$(SPARE_FAILS)/$(1).odb \
+  $(call check_pnr,tests/cases/spares_damage/damage.tcl,$(SPARE_FAILS)/damage_$(1).log)
+# $(call spare_damaged_check,CASE)
+spare_damaged_check = $(call spare_env,tile,$(SPARE_FAILS)/$(1).odb) \
+  $(call check_pnr,scripts/check_spares.tcl,$(SPARE_FAILS)/$(1).log)
+
+check-spares-fails:
+	@mkdir -p $(SPARE_FAILS)
+	@$(call check_inputs,$(SPARE_CHECK_TILE_DB))
+	@{ status=0; \
+	$(call spare_damage,group); \
+	$(call expect_failure,spares without the flip-flops of group 1,$(SPARE_FAILS)/group.log,has 0 spares of kind flop,\
+	  $(call spare_damaged_check,group)); \
+	$(call spare_damage,input); \
+	$(call expect_failure,spares with a NAND2 input off its tie net,$(SPARE_FAILS)/input.log,spare_g002_nand2_0/A is not tied,\
+	  $(call spare_damaged_check,input)); \
+	$(call spare_damage,output); \
+	$(call expect_failure,spares with an inverter output that drives the other,$(SPARE_FAILS)/output.log,spare_g003_inv_0/Y drives net,\
+	  $(call spare_damaged_check,output)); \
+	$(call spare_damage,touch); \
+	$(call expect_failure,spares with an XOR2 not marked dont-touch,$(SPARE_FAILS)/touch.log,spare_g004_xor2_0 is not marked dont-touch,\
+	  $(call spare_damaged_check,touch)); \
+	exit $$status; } | tee $(SPARE_FAILS)/spares_fails.rpt

@@ -236,6 +236,7 @@ def run():
     parser.add_argument("--block", action="append", default=[], help="module traced on its own first")
     parser.add_argument("--include", required=True, help="SystemVerilog include to write")
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--spare", default="", help="name prefix of spare flops, which are on no chain")
     parser.add_argument("netlists", nargs="+")
     options = parser.parse_args()
 
@@ -257,11 +258,23 @@ def run():
             print(f"{name} {start} -> {end}: {length} flops, inverted {inverted}")
         segments[name] = table
 
+    # Spare flip-flops are scan flops that no chain may reach
+    def is_spare(instance):
+        return bool(options.spare) and instance.lstrip("\\").startswith(options.spare)
+
+    def chained_flops(module):
+        return sum(1 for master, instance, _ in module.instances if SCAN_FLOP.match(master) and not is_spare(instance))
+
+    def spare_flops(module):
+        return sum(1 for master, instance, _ in module.instances if SCAN_FLOP.match(master) and is_spare(instance))
+
     graph = Graph(modules[options.top], modules)
-    total = sum(1 for master, _, _ in modules[options.top].instances if SCAN_FLOP.match(master))
+    total = chained_flops(modules[options.top])
+    spares = spare_flops(modules[options.top])
     for name, table in segments.items():
         count = sum(1 for master, _, _ in modules[options.top].instances if master == name)
-        total += count * sum(1 for master, _, _ in modules[name].instances if SCAN_FLOP.match(master))
+        total += count * chained_flops(modules[name])
+        spares += count * spare_flops(modules[name])
     lengths = []
     inversions = []
     scan_flops = 0
@@ -273,7 +286,7 @@ def run():
         lengths.append(length)
         inversions.append(inverted)
         print(f"{options.top} chain {chain}: {length} flops, inverted {inverted}")
-    print(f"{options.top}: {scan_flops} of {total} scan flops on the chains")
+    print(f"{options.top}: {scan_flops} of {total} scan flops on the chains, {spares} spare flops on none")
     if scan_flops != total:
         sys.exit(f"scan chains: {total - scan_flops} scan flops are on no chain")
 

@@ -143,7 +143,8 @@ switch $part {
         judge "tile row" [expr {[llength $tiles] == $::env(TARGET_TILES)}] "[llength $tiles] tiles placed, $::env(TARGET_TILES) expected"
 
         # Channels: width, and no cell in them but the middle clock buffers and the end caps and
-        # fillers of the rows that the middle channel keeps for them
+        # fillers of the rows that the middle channel keeps for them, and from release 1.2 the
+        # spare group that serves those buffers
         set widest 0.0
         set intruders {}
         set allowed {}
@@ -157,7 +158,8 @@ switch $part {
                 if {[[$inst getMaster] getName] eq "tiu_tile"} continue
                 set box [$inst getBBox]
                 if {[$box xMax] > $x0 && [$box xMin] < $x1} {
-                    if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(core|cfg)_clk_middle$} [$inst getName]]} {
+                    if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(core|cfg)_clk_middle$} [$inst getName]]
+                            || [string match spare_* [$inst getName]]} {
                         lappend allowed [$inst getName]
                     } else {
                         lappend intruders [$inst getName]
@@ -170,7 +172,7 @@ switch $part {
         judge "channel width" [expr {$widest <= $::env(TARGET_CHANNEL_UM)}] \
             [format "widest %.3f um, at most %s um" $widest $::env(TARGET_CHANNEL_UM)]
         judge "channel cells" [expr {![llength $intruders]}] \
-            "[llength $intruders] cells in the channels [lrange $intruders 0 4], besides [llength $allowed] end caps, fillers and middle clock buffers"
+            "[llength $intruders] cells in the channels [lrange $intruders 0 4], besides [llength $allowed] end caps, fillers, middle clock buffers and spares"
 
         # Facing pins: every net between tile k and tile k+1 ends on one layer at one height
         set position {}
