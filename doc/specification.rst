@@ -1104,8 +1104,12 @@ The drive is the delay's growth with load on the slower edge, between 5.76 and
 23.04 fF at a 20 ps input slew. A group of 14 spares takes 2.143 um2. Its own
 ``TIELOx1`` and ``TIEHIx1`` (0.087 um2 together) hold every spare input at
 the level in the table, and each tie cell also gives a fix a constant of its
-own group. The low tie cell drives 25 pins and the high one 7. A spare output
-is left open. The flip-flops have clock, data, scan-enable and scan-in pins
+own group. The low tie cell drives 25 pins and the high one 7. Where a group
+has to spread, a spare farther than 10 um from every tie cell of its level in
+the group gets a tie cell of its own beside it, and a group tie cell left
+without loads goes, so that no tie net is long enough for its slew to pass the
+specification's limit of 0.32 ns (a 147 um tie net in the first layout of the
+top did). A spare output is left open. The flip-flops have clock, data, scan-enable and scan-in pins
 tied low, so they are sinks of no clock tree and links of no scan chain.
 Names start with ``spare_``: a group's cells are ``spare_gNNN_KIND_I`` and
 ``spare_gNNN_tie_low`` or ``_high``, and its tie nets ``spare_gNNN_low`` and
@@ -1163,10 +1167,11 @@ Figure                                Tile           Top
 grid                                  2 x 6 squares  20 x 6 squares
 square, um                            17.93 x 24.48  25.68 x 24.48
 groups on the grid, further           12, 0          26, 1
-spares and tie cells                  192            432
-tie nets                              24             54
-spare area, of the cell area          26.77 um2,     60.23 um2,
-                                      0.81%          1.63%
+spares                                168            378
+tie cells, low and high               12 and 12      46 and 30
+tie nets, longest wire               24, 18.9 um    76, 18.0 um
+spare area, of the cell area          26.77 um2,     61.19 um2,
+                                      0.81%          1.66%
 largest distance to a spare, any kind 23.1 um        32.7 um
 ====================================  =============  ==============
 

@@ -50,6 +50,39 @@ proc area {inst} {
     expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
 }
 
+# A tie cell drives a routed net on the tie layers that reaches its own group alone
+proc check_tie_net {tie group} {
+    set prefix $::env(SPARE_PREFIX)
+    set net NULL
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL"} {
+        fail "[$tie getName] drives nothing"
+        return
+    }
+    if {[$net getWire] eq "NULL"} {
+        fail "tie net [$net getName] has no wire"
+    } else {
+        foreach layer [wire_layers [$net getWire]] {
+            if {$layer ni $::env(SPARE_TIE_LAYERS)} {
+                fail "tie net [$net getName] has wire on $layer, above the tie nets' layers"
+            }
+        }
+    }
+    if {[llength [$net getBTerms]]} {
+        fail "tie net [$net getName] reaches a port"
+    }
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {![string match ${prefix}g${group}_* [$inst getName]]} {
+            fail "tie net [$net getName] reaches [$inst getName], outside group $group"
+        }
+    }
+}
+
 # Plan
 # SPARE_KINDS holds kind, cell, count and tie level; SPARE_TIES holds level and cell.
 set kinds [dict create]
@@ -81,7 +114,7 @@ foreach inst [$block getInsts] {
     if {![$inst isDoNotTouch]} {
         fail "$name is not marked dont-touch"
     }
-    if {![regexp "^${prefix}g(\\d+)_(?:tie_(\\w+)|(\\w+)_(\\d+))\$" $name -> group tie kind index]} {
+    if {![regexp "^${prefix}g(\\d+)_(?:tie_(\[a-z\]+)(?:_\\d+)?|(\\w+)_(\\d+))\$" $name -> group tie kind index]} {
         fail "$name has the spare prefix but no group, kind and index"
         continue
     }
@@ -89,7 +122,7 @@ foreach inst [$block getInsts] {
         if {![dict exists $ties $tie] || [[$inst getMaster] getName] ne [dict get $ties $tie]} {
             fail "$name is a [[$inst getMaster] getName], not a planned tie cell"
         }
-        dict set group_ties $group $tie $inst
+        dict set group_ties $group $tie [concat [expr {[dict exists $group_ties $group $tie] ? [dict get $group_ties $group $tie] : {}}] [list $inst]]
         dict incr groups $group 0
     } else {
         if {![dict exists $kinds $kind] || [[$inst getMaster] getName] ne [lindex [dict get $kinds $kind] 0]} {
@@ -127,10 +160,10 @@ foreach group [lsort [dict keys $groups]] {
                     fail "$pin is not tied"
                     continue
                 }
-                set driver [expr {[dict exists $tie_cells $level] ? [dict get $tie_cells $level] : "NULL"}]
+                set drivers [lmap tie [expr {[dict exists $tie_cells $level] ? [dict get $tie_cells $level] : {}}] { $tie getName }]
                 set driven 0
                 foreach other [$net getITerms] {
-                    if {[$other isOutputSignal] && $driver ne "NULL" && [[$other getInst] getName] eq [$driver getName]} {
+                    if {[$other isOutputSignal] && [[$other getInst] getName] in $drivers} {
                         set driven 1
                     }
                 }
@@ -156,32 +189,8 @@ foreach group [lsort [dict keys $groups]] {
             fail "group $group has no $level tie cell"
             continue
         }
-        set tie [dict get $tie_cells $level]
-        foreach iterm [$tie getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL"} {
-                fail "[$tie getName] drives nothing"
-                continue
-            }
-            if {[$net getWire] eq "NULL"} {
-                fail "tie net [$net getName] has no wire"
-            } else {
-                foreach layer [wire_layers [$net getWire]] {
-                    if {$layer ni $::env(SPARE_TIE_LAYERS)} {
-                        fail "tie net [$net getName] has wire on $layer, above the tie nets' layers"
-                    }
-                }
-            }
-            if {[llength [$net getBTerms]]} {
-                fail "tie net [$net getName] reaches a port"
-            }
-            foreach other [$net getITerms] {
-                set inst [$other getInst]
-                if {![string match ${prefix}g${group}_* [$inst getName]]} {
-                    fail "tie net [$net getName] reaches [$inst getName], outside group $group"
-                }
-            }
+        foreach tie [dict get $tie_cells $level] {
+            check_tie_net $tie $group
         }
     }
 }

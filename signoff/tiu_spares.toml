@@ -91,12 +91,13 @@ except = ["spare_*"]
 reason = "spare cells of release 1.2, off the clock tree and the scan chains with every input tied low or high"
 
 # Targets of the spare stage, as planned in build/tiu_spares/1_place.plan before routing: 27
-# groups of 14 spares and 2 tie cells, no released cell moved, removed or resized, and the 54 new
-# tie nets the only nets routed
+# groups of 14 spares with 76 tie cells, the spread groups having tie cells of their own beside
+# their far spares, no released cell moved, removed or resized, and the 76 new tie nets the only
+# nets routed
 [[goal]]
 figure = "cells_added"
-min = 432
-max = 432
+min = 454
+max = 454
 
 [[goal]]
 figure = "cells_removed"
@@ -115,12 +116,12 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 54
-max = 54
+min = 76
+max = 76
 
 # The released nets routed again: the nets routed less the new tie nets
 [[goal]]
 figure = "released_nets_rerouted"
-value = "nets_rerouted - 54"
+value = "nets_rerouted - 76"
 min = 0
 max = 0

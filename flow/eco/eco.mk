@@ -43,8 +43,8 @@ $(ECO)/2_patch.plan: $(ECO)/1_synth.v $(TOP)/1_synth.v $(TILE_VIEW_SLOW) $(ECO_P
 	  | tee $(ECO)/2_patch.plan.log
 
 # Slack and electrical checks of the routed 1.0 top, which extract the parasitics that the ECO
-# stages read
-$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) &: $(TOP)/6_final.def
+# stages read, and time the tiles by their views at every corner
+$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) &: $(TOP)/6_final.def $(TILE_LEF) $(TILE_VIEW_LIBS)
 	$(SIGNOFF) run signoff/tiu.toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(TOP_QUICK)
 
 # Layout stages on the routed 1.0 database

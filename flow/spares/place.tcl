@@ -111,10 +111,11 @@ foreach {kind master_name count level} $spare_kinds {
     puts $plan "kind $kind $master_name [expr {$count * [llength $groups]}]"
 }
 foreach {level master_name} $spare_ties {
-    puts $plan "tie $level $master_name [llength $groups]"
+    set count [llength [lsearch -all [lmap inst $new_cells { [$inst getMaster] getName }] $master_name]]
+    puts $plan "tie $level $master_name $count"
 }
 puts $plan "figure cells_added [llength $new_cells]"
-puts $plan "figure tie_nets [expr {[llength $groups] * [dict size $spare_ties]}]"
+puts $plan "figure tie_nets [llength [spare_nets]]"
 puts $plan "area spares [format %.4f $spare_area] cells [format %.4f $total_area] share_pct [format %.3f [expr {100.0 * $spare_area / $total_area}]]"
 puts $plan "spread [format %.3f $worst]"
 puts $plan "reach [format %.3f $reach]"

@@ -361,6 +361,70 @@ proc add_group {number centre} {
     }
     puts "spares: $group at [format {%.3f %.3f} {*}$centre], its cells up to [format %.3f $spread] um away"
 
+    # Spares far from their tie cells
+    # A spare farther than the tie reach from every tie cell of its level in the group gets a tie
+    # cell of its own beside it, so that no tie net grows long enough to break the slew limit.
+    set ties [dict create]
+    foreach {level master_name} $::spare_ties {
+        dict set ties $level [list [list [$block findInst ${group}_tie_$level] [dict get $nets $level]]]
+    }
+    set added [dict create]
+    foreach inst [lrange $members [dict size $::spare_ties] end] {
+        lassign [cell_centre $inst] x y
+        foreach {level master_name} $::spare_ties {
+            set pins [lmap iterm [$inst getITerms] {
+                if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne [[dict get $nets $level] getName]} continue
+                set iterm
+            }]
+            if {![llength $pins]} continue
+
+            # The nearest tie cell of the level, or a new one beside the spare
+            set nearest {}
+            foreach entry [dict get $ties $level] {
+                lassign [cell_centre [lindex $entry 0]] tx ty
+                set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance [lindex $entry 1]]
+                }
+            }
+            lassign $nearest distance net
+            if {$distance > $::spare_tie_reach} {
+                dict incr added $level
+                set suffix ${level}_[dict get $added $level]
+                set net [odb::dbNet_create $block ${group}_$suffix]
+                $net setSigType SIGNAL
+                set tie [odb::dbInst_create $block [$db findMaster $master_name] ${group}_tie_$suffix]
+                [output_iterm $tie] connect $net
+                set window $::spare_window
+                while {[place_group [list $tie] [list $x $y] $window $::spare_wired] < 0} {
+                    set window [expr {2 * $window}]
+                    if {$window > 8 * $::spare_window} {
+                        error "[$tie getName] finds no free site within $window um of [$inst getName]"
+                    }
+                }
+                dict lappend ties $level [list $tie $net]
+                dict set nets $suffix $net
+                lappend members $tie
+            }
+            if {[$net getName] eq [[dict get $nets $level] getName]} continue
+            foreach iterm $pins {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+    }
+
+    # A group tie cell whose loads all went to nearer ones is taken out with its net
+    foreach {level master_name} $::spare_ties {
+        set net [dict get $nets $level]
+        if {[llength [$net getITerms]] > 1} continue
+        set tie [$block findInst ${group}_tie_$level]
+        set members [lsearch -all -inline -not -exact $members $tie]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        dict unset nets $level
+    }
+
     foreach inst $members {
         $inst setDoNotTouch 1
     }
@@ -374,6 +438,7 @@ proc add_group {number centre} {
 proc kind_places {spares} {
     set places [dict create]
     foreach inst $spares {
+        if {[string match ${::spare_prefix}g*_tie_* [$inst getName]]} continue
         if {![regexp "^${::spare_prefix}g\\d+_(\\w+)_\\d+\$" [$inst getName] -> kind]} continue
         dict lappend places $kind [cell_centre $inst]
     }

@@ -24,6 +24,10 @@ set spare_kinds {
 }
 set spare_ties {low TIELOx1_ASAP7_75t_R high TIEHIx1_ASAP7_75t_R}
 
+# A spare farther than this from every tie cell of its level in its group gets a tie cell of its
+# own, so that no tie net is long enough for its slew to pass 0.32 ns
+set spare_tie_reach 10.0
+
 # Grid
 # A standard cell may lie 35 um from a spare of each kind. The grid's squares are at most 26 um
 # on a side, and a group sits at the middle of the box around the cells of its square, so no cell
