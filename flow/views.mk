@@ -28,6 +28,10 @@ VIEWS_LIBS_tiu_tile_spares := $(SPARE_TILE_VIEWS)
 VIEWS_LAYOUT_tiu := $(TOP)
 VIEWS_LAYOUT_tiu_eco := $(ECO)
 VIEWS_LAYOUT_tiu_spares := $(SPARE_TOP)
+# The 1.2 top's synthesized netlist is the ECO top's, since both have the RTL of 1.1
+VIEWS_SYNTH_tiu := $(TOP)/1_synth.v
+VIEWS_SYNTH_tiu_eco := $(ECO)/1_synth.v
+VIEWS_SYNTH_tiu_spares := $(ECO)/1_synth.v
 VIEWS_TILE_OF_tiu := tiu_tile
 VIEWS_TILE_OF_tiu_eco := tiu_tile
 VIEWS_TILE_OF_tiu_spares := tiu_tile_spares
@@ -114,7 +118,7 @@ $(VIEWS)/$(1)/$(1).gds: $(VIEWS_LAYOUT_$(1))/6_final.gds $(VIEWS_LAYOUT_$(1))/6_
 	$$(check_gds) -rd gds=$$@ -rd top=tiu -rd layout_def=$(VIEWS_LAYOUT_$(1))/6_final.def \
 	  -rd blocks='tiu_tile=$(VIEWS_LAYOUT_$(call views_tile,$(1)))/6_final.def' -rd abstract='$$(basename $$(notdir $$(MACRO_LEFS)))'
 
-$(VIEWS)/$(1)/$(1)_synth.v: $(VIEWS_LAYOUT_$(1))/1_synth.v $(VIEWS_LAYOUT_$(1))/6_final.def $(VIEWS_CHECKS)
+$(VIEWS)/$(1)/$(1)_synth.v: $(VIEWS_SYNTH_$(1)) $(VIEWS_LAYOUT_$(1))/6_final.def $(VIEWS_CHECKS)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 	$$(check_view) netlist $$@ --module tiu --def $(VIEWS_LAYOUT_$(1))/6_final.def --block tiu_tile
@@ -142,7 +146,7 @@ endef
 # $(call top_view_sources,LEVEL)
 top_view_sources = \
   $(VIEWS)/$(1)/$(1).gds=$(VIEWS_LAYOUT_$(1))/6_final.gds \
-  $(VIEWS)/$(1)/$(1)_synth.v=$(VIEWS_LAYOUT_$(1))/1_synth.v \
+  $(VIEWS)/$(1)/$(1)_synth.v=$(VIEWS_SYNTH_$(1)) \
   $(VIEWS)/$(1)/$(1).v=$(VIEWS_LAYOUT_$(1))/6_final.v \
   $(foreach corner,$(VIEWS_SPEF_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef=$(VIEWS_SIGNOFF_$(1))/parasitics/$(corner).spef) \
   $(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(VIEWS_SDC_CORNERS),\
