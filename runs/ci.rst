@@ -64,11 +64,41 @@ mutant proofs                          99 s
 The three function steps ran side by side and each took nearly twice as long as the whole of
 1.0's serial CI (1,703 s for five steps one after another), so running them side by side made CI
 slower on this machine: their testbench, coverage and mutant builds compete, though the cores
-were not full. A serial order was not measured again with the steps of 1.1.
+were not full.
 
-Open: CI misses the requirements' aim of 20 minutes by a factor of about 2.6, on the CI
-service and on this machine alike. Each function step
-is one sign-off run whose testbench, coverage and mutant builds compile the whole design in
-Verilator before a run of under two seconds (the workload run takes 0.6 s of simulation), so the
-time is in the sign-off command's builds, which the project does not control. Dropping a level's
-function step would bring the time down and is not done, since each release's RTL is judged.
+Serial order
+------------
+
+The same eight steps, one after another with 12 jobs for each sign-off run and 8 threads for the
+flow, were run by ``.ci/run`` on a clean clone of 43c838a with only the ``ci`` rule changed to the
+serial order (started 14:07 UTC on 2026-12-21). They passed 8 of 8 in 2,043 s (34 min 3 s),
+against 3,190 s side by side. The machine was not idle throughout: layout runs of the spare stage
+at 8 threads and one simulator run of 4 threads came and went, and the load average read each
+minute lay between 1.0 and 10.1 on 15 cores.
+
+=====================================  ==========
+Step                                   Time
+=====================================  ==========
+function checks of the tile            551 s
+function checks of the 1.0 top         606 s
+function checks of the ECO top         691 s
+tile flow, floorplan check,            19 s
+equivalence
+early checks of the tile               40 s
+early checks of the 1.0 top            47 s
+early checks of the ECO top            40 s
+mutant proofs                          49 s
+=====================================  ==========
+
+The serial order is the faster, so ``make ci`` keeps it from 9616fb8 on. That commit also adds
+two steps: the project's RTL checkers (the strip fetch checker on the 1.0 and 1.1 RTL, each with
+its failing twin) with the cone proof test, and a validation of every sign-off configuration. The
+1.2 levels share the RTL and testbench of their starts, so CI runs no function step of their own:
+the function checks of ``tiu_tile`` stand for ``tiu_tile_spares`` and those of ``tiu_eco`` for
+``tiu_spares``, and CI prints so.
+
+Open: CI misses the requirements' aim of 20 minutes by a factor of about 1.7 in the serial order
+on this machine. Each function step is one sign-off run whose testbench, coverage and mutant
+builds compile the whole design in Verilator before a run of under two seconds, so most of the
+time is in the sign-off command's builds, which the project does not control. Dropping a distinct
+RTL's function step would bring the time down and is not done.
