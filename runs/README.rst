@@ -36,12 +36,21 @@ ECO top of release 1.1
 ``tiu_eco/eco.rst`` records the functional ECO of release 1.1 on the routed 1.0 top: the plan,
 the cells added and the nets routed again, and the timing before and after.
 
+Spare cells of release 1.2
+==========================
+
+``tiu_spares/spares.rst`` records the spare stage on the routed 1.0 tile and the routed ECO top:
+the neighbours that the router first moved, the spares under released wires, the long tie nets,
+and the figures of the final layouts. The pictures ``tiu_tile_spares/tiu_tile_spares.png`` and
+``tiu_spares/tiu_spares.png`` show the spares and their tie cells in red.
+
 Releases, DRC draws and CI
 ==========================
 
-``release.rst`` records the release run of 1.0 and ``release_1_1.rst`` the release run of 1.0.1
-and 1.1. ``drc_windows.rst`` records the further DRC draws of the 1.0 top, and ``ci.rst`` the CI
-times before and after its lanes ran side by side.
+``release.rst`` records the release run of 1.0, ``release_1_1.rst`` the release run of 1.0.1
+and 1.1, and ``release_1_2.rst`` the sign-off runs of release 1.2. ``drc_windows.rst`` records the
+further DRC draws of the 1.0 top, and ``ci.rst`` the CI times side by side and in the serial order
+that it keeps. ``released.sha256`` holds the checksums of the signed-off 1.0 and 1.1 builds.
 
 Sign-off excerpts
 =================
@@ -50,3 +59,5 @@ Sign-off excerpts
 keep the logs of the three release runs of 02683fc (releases 1.0.1 and 1.1): the verdict lines,
 each check's notes and the figures. The layout pictures are ``tiu_tile/tiu_tile.png`` and
 ``tiu/tiu.png``; the ECO top's layout differs from the 1.0 top's by three cells.
+``tiu_tile_spares/signoff_excerpt.txt`` and ``tiu_spares/signoff_excerpt.txt`` keep the logs of the
+whole runs of the 1.2 levels.
