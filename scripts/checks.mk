@@ -212,7 +212,7 @@ check-fourstate:
 # The edge is not seen at the ports, so a checker bound to the register slave judges the rule in an
 # RTL run of the testbench's error_clears test, and fails the run unless a clear met an event on
 # each bit. The sign-off testbench may not reach inside the design, so the checker runs only here.
-CHECK_BENCH := $(if $(filter tiu_eco,$(CHECK_LEVEL)),$(ECO_SRC)/tb/tiu_tb.sv,tb/tiu_tb.sv)
+CHECK_BENCH := $(if $(filter tiu_eco tiu_spares,$(CHECK_LEVEL)),$(ECO_SRC)/tb/tiu_tb.sv,tb/tiu_tb.sv)
 CHECK_BENCH_PERIOD_NS := 0.833
 # $(call error_clears_sim,FOLDER,RTL_FILES)
 error_clears_sim = $(call check_sim,$(1),tiu_tb,\
