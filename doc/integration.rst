@@ -476,6 +476,14 @@ parasitics of the whole sign-off runs of both tops in that run (SIGNOFF PASS).
 The 1.0 top and the ECO top give the same means and name the same registers in
 every mode and corner, since the ECO moved no cell of the clock tree.
 
+The 1.2 top, with the parasitics of its whole run (SIGNOFF PASS), gives means
+0.1 ps later at SS (356.1 ps for ``core_clk``, 336.1 ps for ``cfg_clk``) and
+for ``core_clk`` at FF (239.4 ps), and names other registers for three of
+them: ``u_strip_builder.pend_p[4]$_DFFE_PP_/CLK`` (``core_clk``, SS),
+``u_strip_head.shadow_p[24]$_DFFE_PP_/CLK`` (``core_clk``, FF) and
+``u_csr.csr_rdata[7]$_DFFE_PP_/CLK`` and ``u_csr.read_address[8]$_DFF_P_/CLK``
+(``cfg_clk``, SS and FF, as in 1.0).
+
 The registers are resolved in OpenROAD, the timer of the sign-off run. The
 router's timer, run once in its place on the functional SS view, measures
 the same mean arrivals to within 0.1 ps but names other registers

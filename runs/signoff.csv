@@ -27,6 +27,21 @@ tiu_eco,setup_slack_ns,0.03325
 tiu_eco,synth_cells,19230
 tiu_eco,timed_endpoints,27652
 tiu_eco,wire_length_um,254664
+tiu_spares,bench_batch_cycles,225
+tiu_spares,bench_cycles,4886
+tiu_spares,cell_area_um2,3687.79
+tiu_spares,core_area_um2,75444.6
+tiu_spares,die_area_um2,75444.6
+tiu_spares,excepted_endpoints,0
+tiu_spares,exceptions,2
+tiu_spares,hold_slack_ns,0.004006
+tiu_spares,period_ns,0.833
+tiu_spares,power_mw,278.438
+tiu_spares,released_nets_rerouted,0
+tiu_spares,setup_slack_ns,0.033335
+tiu_spares,synth_cells,19230
+tiu_spares,timed_endpoints,27652
+tiu_spares,wire_length_um,255126
 tiu_tile,bench_batch_cycles,225
 tiu_tile,bench_cycles,4886
 tiu_tile,cell_area_um2,3272.64
@@ -41,3 +56,18 @@ tiu_tile,setup_slack_ns,0.029181
 tiu_tile,synth_cells,19361
 tiu_tile,timed_endpoints,14332
 tiu_tile,wire_length_um,112169
+tiu_tile_spares,bench_batch_cycles,225
+tiu_tile_spares,bench_cycles,4886
+tiu_tile_spares,cell_area_um2,3299.41
+tiu_tile_spares,core_area_um2,4785.51
+tiu_tile_spares,die_area_um2,5266.53
+tiu_tile_spares,excepted_endpoints,0
+tiu_tile_spares,exceptions,2
+tiu_tile_spares,hold_slack_ns,0.009461
+tiu_tile_spares,period_ns,0.833
+tiu_tile_spares,power_mw,17.3544
+tiu_tile_spares,released_nets_rerouted,0
+tiu_tile_spares,setup_slack_ns,0.029179
+tiu_tile_spares,synth_cells,19361
+tiu_tile_spares,timed_endpoints,14332
+tiu_tile_spares,wire_length_um,112376

@@ -9,21 +9,23 @@ hit of every ray leaves on the hit port in arrival order.
 
 ![Top layout: SRAMs and feeder logic at the west end, ten tiles in a row, clock spines along the north edge](runs/tiu/tiu.png)
 
-**Status: releases 1.0, 1.0.1 and 1.1 are signed off.** Release 1.0
-(6971d44) gave SIGNOFF PASS at both levels (`runs/release.rst`). Release 1.0.1
-keeps its layout and adds the corrections below, and release 1.1 is a
-functional ECO on its routed top (`tiu_eco`). Both are judged in the release
-run of 02683fc (`runs/release_1_1.rst`): from a clean clone, `make signoff`
-rebuilt every layout, gave SIGNOFF PASS for `tiu_tile`, `tiu` and `tiu_eco`,
-passed the project's own checks on both tops and wrote and checked the
-hand-off views, and `signoff run --release` gave SIGNOFF PASS for
-all three. `signoff/pending` is empty.
+**Status: releases 1.0, 1.0.1 and 1.1 are signed off. Release 1.2 gave
+SIGNOFF PASS for both its levels in whole runs of the working build; its clean
+run of `make signoff` is open.** Release 1.0 (6971d44) gave SIGNOFF PASS at both
+levels (`runs/release.rst`). Release 1.0.1 keeps its layout and adds the
+corrections below, and release 1.1 is a functional ECO on its routed top
+(`tiu_eco`). Both are judged in the release run of 02683fc
+(`runs/release_1_1.rst`). Release 1.2 adds spare cells to the routed 1.0 tile
+(`tiu_tile_spares`) and the routed 1.1 top (`tiu_spares`), so that a later
+fix can be made in metal alone; its runs are in `runs/release_1_2.rst`.
+`signoff/pending` is empty.
 
 | release | what it is | commit |
 |---|---|---|
 | 1.0 | the ten-tile design, RTL frozen at b009682 | 6971d44, recorded at 018c9ed |
 | 1.0.1 | the 1.0 layout, unchanged, with stand-alone constraint views, the tile's own sign-off record, tests for the two untested request meetings, complete lists of what sign-off left out and more DRC draws | 02683fc (release run) |
 | 1.1 | byte-lane write strobes on the register interface, a functional ECO on the routed 1.0 top (`tiu_eco`); the tile is that of 1.0 | 02683fc (release run) |
+| 1.2 | the function of 1.1 with spare cells in both levels: 12 groups in the tile and 27 in the top, each of 14 x2 spares and its tie cells, a spare of each kind within 35 um of every standard cell | layouts of b2cea93, judged in the working build; clean run open |
 
 ## Targets and results
 
@@ -35,6 +37,11 @@ all three. `signoff/pending` is empty.
 | top setup / hold, SS and FF, extracted | 0 ps | +33.3 / +3.9 ps | release run (PASS), 6971d44 |
 | ECO top setup / hold, SS and FF, extracted | 0 ps | +33.3 / +3.9 ps (+568.7 / +10.5 ps at the changed register) | release run (PASS), 02683fc |
 | ECO: cells added / removed / moved, nets routed again (goals) | 3 / 0 / 0 / 5 | 3 / 0 / 0 / 5 | `tiu_eco` goals and frozen checks, release run (PASS), 02683fc |
+| 1.2 tile setup / hold, SS and FF, extracted | 0 ps | +29.2 / +9.5 ps | `tiu_tile_spares` whole run (PASS), working build, b2cea93 |
+| 1.2 top setup / hold, SS and FF, extracted | 0 ps | +33.3 / +4.0 ps | `tiu_spares` whole run (PASS), working build, b2cea93 |
+| 1.2 spares: cells added / removed / moved, nets routed (released) | tile 192 / 0 / 0 / 24 (0), top 454 / 0 / 0 / 76 (0) | the same | goals and frozen checks of both 1.2 runs |
+| 1.2 spares: groups, share of cell area, largest distance to a spare of each kind | 35 um, a few percent | tile 12, 0.81%, 23.1 um; top 27, 1.66%, 32.7 um | `make check-spares CHECK_LEVEL=tiu_spares`, b2cea93 |
+| 1.2 power, static IR drop (worst rail) | IR 1.5% | tile 17.35 mW, 0.42%; top 278.44 mW, 1.03% | both 1.2 runs |
 | flat hops, hold at FF: tile to tile, hit return, scan return, top to tile 0, scan hop in shift | 0 ps | +22.1, +31.4, +21.3, +17.2, +14.3 ps | `make check-flat-timing` on the sign-off parasitics, release run, 6971d44 |
 | insertion delay / skew, tiles and top, SS | 595 / 100 ps | 398.0 / 59.5 ps | `make check-clocks`, release run, 6971d44 |
 | start utilization, tile / top region | 58% / 52% | 57.7% / 51.8% | `make check-targets`, release run, 6971d44 |
@@ -66,36 +73,45 @@ run records in `runs/` give the history, the eight-tile layouts included.
 
 Closed: the ten tiles with a one-register hit return, the floorplan and
 middle-fed clock spines, the review of the ten-tile change (design review rows
-13 to 17) and of the 1.1 change (rows 18 to 28), the hand-off views with
+13 to 17), of the 1.1 change (rows 18 to 28) and of the 1.2 spare plan (rows
+29 to 35), the spare stage with its exact goals and check, the rebuild of the
+1.0 and 1.1 layouts to their released checksums, the ECO plan's cone proofs in
+the team's equivalence tool, the hand-off views with
 constraint views that read without the sign-off command's helper, the tile's
 sign-off record of its ten-tile layout, every row of the interface's table of
 requests that meet, the 1.1 strobe cases, and every target above.
 
 Open or listed, without a pending row:
+- Release 1.2's clean run of `make signoff` from a landed commit, and its
+  time, are open. Both levels passed whole sign-off runs in the working build,
+  whose layouts a clean clone builds to the same DEFs (`runs/release_1_2.rst`).
 - Top mutant 97 (the strip builder's `walk_state == WALK_WAIT` condition)
-  survives with neither a test nor a proof. From a start of ones it only moves
-  hits by a few cycles, which the interface leaves free (`runs/mutants.rst`).
-  Tile mutants 7, 12, 90, 100 and 107 and top mutant 94 survive and are proved
-  unseen at the ports, 90 now on every output.
-- The ERROR set-and-clear edge is judged by a checker bound to the register
-  slave in an RTL run of the project's own (`make check-error-clears`), since
-  the sign-off testbench may not reach inside the design. It is not run on a
-  netlist.
+  still survives the sign-off command's mutant check, since the testbench at
+  the ports passes on it. The project's own strip fetch checker catches it
+  (`make check-strip-fetch-fails`, run in CI; `runs/mutants.rst`). Tile
+  mutants 7, 12, 90, 100 and 107 and top mutant 94 survive and are proved
+  unseen at the ports.
+- The ERROR set-and-clear edge and the strip fetches are judged by checkers
+  bound inside the design in RTL runs of the project's own, since the sign-off
+  testbench may not reach inside the design. They are not run on a netlist.
 - What sign-off leaves out: the rtl check of the top decides 262 of its 18,578
   compare points, and that of the tile 847 of 10,546, on 20,000 random cycles,
-  so neither is a full proof; equivalence
-  compares functional mode only, with scan left to the project's shift
-  simulation; DRC draws 156 of the top's 780 windows of 10 um in a run, and
-  six further draws together covered 386 of them (`runs/drc_windows.rst`); there is
-  no antenna check, since the kit has no antenna rules.
+  so neither is a full proof; equivalence compares functional mode only, with
+  scan left to the project's shift simulation; DRC draws 156 of the top's 780
+  windows of 10 um in a run, and six further draws of the 1.0 top together
+  covered 386 of them (`runs/drc_windows.rst`); there is no antenna check,
+  since the kit has no antenna rules.
 - The SRAM views are typical only, so power, IR drop and every path through an
   SRAM are estimates.
-- The ID register reads the same in both releases (design review row 23).
-- CI takes 3,019 s on the CI service (the landing of 02683fc) and 3,190 s on
-  an idle machine here (96339e5), against the requirements' aim of 20
-  minutes; the time is in the sign-off command's testbench, coverage and
-  mutant builds, and the lanes side by side gained nothing over 1.0's serial
-  run of 1,703 s with fewer steps (`runs/ci.rst`).
+- The ID register reads the same in all releases (design review row 23).
+- Spares: a spare flip-flop has no reset and joins no scan chain, the mix has
+  no clock gate, every spare is a regular-threshold cell, a fix whose driver
+  is an x1 cell of the design reaches only 21 um within the detour budget, and
+  the spares' dont-touch marks are in the layout databases only (design review
+  rows 29 to 35, `runs/release_1_2.rst`).
+- CI takes 2,043 s in its serial order on this machine (`runs/ci.rst`), against
+  the requirements' aim of 20 minutes; the time is in the sign-off command's
+  testbench, coverage and mutant builds.
 
 ## Use
 
@@ -103,21 +119,32 @@ The test command, which CI runs, is
 
     make ci
 
-It runs four lanes side by side at four jobs each: the sign-off command's
-function checks (lock, design, testbench, coverage, mutants) of the tile, the
-1.0 top and the 1.1 top, and a lane with the tile flow from synthesis through
-placement with its floorplan and scan check and the equivalence proof, the
-early constraint checks of all three levels and the mutant proofs. Each
-step's log is kept in `build/ci`. `make signoff` rebuilds both 1.0 levels from
-the checkout to GDS, judges the tile while the ECO is built on the routed 1.0
-top, then the 1.0 top and the ECO top side by side, runs the project's own
-checks on both tops (`make own-checks`, `make own-checks CHECK_LEVEL=tiu_eco`)
-and builds the hand-off views (`make views`, listed in the integration notes).
+It runs its steps one after another: the sign-off command's function checks
+(lock, design, testbench, coverage, mutants) of the tile, the 1.0 top and the
+1.1 top, which stand for the 1.2 levels with the same RTL; the tile flow from
+synthesis through placement with its floorplan and scan check and the
+equivalence proof; the early constraint checks of the three levels; the mutant
+proofs; the strip fetch checker on the 1.0 and 1.1 RTL with its failing twins
+and the cone proof test; and a validation of every sign-off configuration.
+Each step's log and time are kept in `build/ci`.
+
+`make signoff` judges release 1.2. It builds every layout of the chain from
+the checkout (the 1.0 tile and top, the 1.1 ECO top, the 1.2 tile and top),
+checks the 1.0 and 1.1 layouts against the checksums of their signed-off
+builds in `runs/released.sha256` (`make check-released`, with its failing
+case), judges `tiu_tile_spares` and then `tiu_spares`, runs the project's own
+checks on the 1.2 top (`make own-checks CHECK_LEVEL=tiu_spares`, with the
+spare check and its failing cases) and builds and checks the hand-off views
+of 1.2 (`make views`, listed in the integration notes). `make
+signoff-released` judges releases 1.0 and 1.1 as they were released, with
+their own checks and views (`make views-released`).
 
 The 1.0 RTL in `rtl/` is frozen. Release 1.1 is the patches in `eco/`, which
 `make eco-sources` applies to a copy under `build/tiu_eco/src`, and the ECO
 stage in `flow/eco`, with its own sign-off configuration
-`signoff/tiu_eco.toml`.
+`signoff/tiu_eco.toml`. Release 1.2 is the spare stage in `flow/spares` on the
+routed 1.0 tile and the routed ECO top, with the configurations
+`signoff/tiu_tile_spares.toml` and `signoff/tiu_spares.toml`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the flow's synthesis, layout, simulation and equivalence tools, which
@@ -134,7 +161,7 @@ spine trial before routing.
 | `eco/` | the release 1.1 patches of the RTL and the testbench |
 | `model/`, `tb/` | reference model and self-checking top testbench |
 | `constraints/` | constraints by level and mode |
-| `flow/` | layout stages of the tile, the top and the 1.1 ECO, their shared procedures and the hand-off views |
+| `flow/` | layout stages of the tile, the top, the 1.1 ECO and the 1.2 spares, their shared procedures and the hand-off views |
 | `scripts/`, `tests/` | the project's own checks, their testbenches and damage cases, and the mutant proofs |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | run table, run records, sign-off excerpts and layout pictures |
