@@ -983,8 +983,13 @@ utilization of each tile and of the top region, channel widths and facing pin
 offsets (the floorplan check), insertion delay and skew across tiles and top,
 flat timing of the tile-to-tile and feedthrough paths at SS and FF, the SLVT
 share, the hold buffer area, a scan shift simulation through every chain, a
-four-state simulation in which no control output is unknown after reset, and
-the RTL run of ``error_clears`` with the register slave's checker bound.
+four-state simulation in which no control output is unknown after reset, the
+RTL run of ``error_clears`` with the register slave's checker bound, and an
+RTL run of the strip tests from a start of ones with a checker bound to the
+strip builder that fails any code word fetch past the record's count (``make
+check-strip-fetch``). From release 1.2 the spare check judges the spare groups
+of both levels (``make check-spares``), and ``make check-released`` compares
+the rebuilt 1.0 and 1.1 layouts with their released checksums.
 Before routing, the spine trial times the drawn clock spines (see
 `Clock distribution`_).
 

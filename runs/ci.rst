@@ -90,6 +90,32 @@ early checks of the ECO top            40 s
 mutant proofs                          49 s
 =====================================  ==========
 
+``.ci/run`` on a clean clone of 66ab4e9, with the serial rule and the two new steps, on this
+machine with nothing else running (started 18:19 UTC on 2026-12-21, after the sign-off runs of
+release 1.2 had ended), passed 10 of 10 steps in 2,918 s (48 min 38 s). The load average read
+each minute lay between 0.5 and 8.7 on 15 cores, the upper values from the mutant builds of the
+function steps themselves:
+
+=====================================  ==========
+Step                                   Time
+=====================================  ==========
+function checks of the tile            786 s
+function checks of the 1.0 top         895 s
+function checks of the ECO top         903 s
+tile flow, floorplan check,            25 s
+equivalence
+early checks of the tile               64 s
+early checks of the 1.0 top            58 s
+early checks of the ECO top            64 s
+mutant proofs                          79 s
+RTL checkers and cone proof test       35 s
+configuration check                    7 s
+=====================================  ==========
+
+The function steps took 30 to 45% longer than in the serial run under load above, so their time
+varies between runs by more than the order changes it. The eight steps that both orders share took
+2,874 s one after another on the idle machine, against 3,190 s side by side.
+
 The serial order is the faster, so ``make ci`` keeps it from 9616fb8 on. That commit also adds
 two steps: the project's RTL checkers (the strip fetch checker on the 1.0 and 1.1 RTL, each with
 its failing twin) with the cone proof test, and a validation of every sign-off configuration. The
@@ -97,8 +123,8 @@ its failing twin) with the cone proof test, and a validation of every sign-off c
 the function checks of ``tiu_tile`` stand for ``tiu_tile_spares`` and those of ``tiu_eco`` for
 ``tiu_spares``, and CI prints so.
 
-Open: CI misses the requirements' aim of 20 minutes by a factor of about 1.7 in the serial order
-on this machine. Each function step is one sign-off run whose testbench, coverage and mutant
+Open: CI misses the requirements' aim of 20 minutes by a factor of 1.7 to 2.4 in the serial
+order on this machine. Each function step is one sign-off run whose testbench, coverage and mutant
 builds compile the whole design in Verilator before a run of under two seconds, so most of the
 time is in the sign-off command's builds, which the project does not control. Dropping a distinct
 RTL's function step would bring the time down and is not done.
