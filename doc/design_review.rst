@@ -386,10 +386,10 @@ on the way.
 Release 1.2
 -----------
 
-The spare plan of release 1.2 was reviewed by one reader before the sign-off
-runs, against the requirements, the specification's section Release 1.2 spare
-cells, the spare stage and its first layouts. The reader checked every spare
-of both layouts against the DEFs, the LEFs and the SS Liberty. The rows below
+The spare plan of release 1.2 was reviewed once before the sign-off runs,
+against the requirements, the specification's section Release 1.2 spare
+cells, the spare stage and its first layouts, with every spare of both
+layouts checked against the DEFs, the LEFs and the SS Liberty. The rows below
 are the findings, each with what settled it.
 
 .. list-table::
