@@ -6,6 +6,7 @@ source flow/common/checks.tcl
 source flow/$::env(SPARE_LEVEL)/settings.tcl
 source flow/spares/settings.tcl
 source flow/spares/procs.tcl
+source tools/route_hooks.tcl
 
 read_layout $::env(STAGE_IN)
 set block [ord::get_db_block]
@@ -40,7 +41,7 @@ detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -droute_end_iter $spare_rou
 
 # Markers that the route left between a tie net and the held wiring are mended on the tie nets,
 # the only wires that may move
-set markers [finish_route]
+set markers [mend_route_markers]
 puts "spares: $markers router markers left"
 if {$markers} {
     error "$markers router markers are left after routing the tie nets"

@@ -9,7 +9,7 @@ SPARE_TILE_VIEW_LIBS := $(foreach corner,SS TT FF,$(SPARE_TILE_VIEWS)/tiu_tile_$
 CLEAN_DIRS += $(SPARE_TILE) $(SPARE_TOP)
 
 SPARE_SETTINGS := flow/spares/settings.tcl flow/spares/procs.tcl $(COMMON_TCL)
-SPARE_ROUTE_FILES := flow/spares/splice_def.py
+SPARE_ROUTE_FILES := flow/spares/splice_def.py tools/route_hooks.tcl
 # $(call spare_stamp,FOLDER,LEVEL,STAGE)
 spare_stamp = $(call stamp,$(1)/stamps/$(3),flow/spares/$(3).tcl $(SPARE_SETTINGS) $(SPARE_ROUTE_FILES) flow/$(2)/settings.tcl,)
 
