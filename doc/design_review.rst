@@ -106,9 +106,13 @@ without a failing case.
      - An early clock for the SRAMs and clock offsets inside the tiles would
        spend the 100 ps skew budget.
      - none
-     - Both dropped. Hold buffers at the SRAM inputs (about one per pin,
-       under 4 % of the top's cell area) take their place.
-     - hold buffer area (``make check-targets``), and flat timing at FF
+     - Clock offsets inside the tiles were dropped. The clock stage feeds each
+       SRAM's clock buffer one tree level above the leaf nearest to it, so
+       the SRAM clock pins come 26 ps ahead of the top's registers at SS, and
+       the hold buffers at the SRAM inputs take 4.17 % of the top's cell area
+       (layout of 3494ac5).
+     - hold buffer area (``make check-targets``), the insertion delay and
+       skew check (``make check-clocks``), and flat timing at FF
        (``make check-flat-timing``)
 
 Second review

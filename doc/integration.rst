@@ -230,9 +230,6 @@ the branch buffers and are balanced to the tiles.
    * - spread of the tiles' mean arrivals
      -
      - 347.2 ps (tile 5) to 390.1 ps (tile 0)
-   * - ``cfg_clk`` registers against the top's ``core_clk`` registers
-     -
-     - 25.7 ps earlier (358.8 ps against 384.5 ps)
 
 The figures come from the project's flat clock check (``make check-clocks``)
 on the final layouts of both levels, timed with the parasitics of their

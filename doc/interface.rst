@@ -172,7 +172,7 @@ valid or ready input in the same cycle.
 
 ``scan_en`` must be low whenever the block runs in functional mode. Then
 ``scan_in`` is ignored and ``scan_out`` carries no information (in the RTL it
-is constant 0).
+is 0 from the 20th ``core_clk`` edge after power-up).
 
 
 Ray word
@@ -277,7 +277,7 @@ A record is the sequence of fill beats up to and including the one with
 ``fill_last``. Beat i is record word i. A cluster holds at most 66 vertices
 and 128 topology codes, and a record at most 256 words. The 66 vertices let one
 record carry a plain strip of 64 triangles, which has no shared vertex apart
-from its edges.
+from its edges. Bits and words that this section does not name are ignored.
 
 Header
 ------
@@ -389,8 +389,8 @@ its own kind. The a field of STRIP and FAN is ignored. Triangle t of the
 cluster is made by the t-th STRIP or FAN code in code order, and t is the
 triangle index reported in the hit word. A START directly followed by another
 START, or by the end of the codes, is an empty strip and no error. A record
-with no triangle at all (NC = 0, or START codes only) is valid and all rays
-of its groups miss.
+with no triangle at all (NC = 0, or START codes only) is not malformed for
+that reason alone, and all rays of its groups miss.
 
 A STRIP keeps the edge Q-R of the previous triangle and a FAN keeps the edge
 R-P. A plain strip over vertices 0 to 4 is therefore:
@@ -535,8 +535,8 @@ at them:
      - never a hit
    * - det near 0 (for example det = 1)
      - t comes from the same steps (r1 = 524286 for d = 1, so t is about
-       128 Tp) and saturates at 2^20 - 1 when large. A saturated t hits only
-       if tmax = 2^20 - 1, and then t = 2^20 - 1 is reported.
+       128 Tp) and stays below 2^20 - 1, because T / det of a candidate lies
+       between the z' values of its vertices.
    * - tmax = 0
      - only a triangle with t = 0 can hit
    * - invalid triangle (an unused tile of a segment)
@@ -655,7 +655,9 @@ Flow control
 
 ``fill_ready`` is low while both record banks hold records that are not yet
 decoded (STATUS bit 2), and ``ray_ready`` is low while both ray slots hold
-batches that are not yet drained (STATUS bit 3). ``ray_ready`` is also low in
+closed batches that are not yet drained (STATUS bit 3). A slot is drained
+once the last hit of its batch has been read into the hit port's output
+queue, which holds three hit records. ``ray_ready`` is also low in
 cycles in which final hits take the write port of the hit memory, which
 happens during the last pass of every batch, even when a slot has room. Both are low while CONTROL.enable is 0 and during a core
 reset. ``hit_valid`` stays high until ``hit_ready``, and the TIU stalls
@@ -695,20 +697,20 @@ proceed independently of each other.
 A write is accepted with its address and data together. ``csr_awready`` and
 ``csr_wready`` are one register and are high for single cycles. Each such
 cycle follows an edge at which ``csr_awvalid`` and ``csr_wvalid`` were both
-high, no write response was waiting and the readies were low. The write is
-accepted at the next edge and takes effect there. ``csr_bvalid`` rises in the
-cycle after that edge and stays high until ``csr_bready``. A master that
-raises both valids in cycle n therefore sees its write accepted at the end of
-cycle n + 1 (the second edge).
+high, no write response was waiting (``csr_bvalid`` low at that edge) and the
+readies were low. The write is accepted at the next edge and takes effect
+there. ``csr_bvalid`` rises in the cycle after that edge and stays high until
+``csr_bready``. A master that raises both valids in cycle n therefore sees its
+write accepted at the end of cycle n + 1 (the second edge).
 
 ``csr_arready`` is also a register and is high for single cycles. Each such
 cycle follows an edge at which ``csr_arvalid`` was high, no read response was
-waiting and ``csr_arready`` was low. The read is accepted at the next edge.
-The data is sampled at that edge and ``csr_rvalid`` rises in the next cycle
-with it, and stays high until ``csr_rready``. A master that raises
-``csr_arvalid`` in cycle n therefore has its read accepted at the second edge,
-as for a write. A read sees every write accepted at an earlier edge and none
-accepted at the same edge.
+waiting (``csr_rvalid`` low at that edge) and ``csr_arready`` was low. The
+read is accepted at the next edge. The data is sampled at that edge and
+``csr_rvalid`` rises in the next cycle with it, and stays high until
+``csr_rready``. A master that raises ``csr_arvalid`` in cycle n therefore has
+its read accepted at the second edge, as for a write. A read sees every write
+accepted at an earlier edge and none accepted at the same edge.
 
 Register map
 ------------
@@ -783,10 +785,10 @@ pauses. With E the edge at which the write of
 ``core_clk`` edge (E + 1) and none takes place from E + 2 on. After a write of
 1 the readies rise again as space allows.
 
-STATUS.busy is 1 while any record, ray or hit is held in the block, and
-STATUS.core_reset is 1 while the stretched core reset of section `Resets`_ is
-asserted. Bits 2 and 3 show the two causes of a low ready named in section
-`Flow control`_.
+STATUS.busy is 1 while any record or part of one, ray or hit is held in the
+block, and STATUS.core_reset is 1 while the stretched core reset of section
+`Resets`_ is asserted. Bits 2 and 3 show the two causes of a low ready named
+in section `Flow control`_.
 
 ERROR bits are sticky. A write of 1 to a bit clears it, a write of 0 leaves
 it. The clear acts at one ``core_clk`` edge, the first after the acceptance
@@ -875,7 +877,7 @@ hit return path before traffic resumes.
        record 0, and the first ray accepted is the first ray of group 0.
        What was accepted of a record or group cut by the reset is dropped.
    * - STATUS.core_reset
-     - reads 1 during the internal reset
+     - reads 1 during the internal reset, and bits 0, 2 and 3 read 0
    * - ERROR and counters
      - cleared, and read 0 during the internal reset
    * - CONTROL
@@ -1037,5 +1039,5 @@ In shift mode ``scan_en`` is high and both clocks run at 250 MHz (4.0 ns).
 ``scan_in[c]`` and ``scan_out[c]`` for c in 0 to 7 are the ``core_clk`` chains,
 which pass every tile and turn at the east end of the row. ``scan_in[8]`` and
 ``scan_out[8]`` are the chain of ``cfg_clk`` flip-flops. Chain lengths and
-order come from the netlist. The RTL has no chains and drives ``scan_out`` to
-0.
+order come from the netlist. The RTL has no chains, and its ``scan_out`` is 0
+from the 20th ``core_clk`` edge after power-up.

@@ -855,8 +855,11 @@ Risks
        half of the row each tile's clock is later than its east neighbour's,
        so the forward hops there lose setup by up to one neighbour step
        (12.8 ps in the spine trial). A hop has no logic, only two port
-       buffers and a straight wire, so it has nearly the whole cycle. An
-       early SRAM clock was dropped to keep the skew target.
+       buffers and a straight wire, so it has nearly the whole cycle. The
+       clock stage feeds each SRAM's clock buffer one tree level above the
+       leaf nearest to it. On the layout of 3494ac5 the SRAM clock pins come
+       26 ps ahead of the top's registers at SS, and the top's hold buffers
+       take 4.17 % of its cell area.
    * - The hit return runs away from the root and fights hold on every
        channel hop.
      - In the west half of the row the hit and scan returns, which run west,
