@@ -223,6 +223,10 @@ mutant-proofs:
 # Release 1.2: spare cells on the released tile and ECO top
 -include flow/spares/spares.mk
 
+# Release 1.3: metal fix of the STATUS register on the 1.2 top
+-include flow/status/sources.mk
+-include flow/status/status.mk
+
 # The project's own checks
 -include scripts/checks.mk
 -include scripts/strip_fetch.mk
@@ -247,19 +251,19 @@ signoff-tile-quick: $(TILE)/6_final.def
 # Hand-off views
 -include flow/views.mk
 
-# Release 1.2 is judged from a clean build: every layout of the chain is built first (1.0 tile and
-# top, 1.1 ECO top, 1.2 tile and top), the 1.0 and 1.1 layouts are compared with the checksums of
-# their signed-off builds, then the 1.2 tile is judged, and the 1.2 top once the tile's run has
-# passed, since the top's run reads it. The project's own checks of the 1.2 top and the hand-off
-# views of release 1.2 follow, and the run fails at the end if any of them failed.
-signoff: spares-gds
+# Release 1.3 is judged from a clean build: every layout of the chain is built first (1.0 tile and
+# top, 1.1 ECO top, 1.2 tile and top, 1.3 top), the released layouts are compared with the
+# checksums of their signed-off builds, then the tile is judged, and the 1.3 top once the tile's run
+# has passed, since the top's run reads it. The project's own checks of the 1.3 top and the
+# hand-off views of release 1.3 follow, and the run fails at the end if any of them failed.
+signoff: spares-gds status-gds
 	failed=0; \
 	$(MAKE) check-released || failed=1; \
 	$(MAKE) check-released-fails || failed=1; \
 	$(MAKE) signoff-tile-spares || failed=1; \
-	$(MAKE) signoff-spares || failed=1; \
-	$(MAKE) -k own-checks check-spares-fails CHECK_LEVEL=tiu_spares > $(BUILD)/own-checks-spares.log 2>&1 || failed=1; \
-	cat $(BUILD)/own-checks-spares.log; \
+	$(MAKE) signoff-status || failed=1; \
+	$(MAKE) -k own-checks check-spares-fails CHECK_LEVEL=tiu_status > $(BUILD)/own-checks-status.log 2>&1 || failed=1; \
+	cat $(BUILD)/own-checks-status.log; \
 	$(MAKE) views || failed=1; \
 	$(MAKE) views-check-fails || failed=1; \
 	exit $$failed
@@ -320,8 +324,8 @@ check-released-fails: $(TILE)/6_final.v
 CI := $(BUILD)/ci
 CI_JOBS := 12
 CI_FLOW_THREADS := 8
-CI_STEPS := ci-function-tile ci-function-top ci-function-eco ci-flow ci-early-tile ci-early-top ci-early-eco \
-  ci-mutant-proofs ci-own-tests ci-configs
+CI_STEPS := ci-function-tile ci-function-top ci-function-eco ci-function-status ci-flow ci-early-tile ci-early-top \
+  ci-early-eco ci-early-status ci-mutant-proofs ci-own-tests ci-configs
 CI_STANDS_FOR := tiu_tile=tiu_tile_spares tiu_eco=tiu_spares
 .PHONY: ci $(addsuffix -step,$(CI_STEPS))
 ci:
@@ -361,6 +365,9 @@ ci-function-tile-step:
 ci-function-eco-step: eco-sources
 	$(SIGNOFF) run signoff/tiu_eco.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tiu_eco
 
+ci-function-status-step: status-sources
+	$(SIGNOFF) run signoff/tiu_status.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tiu_status
+
 ci-flow-step: ci-flow
 
 ci-mutant-proofs-step: mutant-proofs
@@ -373,6 +380,9 @@ ci-early-top-step: $(TOP)/1_synth.v
 
 ci-early-eco-step: $(ECO)/1_synth.v
 	$(SIGNOFF) run signoff/tiu_eco.toml -j $(CI_JOBS) --early $< --out $(BUILD)/signoff/ci_tiu_eco.early
+
+ci-early-status-step: $(STATUS)/1_synth.v
+	$(SIGNOFF) run signoff/tiu_status.toml -j $(CI_JOBS) --early $< --out $(BUILD)/signoff/ci_tiu_status.early
 
 .PHONY: clean
 clean:

@@ -12,13 +12,13 @@ VIEWS_PHYSICAL := FILLER* TAPCELL*
 VIEWS_PHYSICAL_QUOTED := $(foreach pattern,$(VIEWS_PHYSICAL),'$(pattern)')
 
 # Levels
-# The 1.0 top and the ECO top of release 1.1 both hold the 1.0 tile, and the 1.2 top holds the
-# 1.2 tile. Each level's views come from its own layout folder and its own sign-off run, which
+# The 1.0 top and the ECO top of release 1.1 both hold the 1.0 tile, and the 1.2 and 1.3 tops hold
+# the 1.2 tile. Each level's views come from its own layout folder and its own sign-off run, which
 # must have read that layout's DEF. The sign-off files are taken as they are and never built from
-# here. make views builds the views of release 1.2, and make views-released those of 1.0 and 1.1,
+# here. make views builds the views of release 1.3, and make views-released those of 1.0 and 1.1,
 # whose sign-off runs make signoff-released gives.
 VIEWS_TILES := tiu_tile tiu_tile_spares
-VIEWS_TOPS := tiu tiu_eco tiu_spares
+VIEWS_TOPS := tiu tiu_eco tiu_spares tiu_status
 VIEWS_LAYOUT_tiu_tile := $(TILE)
 VIEWS_LAYOUT_tiu_tile_spares := $(SPARE_TILE)
 VIEWS_LEF_tiu_tile := $(TILE_LEF)
@@ -28,18 +28,22 @@ VIEWS_LIBS_tiu_tile_spares := $(SPARE_TILE_VIEWS)
 VIEWS_LAYOUT_tiu := $(TOP)
 VIEWS_LAYOUT_tiu_eco := $(ECO)
 VIEWS_LAYOUT_tiu_spares := $(SPARE_TOP)
+VIEWS_LAYOUT_tiu_status := $(STATUS)
 # The 1.2 top's synthesized netlist is the ECO top's, since both have the RTL of 1.1
 VIEWS_SYNTH_tiu := $(TOP)/1_synth.v
 VIEWS_SYNTH_tiu_eco := $(ECO)/1_synth.v
 VIEWS_SYNTH_tiu_spares := $(ECO)/1_synth.v
+VIEWS_SYNTH_tiu_status := $(STATUS)/1_synth.v
 VIEWS_TILE_OF_tiu := tiu_tile
 VIEWS_TILE_OF_tiu_eco := tiu_tile
 VIEWS_TILE_OF_tiu_spares := tiu_tile_spares
+VIEWS_TILE_OF_tiu_status := tiu_tile_spares
 VIEWS_SIGNOFF_tiu := $(BUILD)/signoff/tiu
 VIEWS_SIGNOFF_tiu_eco := $(BUILD)/signoff/tiu_eco
 VIEWS_SIGNOFF_tiu_spares := $(BUILD)/signoff/tiu_spares
+VIEWS_SIGNOFF_tiu_status := $(BUILD)/signoff/tiu_status
 VIEWS_SPEF_CORNERS := SS FF
-VIEWS_RELEASE := tiu_tile_spares tiu_spares
+VIEWS_RELEASE := tiu_tile_spares tiu_status
 VIEWS_RELEASED := tiu_tile tiu tiu_eco
 # The tile of a top, its abstract and its Liberty folder
 # $(call views_tile,TOP) $(call views_tile_lef,TOP) $(call views_tile_libs,TOP)
@@ -216,7 +220,7 @@ $(foreach level,$(VIEWS_TOPS),$(eval $(call top_views,$(level))))
 # budgets name the same registers as the 1.0 layout. A layout that picks other registers needs
 # them written again by damage.py.
 VIEWS_DAMAGE_CASES := tests/cases/views_damage
-VIEWS_DAMAGE_TOP ?= tiu_spares
+VIEWS_DAMAGE_TOP ?= tiu_status
 VIEWS_DAMAGED := $(VIEWS_SESSIONS)/damaged
 # $(call sdc_damaged,CASE)
 sdc_damaged = $(call sdc_check,$(VIEWS_DAMAGE_CASES)/tiu_func_SS.$(1).sdc,$(VIEWS_LAYOUT_$(VIEWS_DAMAGE_TOP))/6_final.def,SS,func,\

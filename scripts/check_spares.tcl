@@ -1,5 +1,5 @@
 # Spare cells of one level: the groups as planned, tied inputs, open outputs, routed tie nets, a
-# spare of each kind near every standard cell, and their share of the cell area
+# free spare of each kind near every standard cell, and their share of the cell area
 
 read_db $::env(SPARE_DB)
 set block [ord::get_db_block]
@@ -138,7 +138,24 @@ if {[dict size $groups] != $::env(SPARE_GROUPS)} {
     fail "[dict size $groups] groups, the plan has $::env(SPARE_GROUPS)"
 }
 
+# A spare is taken by a fix once its output drives a net, and only while fixes are expected. A
+# taken spare keeps its place in the group's count, but no longer serves the reach.
+set expected_taken [expr {[info exists ::env(SPARE_TAKEN)] ? $::env(SPARE_TAKEN) : 0}]
+proc spare_taken {inst} {
+    if {!$::expected_taken} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            return [expr {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])}]
+        }
+    }
+    return 0
+}
+
 # Each group: its kinds and ties, tied inputs, open outputs and routed tie nets
+set taken {}
 set places [dict create]
 set checked_inputs 0
 set checked_outputs 0
@@ -148,8 +165,17 @@ foreach group [lsort [dict keys $groups]] {
     foreach entry [expr {[dict exists $group_spares $group] ? [dict get $group_spares $group] : {}}] {
         lassign $entry kind inst
         dict incr counts $kind
-        dict lappend places $kind [centre $inst]
         set level [lindex [dict get $kinds $kind] 2]
+        if {[spare_taken $inst]} {
+            lappend taken [$inst getName]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+                    fail "[$inst getName]/[[$iterm getMTerm] getName] of a taken spare is open"
+                }
+            }
+            continue
+        }
+        dict lappend places $kind [centre $inst]
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             set pin "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -195,6 +221,10 @@ foreach group [lsort [dict keys $groups]] {
     }
 }
 puts "spares: $checked_inputs spare inputs and $checked_outputs spare outputs checked"
+puts "FIGURE spares_taken [llength $taken] ([join $taken {, }])"
+if {[llength $taken] != $expected_taken} {
+    fail "[llength $taken] spares taken by fixes, the plan has $expected_taken"
+}
 if {!$checked_inputs || !$checked_outputs} {
     fail "no spare pin was checked"
 }

@@ -2,8 +2,9 @@
 # spare cells
 
 # The top under check: the 1.0 top, the 1.1 ECO top with CHECK_LEVEL=tiu_eco, which keeps the 1.0
-# floorplan and reads the patched RTL, or the 1.2 top with CHECK_LEVEL=tiu_spares, which is the ECO
-# top with spare cells and the 1.2 tile
+# floorplan and reads the patched RTL, the 1.2 top with CHECK_LEVEL=tiu_spares, which is the ECO
+# top with spare cells and the 1.2 tile, or the 1.3 top with CHECK_LEVEL=tiu_status, which is the
+# 1.2 top with the STATUS fix in its spares and reads the 1.3 RTL
 CHECK_LEVEL ?= tiu
 CHECK_TILE_LEVEL := tiu_tile
 CHECK_TILE_DIR := $(TILE)
@@ -17,6 +18,12 @@ CHECK_TILE_LEVEL := tiu_tile_spares
 CHECK_TILE_DIR := $(SPARE_TILE)
 CHECKS := $(BUILD)/checks_spares
 CHECK_RTL_FILES := $(ECO_RTL_FILES)
+else ifeq ($(CHECK_LEVEL),tiu_status)
+CHECK_TOP_DIR := $(STATUS)
+CHECK_TILE_LEVEL := tiu_tile_spares
+CHECK_TILE_DIR := $(SPARE_TILE)
+CHECKS := $(BUILD)/checks_status
+CHECK_RTL_FILES := $(STATUS_RTL_FILES)
 else
 CHECK_TOP_DIR := $(TOP)
 CHECKS := $(BUILD)/checks
@@ -119,7 +126,7 @@ MACRO_MODELS := $(filter rtl/macros/%,$(RTL_FILES))
 .PHONY: own-checks check-flat-timing check-clocks check-targets check-scan check-fourstate check-error-clears
 .PHONY: own-checks-fail check-spares check-spares-fails
 OWN_CHECKS := check-flat-timing check-clocks check-targets check-scan check-fourstate check-error-clears
-ifeq ($(CHECK_LEVEL),tiu_spares)
+ifneq ($(filter tiu_spares tiu_status,$(CHECK_LEVEL)),)
 OWN_CHECKS += check-spares
 endif
 own-checks: $(OWN_CHECKS)
@@ -212,7 +219,8 @@ check-fourstate:
 # The edge is not seen at the ports, so a checker bound to the register slave judges the rule in an
 # RTL run of the testbench's error_clears test, and fails the run unless a clear met an event on
 # each bit. The sign-off testbench may not reach inside the design, so the checker runs only here.
-CHECK_BENCH := $(if $(filter tiu_eco tiu_spares,$(CHECK_LEVEL)),$(ECO_SRC)/tb/tiu_tb.sv,tb/tiu_tb.sv)
+CHECK_BENCH := $(if $(filter tiu_eco tiu_spares,$(CHECK_LEVEL)),$(ECO_SRC)/tb/tiu_tb.sv,\
+  $(if $(filter tiu_status,$(CHECK_LEVEL)),$(STATUS_SRC)/tb/tiu_tb.sv,tb/tiu_tb.sv))
 CHECK_BENCH_PERIOD_NS := 0.833
 # $(call error_clears_sim,FOLDER,RTL_FILES)
 error_clears_sim = $(call check_sim,$(1),tiu_tb,\
@@ -294,13 +302,16 @@ CHECK_SPARE_GROUPS_tile := 12
 CHECK_SPARE_GROUPS_top := 27
 CHECK_SPARE_SHARE_tile := 0.80 0.82
 CHECK_SPARE_SHARE_top := 1.65 1.67
+# Spares that fixes have taken: those of the STATUS fix in the 1.3 top
+CHECK_SPARE_TAKEN_tile := 0
+CHECK_SPARE_TAKEN_top := $(if $(filter tiu_status,$(CHECK_LEVEL)),7,0)
 # $(call spare_env,PART,DATABASE)
-spare_env = SPARE_DB=$(2) SPARE_PREFIX=$(CHECK_SPARE_PREFIX) SPARE_DISTANCE_UM=$(CHECK_SPARE_DISTANCE_UM) \
+spare_env = SPARE_DB=$(2) SPARE_TAKEN=$(CHECK_SPARE_TAKEN_$(1)) SPARE_PREFIX=$(CHECK_SPARE_PREFIX) SPARE_DISTANCE_UM=$(CHECK_SPARE_DISTANCE_UM) \
   SPARE_KINDS='$(CHECK_SPARE_KINDS)' SPARE_TIES='$(CHECK_SPARE_TIES)' SPARE_TIE_LAYERS='$(CHECK_SPARE_TIE_LAYERS)' \
   SPARE_GROUPS=$(CHECK_SPARE_GROUPS_$(1)) \
   SPARE_SHARE_MIN_PCT=$(word 1,$(CHECK_SPARE_SHARE_$(1))) SPARE_SHARE_MAX_PCT=$(word 2,$(CHECK_SPARE_SHARE_$(1)))
 SPARE_CHECK_TILE_DB := $(SPARE_TILE)/6_final.odb
-SPARE_CHECK_TOP_DB := $(SPARE_TOP)/6_final.odb
+SPARE_CHECK_TOP_DB := $(if $(filter tiu_status,$(CHECK_LEVEL)),$(STATUS),$(SPARE_TOP))/6_final.odb
 
 check-spares:
 	@mkdir -p $(CHECKS)/spares
@@ -316,13 +327,14 @@ check-spares:
 
 # The spare check on damaged copies of the 1.2 tile must fail, once for each fault, with its own
 # message: a group without its flip-flops, a spare input off its tie net, a spare output that
-# drives another cell, and a spare without its dont-touch mark
+# drives another cell, a spare taken by a fix with an input left open, and a spare without its
+# dont-touch mark
 SPARE_FAILS := $(CHECKS)/fail/spares
 # $(call spare_damage,CASE)
 spare_damage = DAMAGE_DB=$(SPARE_CHECK_TILE_DB) DAMAGE_CASE=$(1) DAMAGE_OUT=$(SPARE_FAILS)/$(1).odb \
   $(call check_pnr,tests/cases/spares_damage/damage.tcl,$(SPARE_FAILS)/damage_$(1).log)
-# $(call spare_damaged_check,CASE)
-spare_damaged_check = $(call spare_env,tile,$(SPARE_FAILS)/$(1).odb) \
+# $(call spare_damaged_check,CASE[,MORE_ENVIRONMENT])
+spare_damaged_check = $(call spare_env,tile,$(SPARE_FAILS)/$(1).odb) $(2) \
   $(call check_pnr,scripts/check_spares.tcl,$(SPARE_FAILS)/$(1).log)
 
 check-spares-fails:
@@ -338,6 +350,9 @@ check-spares-fails:
 	$(call spare_damage,output); \
 	$(call expect_failure,spares with an inverter output that drives the other,$(SPARE_FAILS)/output.log,spare_g003_inv_0/Y drives net,\
 	  $(call spare_damaged_check,output)); \
+	$(call spare_damage,taken); \
+	$(call expect_failure,spares with a taken inverter whose input is open,$(SPARE_FAILS)/taken.log,spare_g003_inv_0/A of a taken spare is open,\
+	  $(call spare_damaged_check,taken,SPARE_TAKEN=1)); \
 	$(call spare_damage,touch); \
 	$(call expect_failure,spares with an XOR2 not marked dont-touch,$(SPARE_FAILS)/touch.log,spare_g004_xor2_0 is not marked dont-touch,\
 	  $(call spare_damaged_check,touch)); \

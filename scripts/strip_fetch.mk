@@ -39,7 +39,7 @@ check-strip-fetch:
 # checker's message. The copy keeps the paths below its source folder, so the patch applies to the
 # 1.0 RTL and to the ECO copy alike.
 STRIP_FETCH_FAIL := $(CHECKS)/strip_fetch_fail
-STRIP_FETCH_ROOT := $(if $(filter tiu_eco tiu_spares,$(CHECK_LEVEL)),$(ECO_SRC),.)
+STRIP_FETCH_ROOT := $(if $(filter tiu_eco tiu_spares,$(CHECK_LEVEL)),$(ECO_SRC),$(if $(filter tiu_status,$(CHECK_LEVEL)),$(STATUS_SRC),.))
 STRIP_FETCH_NAMES := $(patsubst $(STRIP_FETCH_ROOT)/%,%,$(CHECK_RTL_FILES))
 
 check-strip-fetch-fails:

@@ -36,6 +36,16 @@ switch $::env(DAMAGE_CASE) {
         [$inst findITerm Y] connect $net
         [$other findITerm A] connect $net
     }
+    taken {
+        # A fix takes an inverter to drive the other one, but leaves its input open
+        set inst [$block findInst spare_g003_inv_0]
+        set other [$block findInst spare_g003_inv_1]
+        set net [odb::dbNet_create $block damaged_fix_output]
+        [$other findITerm A] disconnect
+        [$inst findITerm Y] connect $net
+        [$other findITerm A] connect $net
+        [$inst findITerm A] disconnect
+    }
     touch {
         # One spare loses its dont-touch mark, so a repair could remove it
     }
