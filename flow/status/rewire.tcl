@@ -52,9 +52,52 @@ proc free_spares {kind} {
     return $free
 }
 
+# Reach
+# Every released standard cell keeps a free spare of each kind within the spare distance, so a
+# spare is taken only where the cells it serves have another spare of its kind in reach.
+set released_places {}
+foreach inst [standard_cells] {
+    if {![string match ${spare_prefix}* [$inst getName]]} {
+        lappend released_places [cell_centre $inst]
+    }
+}
+
+proc keeps_reach {candidate kind taken} {
+    lassign [cell_centre $candidate] cx cy
+    set others {}
+    foreach inst [dict get $::free_of_kind $kind] {
+        if {$inst ne $candidate && $inst ni $taken} {
+            lappend others [cell_centre $inst]
+        }
+    }
+    foreach place $::released_places {
+        lassign $place x y
+        if {abs($x - $cx) + abs($y - $cy) > $::spare_distance} continue
+        set served 0
+        foreach other $others {
+            lassign $other sx sy
+            if {abs($x - $sx) + abs($y - $sy) <= $::spare_distance} {
+                set served 1
+                break
+            }
+        }
+        if {!$served} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set free_of_kind [dict create]
+foreach {name kind inputs targets} $fix_gates {
+    if {![dict exists $free_of_kind $kind]} {
+        dict set free_of_kind $kind [free_spares $kind]
+    }
+}
+
 # Gates
-# A gate's spare is the free one nearest, in x plus y, to the middle of the cells that it joins:
-# the drivers of its inputs and the cells whose pins move onto its output.
+# A gate's spare is the free one nearest, in x plus y, to the middle of the cells that it joins
+# (the drivers of its inputs and the cells whose pins move onto its output) that keeps the reach.
 set outputs [dict create]
 set places [dict create]
 set taken {}
@@ -84,19 +127,25 @@ foreach {name kind inputs targets} $fix_gates {
     set middle_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
     set middle_y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
 
-    set best NULL
-    set best_distance 1e9
-    foreach inst [free_spares $kind] {
+    set candidates {}
+    foreach inst [dict get $free_of_kind $kind] {
         if {$inst in $taken} continue
         lassign [cell_centre $inst] x y
-        set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-        if {$distance < $best_distance} {
+        lappend candidates [list [expr {abs($x - $middle_x) + abs($y - $middle_y)}] $inst]
+    }
+    set best NULL
+    set passed 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance inst
+        if {[keeps_reach $inst $kind $taken]} {
             set best $inst
             set best_distance $distance
+            break
         }
+        incr passed
     }
     if {$best eq "NULL"} {
-        error "fix: no free $kind spare for gate $name"
+        error "fix: no free $kind spare for gate $name keeps the reach"
     }
     lappend taken $best
     dict set places $name [cell_centre $best]
@@ -126,8 +175,8 @@ foreach {name kind inputs targets} $fix_gates {
     }
     dict set outputs $name $output
     $best setDoNotTouch 1
-    puts [format "fix: gate %-10s %-5s on %-22s at (%7.2f, %7.2f), %5.2f um from the middle of its cells" \
-        $name $kind [$best getName] {*}[cell_centre $best] $best_distance]
+    puts [format "fix: gate %-10s %-5s on %-22s at (%7.2f, %7.2f), %5.2f um from the middle of its cells, %d nearer spares passed for the reach" \
+        $name $kind [$best getName] {*}[cell_centre $best] $best_distance $passed]
 }
 
 # Nets to route again

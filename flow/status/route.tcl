@@ -34,28 +34,56 @@ foreach net [$block getNets] {
 }
 puts "fix: $held nets held as special wiring, [llength $rerouted] nets to route"
 
-# Nets of the fix
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
+# Two passes
+# The tie nets keep to the tie layers of the spare stage, which leave the upper tracks to fixes, so
+# they are routed first while the fix's other nets wait as special nets without wires. Each pass
+# writes its own DEF and list of nets, and the tie nets are held as special wiring in the second.
+set tie_nets {}
+set fix_nets {}
+foreach net $rerouted {
+    if {[string match ${spare_prefix}* [$net getName]]} {
+        lappend tie_nets [$net getName]
+    } else {
+        lappend fix_nets [$net getName]
+    }
 }
-global_route -verbose
-detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -droute_end_iter $route_iterations
+foreach {pass layers names} [list ties $spare_tie_layers $tie_nets nets $signal_layers $fix_nets] {
+    foreach net $rerouted {
+        if {[$net getName] in $names} {
+            $net clearSpecial
+        } elseif {[$net getWire] ne "NULL"} {
+            hold_as_special $net [$net getWire]
+        } else {
+            $net setSpecial
+        }
+    }
+    set_routing_layers -signal $layers -clock $clock_layers
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -verbose
+    detailed_route -output_drc $::env(STAGE_OUT).$pass.drc.rpt -droute_end_iter $route_iterations \
+        -bottom_routing_layer [lindex [split $layers -] 0] -top_routing_layer [lindex [split $layers -] 1]
 
-# Markers between a new wire and the held wiring are mended on the new wires, the only ones that
-# may move
-set markers [mend_route_markers]
-puts "fix: $markers router markers left"
-if {$markers} {
-    error "$markers router markers are left after routing the nets of the fix"
-}
-set unrouted [lmap net $rerouted {
-    if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    $net getName
-}]
-if {[llength $unrouted]} {
-    error "nets of the fix left without a wire: $unrouted"
+    # Markers between a new wire and the held wiring are mended on the new wires, the only ones
+    # that may move
+    set markers [mend_route_markers]
+    puts "fix: $markers router markers left after routing [llength $names] nets on $layers"
+    if {$markers} {
+        error "$markers router markers are left after routing the nets of the fix"
+    }
+    set unrouted [lmap name $names {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        set name
+    }]
+    if {[llength $unrouted]} {
+        error "nets of the fix left without a wire: $unrouted"
+    }
+    write_def $::env(STAGE_OUT).$pass.def
+    set list [open $::env(STAGE_OUT).$pass.nets w]
+    puts $list [join $names \n]
+    close $list
 }
 puts "fix: [llength $rerouted] nets routed"
 
-write_def $::env(STAGE_OUT).scratch.def

@@ -33,8 +33,10 @@ $(STATUS)/1_rewire.odb $(STATUS)/1_rewire.def $(STATUS)/1_rewire.nets &: $(SPARE
 
 $(STATUS)/2_route.def: $(STATUS)/1_rewire.odb $(STATUS)/1_rewire.def $(STATUS)/1_rewire.nets $(STATUS_ROUTE_STAMP)
 	STAGE_IN=$< STAGE_OUT=$(STATUS)/2_route $(call pnr_run,flow/status/route.tcl,$(STATUS)/2_route.log)
-	python3 flow/status/splice_nets.py --rewired $(STATUS)/1_rewire.def --routed $(STATUS)/2_route.scratch.def \
-	  --nets $(STATUS)/1_rewire.nets --out $@
+	python3 flow/status/splice_nets.py --rewired $(STATUS)/1_rewire.def --routed $(STATUS)/2_route.ties.def \
+	  --nets $(STATUS)/2_route.ties.nets --out $(STATUS)/2_route.ties_spliced.def
+	python3 flow/status/splice_nets.py --rewired $(STATUS)/2_route.ties_spliced.def --routed $(STATUS)/2_route.nets.def \
+	  --nets $(STATUS)/2_route.nets.nets --out $@
 
 $(STATUS)/6_final.odb $(STATUS)/6_final.def $(STATUS)/6_final.v &: $(STATUS)/2_route.def $(SPARE_TILE_LEF) \
     $(STATUS_FINISH_STAMP)
