@@ -472,3 +472,53 @@ are the findings, each with what settled it.
        tree, which a metal fix leaves alone, and the flip-flop stays off the
        chains by the plan. Listed in the release record.
      - not covered
+
+Release 1.3
+-----------
+
+The STATUS fix of release 1.3 was reviewed once before its sign-off runs,
+against the requirements, the specification's sections on the spare cells and
+the fix, the interface's rules for STATUS, the RTL patch, the fix's stage and
+its first layout. Every hand-over between the terms of busy and every way a
+batch closes were traced, and the two D cones of the final netlist were
+evaluated exhaustively against the patched RTL without a mismatch. The rows
+below are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 36
+     - The first layout routed the four tie nets that lose spare inputs on
+       the top's signal layers, and all four had wire on M5, above the tie
+       nets' layers of the spare stage.
+     - medium
+     - The tie nets are routed in a pass of their own on M2 to M4, then held,
+       and the other nets of the fix on M2 to M7.
+     - the spare check of the 1.3 top, which fails a tie net above M4
+   * - 37
+     - The first layout took the spare nearest to each gate's cells, which
+       left a cell 50.1 um from a free AO21, and NAND2, AO22 and OA21 also
+       beyond 35 um.
+     - medium
+     - A gate takes the nearest spare whose loss still leaves every released
+       cell within 35 um of a free spare of its kind. The 1.3 top has 34.9 um
+       at most.
+     - the spare check of the 1.3 top, which judges the reach of the free
+       spares
+   * - 38
+     - A STATUS read accepted one edge after the internal core reset starts
+       returns 0x3, core_reset from the live reset and busy from the
+       unreset STATUS register, while the interface's reset table said that
+       bits 0, 2 and 3 read 0 during the internal reset. The same holds in
+       releases 1.0 to 1.2.
+     - low
+     - The reset table now states those bits, and ERROR and the counters, for
+       reads accepted four or more edges after the reset starts, as the
+       interface's rule for reads does.
+     - the interface's section Resets

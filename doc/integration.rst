@@ -55,6 +55,25 @@ fix uses them by metal and vias only, so the core must keep them: a flow that
 repairs or optimizes the block must mark them dont-touch by name, since the
 DEF and the netlists carry no such mark.
 
+Release 1.3
+===========
+
+Release 1.3 mends two bits of STATUS and is otherwise release 1.2. In 1.0 to
+1.2, STATUS.busy reads 0 in the one read accepted two ``core_clk`` edges after
+the last beat of a record that arrives at an idle block, and bit 3 reads 1
+whenever both ray slots hold rays, also while one of them is still loading and
+``ray_ready`` is high. Software that polls busy on those releases reads it
+twice, four cycles apart, and takes bit 3 as a hint only.
+
+The fix uses seven of the top's spare cells and changes metal and vias alone.
+The tile, the outline, pins, pin order, clock tree and placement are those of
+1.2. An integrator of 1.2 takes again only the top's views of level
+``tiu_status`` (``build/views/tiu_status``: GDS, synthesized and final
+netlists, SS and FF parasitics, and the four constraint views). The tile's
+views stay those of 1.2 (``build/views/tiu_tile_spares``). The seven spares
+that the fix takes keep their ``spare_`` names and stay dont-touch.
+
+
 Outline, orientation and keep-outs
 ==================================
 
@@ -275,27 +294,30 @@ straps is not part of the 3% and must be budgeted by the core.
 Views
 =====
 
-``make views`` copies every hand-off view of release 1.2 into ``build/views``
+``make views`` copies every hand-off view of release 1.3 into ``build/views``
 from the finished layouts, or writes it from them, and checks each view
 against the layout it came from. A view whose check fails is deleted and make
 stops. ``make views-released`` does the same for releases 1.0 and 1.1, once
-``make signoff-released`` has judged them. There are views of five levels:
-the 1.0 tile (``tiu_tile``), the 1.2 tile (``tiu_tile_spares``), the top of
-release 1.0 (``tiu``), the ECO top of release 1.1 (``tiu_eco``, with the 1.0
-tile) and the top of release 1.2 (``tiu_spares``, with the 1.2 tile). The
+``make signoff-released`` has judged them. There are views of six levels:
+the 1.0 tile (``tiu_tile``), the 1.2 tile (``tiu_tile_spares``, also the tile
+of 1.3), the top of release 1.0 (``tiu``), the ECO top of release 1.1
+(``tiu_eco``, with the 1.0 tile), the top of release 1.2 (``tiu_spares``,
+with the 1.2 tile) and the top of release 1.3 (``tiu_status``, with the 1.2
+tile). The
 tiles are the design ``tiu_tile`` and the tops the design ``tiu``, and each
 gets the same views from one set of rules, from its own layout and its own
-sign-off run. ``build/views/MANIFEST`` (1.2) and
+sign-off run. ``build/views/MANIFEST`` (1.3) and
 ``build/views/MANIFEST.released`` (1.0 and 1.1) list every view with its
 source and sha256 sum, and the verdict of each sign-off run that gave
 parasitics. Nothing under ``build/`` is committed.
 
 In the table, ``TILE`` is ``tiu_tile`` or ``tiu_tile_spares``, and ``LEVEL``
-is ``tiu``, ``tiu_eco`` or ``tiu_spares``. The 1.0 top is built by the
-``top-`` targets and judged by ``make signoff-top``, the ECO top by the
-``eco-`` targets and ``make signoff-eco``, and the 1.2 levels by the
+is ``tiu``, ``tiu_eco``, ``tiu_spares`` or ``tiu_status``. The 1.0 top is
+built by the ``top-`` targets and judged by ``make signoff-top``, the ECO top
+by the ``eco-`` targets and ``make signoff-eco``, the 1.2 levels by the
 ``spares-`` targets and ``make signoff-tile-spares`` and
-``make signoff-spares``.
+``make signoff-spares``, and the 1.3 top by the ``status-`` targets and
+``make signoff-status``.
 
 .. list-table::
    :header-rows: 1
@@ -336,19 +358,22 @@ is ``tiu``, ``tiu_eco`` or ``tiu_spares``. The 1.0 top is built by the
    * - top GDS
      - ``LEVEL/LEVEL.gds``
      -
-     - ``make top-gds``, ``make eco-gds``, ``make spares-gds``
+     - ``make top-gds``, ``make eco-gds``, ``make spares-gds``,
+       ``make status-gds``
      - one top cell ``tiu`` with the top DEF's instances, a ``tiu_tile``
        cell with the tile DEF's instances, and no empty cell but the SRAMs
    * - synthesized netlist
      - ``LEVEL/LEVEL_synth.v``
      -
-     - ``make top-synth``, ``make eco-synth`` (also the 1.2 top's)
+     - ``make top-synth``, ``make eco-synth`` (also the 1.2 top's),
+       ``make status-synth``
      - module ``tiu`` with the top DEF's pins as ports, and as many
        ``tiu_tile`` instances as the DEF places
    * - final netlist with scan
      - ``LEVEL/LEVEL.v``
      -
-     - ``make top-finish``, ``make eco-finish``, ``make spares-top``
+     - ``make top-finish``, ``make eco-finish``, ``make spares-top``,
+       ``make status-finish``
      - as the tile netlist, against the top DEF
    * - top parasitics
      - ``LEVEL/LEVEL_SS.spef``, ``LEVEL/LEVEL_FF.spef``
@@ -433,7 +458,7 @@ their ports, ``scan_en`` held at 0 (func) or 1 (shift), every port pattern
 must match a port of the netlist, and every other port must have a delay.
 
 ``make views-check-fails`` runs the same check on the two damaged views in
-``tests/cases/views_damage``, against the 1.2 top (``VIEWS_DAMAGE_TOP=tiu``
+``tests/cases/views_damage``, against the 1.3 top (``VIEWS_DAMAGE_TOP=tiu``
 for the 1.0 top), and passes only if both fail for their own reason. One is the functional SS view of the 1.0 top with the body of the
 project's constraints, which still source the helper, as in the 1.0 hand-off.
 The other is the same view with the ``ray_ready`` budget raised by 1 ps. They

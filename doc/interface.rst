@@ -877,9 +877,11 @@ hit return path before traffic resumes.
        record 0, and the first ray accepted is the first ray of group 0.
        What was accepted of a record or group cut by the reset is dropped.
    * - STATUS.core_reset
-     - reads 1 during the internal reset, and bits 0, 2 and 3 read 0
+     - reads 1 during the internal reset, and bits 0, 2 and 3 read 0 in every
+       read accepted four or more edges after it starts
    * - ERROR and counters
-     - cleared, and read 0 during the internal reset
+     - cleared, and read 0 during the internal reset in every read accepted
+       four or more edges after it starts
    * - CONTROL
      - keeps its value
    * - AXI4-Lite slave

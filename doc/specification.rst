@@ -1177,10 +1177,10 @@ square, um                            17.93 x 24.48  25.68 x 24.48
 groups on the grid, further           12, 0          26, 1
 spares                                168            378
 tie cells, low and high               12 and 12      46 and 30
-tie nets, longest wire               24, 18.9 um    76, 18.0 um
+tie nets, longest wire                24, 18.9 um    76, 18.0 um
 spare area, of the cell area          26.77 um2,     61.19 um2,
                                       0.81%          1.66%
-largest distance to a spare, any kind 23.1 um        32.7 um
+largest spare distance, any kind      23.1 um        32.7 um
 ====================================  =============  ==============
 
 Layout stage
@@ -1209,3 +1209,57 @@ the nets routed are the new tie nets, and no released net is routed again.
 A later metal-only ECO takes a spare by cutting its inputs off the tie net and
 wiring them and its output to the nets of the fix. The spare, its tie cells
 and the sites around them are already in the base layers.
+
+Release 1.3 STATUS fix
+----------------------
+
+Release 1.3 mends two bits of STATUS and changes nothing else at the ports.
+STATUS.busy also takes the record port's last-beat register
+(``record_accepted``), which is set in the cycle between the edge that closes
+``record_open`` and the edge at which the record's bank turns ready. Every other
+hand-over between the terms of busy overlaps by at least one cycle: the
+decoder sets ``cluster_ready`` an edge before the bank is released, a ray slot
+is busy from the edge that accepts its first ray, the strip walk releases a
+vertex buffer only while the batch's slot is still busy, and the hit port's
+queue is in flight from the edge that frees the slot. STATUS bit 3 is set when
+both ray slots are busy and no batch is loading (``load_index`` is 0), which
+is the state in which ``ray_ready`` is low for want of a slot, as bit 2 follows
+``fill_ready``.
+
+The change is the patch ``eco/status/status_rtl.patch``, which make applies
+after the 1.1 patches to a copy of the sources under ``build/tiu_status/src``
+(``make status-sources``), with the testbench's patch for the new tests. The
+1.2 top is released, so the fix is made in its spare cells and in metal and
+vias alone (``flow/status``), on the routed 1.2 top. Each gate of the fix takes
+the free spare of its kind nearest to the middle of the cells that it joins,
+among those whose loss still leaves every released standard cell within 35 um
+of a free spare of that kind. Inputs that the fix does not name stay on their
+tie cells, so the OA21 with B high is an OR and the AO21 and AO22 with B low
+are ANDs.
+
+=========  =====  ===========================================  ====================  ================
+Gate       Kind   Function                                     Drives                Spare
+=========  =====  ===========================================  ====================  ================
+accepted   inv    ``record_accepted``, from the register's QN  busy                  ``g017_inv_1``
+busy       oa21   busy of 1.2 or ``record_accepted``           ``status[0]`` D       ``g018_oa21_0``
+loading01  nand2  ``load_index[0]`` or ``[1]``                 empty03               ``g021_nand2_1``
+loading23  nand2  ``load_index[2]`` or ``[3]``                 empty03               ``g017_nand2_1``
+empty03    nor2   ``load_index[3:0]`` is 0                     empty                 ``g017_nor2_0``
+empty      ao21   ``load_index`` is 0                          full                  ``g017_ao21_0``
+full       ao22   both slots busy and ``load_index`` is 0      ``status[2]`` D       ``g017_ao22_0``
+=========  =====  ===========================================  ====================  ================
+
+The stage rewires the spares in the database and routes the 19 nets whose
+pins changed: seven new nets, the eight released nets that gain a spare input
+or lose a flip-flop's D pin, and four tie nets that lose spare inputs. They
+are routed in a scratch session in which every other net is held as special
+wiring, the tie nets first on M2 to M4 as in the spare stage and then the
+others on M2 to M7, and their wires are spliced into the released layout. No
+cell is added, removed or moved, and the tile is that of 1.2. Once the seven
+spares are taken, every released cell of the top still has a free spare of
+each kind within 34.9 um.
+
+The fix has its own sign-off configuration, ``signoff/tiu_status.toml``, with
+the limits of the top and a frozen table against the routed 1.2 top that also
+keeps the base layers. Its goals are the planned figures exactly: no cell
+added, removed, moved or resized, and 19 nets routed.
