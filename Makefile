@@ -230,6 +230,7 @@ mutant-proofs:
 # The project's own checks
 -include scripts/checks.mk
 -include scripts/strip_fetch.mk
+-include scripts/status_tests.mk
 
 # Sign-off
 # Each level is judged by the installed sign-off command from its configuration in signoff/.
@@ -346,11 +347,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The strip fetch checker on the 1.0 and the 1.1 RTL, each with its failing twin, and the cone
-# proof test
-ci-own-tests-step: eco-sources
+# The strip fetch checker on the 1.0 and the 1.1 RTL, each with its failing twin, the 1.3 STATUS
+# tests on the 1.1 RTL, where they must fail, and the cone proof test
+ci-own-tests-step: eco-sources status-sources
 	$(MAKE) --no-print-directory check-strip-fetch check-strip-fetch-fails
 	$(MAKE) --no-print-directory check-strip-fetch check-strip-fetch-fails CHECK_LEVEL=tiu_eco
+	$(MAKE) --no-print-directory check-status-tests-fails
 	$(MAKE) --no-print-directory check-cone-proof
 
 ci-configs-step:
