@@ -241,7 +241,8 @@ mutant-proofs:
 # sign-off run has a pinned job count.
 # signoff-top comes with the top's make include, signoff-eco with the ECO's.
 SIGNOFF ?= signoff
-SIGNOFF_JOBS := 4
+# The levels are judged one after another, so each run takes eight of the machine's cores
+SIGNOFF_JOBS := 8
 .PHONY: signoff signoff-tile signoff-tile-quick views
 signoff-tile: $(TILE)/1_synth.v $(TILE)/6_final.def $(TILE)/6_final.gds
 	$(SIGNOFF) run signoff/tiu_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tiu_tile

@@ -42,6 +42,20 @@ tiu_spares,setup_slack_ns,0.033335
 tiu_spares,synth_cells,19230
 tiu_spares,timed_endpoints,27652
 tiu_spares,wire_length_um,255126
+tiu_status,bench_batch_cycles,225
+tiu_status,bench_cycles,4886
+tiu_status,cell_area_um2,3687.79
+tiu_status,core_area_um2,75444.6
+tiu_status,die_area_um2,75444.6
+tiu_status,excepted_endpoints,0
+tiu_status,exceptions,2
+tiu_status,hold_slack_ns,0.003899
+tiu_status,period_ns,0.833
+tiu_status,power_mw,278.44
+tiu_status,setup_slack_ns,0.03098
+tiu_status,synth_cells,19335
+tiu_status,timed_endpoints,27652
+tiu_status,wire_length_um,255416
 tiu_tile,bench_batch_cycles,225
 tiu_tile,bench_cycles,4886
 tiu_tile,cell_area_um2,3272.64

@@ -121,31 +121,39 @@ The test command, which CI runs, is
     make ci
 
 It runs its steps one after another: the sign-off command's function checks
-(lock, design, testbench, coverage, mutants) of the tile, the 1.0 top and the
-1.1 top, which stand for the 1.2 levels with the same RTL; the tile flow from
-synthesis through placement with its floorplan and scan check and the
-equivalence proof; the early constraint checks of the three levels; the mutant
-proofs; the strip fetch checker on the 1.0 and 1.1 RTL with its failing twins
+(lock, design, testbench, coverage, mutants) of the tile, the 1.0 top, the 1.1
+top and the 1.3 top (the 1.2 levels have the RTL of the tile and the 1.1
+top); the tile flow from synthesis through placement with its floorplan and
+scan check and the equivalence proof; the early constraint checks of the four
+levels; the mutant proofs; the strip fetch checker on the 1.0 and 1.1 RTL with
+its failing twins, the 1.3 STATUS tests on the 1.1 RTL, where they must fail,
 and the cone proof test; and a validation of every sign-off configuration.
 Each step's log and time are kept in `build/ci`.
 
-`make signoff` judges release 1.2. It builds every layout of the chain from
-the checkout (the 1.0 tile and top, the 1.1 ECO top, the 1.2 tile and top),
-checks the 1.0 and 1.1 layouts against the checksums of their signed-off
-builds in `runs/released.sha256` (`make check-released`, with its failing
-case), judges `tiu_tile_spares` and then `tiu_spares`, runs the project's own
-checks on the 1.2 top (`make own-checks CHECK_LEVEL=tiu_spares`, with the
-spare check and its failing cases) and builds and checks the hand-off views
-of 1.2 (`make views`, listed in the integration notes). `make
-signoff-released` judges releases 1.0 and 1.1 as they were released, with
-their own checks and views (`make views-released`).
+`make signoff` judges release 1.3. It builds every layout of the chain from
+the checkout (the 1.0 tile and top, the 1.1 ECO top, the 1.2 tile and top, the
+1.3 top), checks the released layouts against the checksums of their
+signed-off builds in `runs/released.sha256` (`make check-released`, with its
+failing case), judges `tiu_tile_spares` (the tile of 1.2 and 1.3) and then
+`tiu_status`, runs the project's own checks on the 1.3 top (`make own-checks
+CHECK_LEVEL=tiu_status`, with the spare check and its failing cases) and
+builds and checks the hand-off views of 1.3 (`make views`, listed in the
+integration notes). `make signoff-released` judges releases 1.0 and 1.1 as
+they were released, with their own checks and views (`make views-released`),
+and `make signoff-spares` with `make own-checks CHECK_LEVEL=tiu_spares` the
+1.2 top once its tile has passed.
 
 The 1.0 RTL in `rtl/` is frozen. Release 1.1 is the patches in `eco/`, which
 `make eco-sources` applies to a copy under `build/tiu_eco/src`, and the ECO
 stage in `flow/eco`, with its own sign-off configuration
 `signoff/tiu_eco.toml`. Release 1.2 is the spare stage in `flow/spares` on the
 routed 1.0 tile and the routed ECO top, with the configurations
-`signoff/tiu_tile_spares.toml` and `signoff/tiu_spares.toml`.
+`signoff/tiu_tile_spares.toml` and `signoff/tiu_spares.toml`. Release 1.3 is
+the patches in `eco/status`, which `make status-sources` applies after the 1.1
+patches to a copy under `build/tiu_status/src`, and the metal fix in
+`flow/status` on the routed 1.2 top, with the configuration
+`signoff/tiu_status.toml`. The 1.3 fix is made on the released 1.2 layout
+itself, so no script of an earlier release is left out of the build.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the flow's synthesis, layout, simulation and equivalence tools, which
@@ -159,10 +167,10 @@ spine trial before routing.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | the RTL of release 1.0, one module per file; `rtl/files.f` lists it in order |
-| `eco/` | the release 1.1 patches of the RTL and the testbench |
+| `eco/` | the release 1.1 patches of the RTL and the testbench, and in `eco/status` those of release 1.3 |
 | `model/`, `tb/` | reference model and self-checking top testbench |
 | `constraints/` | constraints by level and mode |
-| `flow/` | layout stages of the tile, the top, the 1.1 ECO and the 1.2 spares, their shared procedures and the hand-off views |
+| `flow/` | layout stages of the tile, the top, the 1.1 ECO, the 1.2 spares and the 1.3 fix, their shared procedures and the hand-off views |
 | `scripts/`, `tests/` | the project's own checks, their testbenches and damage cases, and the mutant proofs |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | run table, run records, sign-off excerpts and layout pictures |
