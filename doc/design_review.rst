@@ -108,9 +108,8 @@ without a failing case.
      - none
      - Clock offsets inside the tiles were dropped. The clock stage feeds each
        SRAM's clock buffer one tree level above the leaf nearest to it, so
-       the SRAM clock pins come 26 ps ahead of the top's registers at SS, and
-       the hold buffers at the SRAM inputs take 4.17 % of the top's cell area
-       (layout of 3494ac5).
+       the SRAM clock pins come 25.8 ps ahead of the top's registers at SS,
+       and the hold buffers take 4.10% of the top's cell area (1.3 layout).
      - hold buffer area (``make check-targets``), the insertion delay and
        skew check (``make check-clocks``), and flat timing at FF
        (``make check-flat-timing``)

@@ -249,10 +249,15 @@ the branch buffers and are balanced to the tiles.
    * - spread of the tiles' mean arrivals
      -
      - 347.2 ps (tile 5) to 390.1 ps (tile 0)
+   * - ``cfg_clk`` registers against the top's ``core_clk`` registers
+     -
+     - 25.9 ps earlier (358.8 ps against 384.7 ps mean), 1.3 layout
 
 The figures come from the project's flat clock check (``make check-clocks``)
 on the final layouts of both levels, timed with the parasitics of their
-whole sign-off runs, in the release run of release 1.0 (6971d44).
+whole sign-off runs, in the release run of release 1.0 (6971d44). That run
+kept no ``cfg_clk`` figure, so the last row comes from the same check on the
+1.3 layout (whole sign-off run of 2d7bee0), whose clock tree is that of 1.0.
 
 
 Supply
@@ -545,7 +550,7 @@ estimate.
      - the top's row under Supply
    * - clock balance at the SRAM clock pins
      - the pins' capacitance
-     - 358.8 ps mean, 25.7 ps ahead of the top's registers
+     - 358.9 ps mean, 25.8 ps ahead of the top's registers (1.3 layout)
 
 
 Thinnest margins

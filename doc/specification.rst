@@ -857,9 +857,10 @@ Risks
        (12.8 ps in the spine trial). A hop has no logic, only two port
        buffers and a straight wire, so it has nearly the whole cycle. The
        clock stage feeds each SRAM's clock buffer one tree level above the
-       leaf nearest to it. On the layout of 3494ac5 the SRAM clock pins come
-       26 ps ahead of the top's registers at SS, and the top's hold buffers
-       take 4.17 % of its cell area.
+       leaf nearest to it. On the 1.3 layout the SRAM clock pins come 25.8 ps
+       ahead of the top's registers at SS, and the top's hold buffers take
+       4.10% of its cell area (``make check-clocks`` and
+       ``make check-targets``).
    * - The hit return runs away from the root and fights hold on every
        channel hop.
      - In the west half of the row the hit and scan returns, which run west,

@@ -44,11 +44,21 @@ the neighbours that the router first moved, the spares under released wires, the
 and the figures of the final layouts. The pictures ``tiu_tile_spares/tiu_tile_spares.png`` and
 ``tiu_spares/tiu_spares.png`` show the spares and their tie cells in red.
 
+STATUS fix of release 1.3
+=========================
+
+``release_1_3.rst`` records the metal fix of release 1.3 on the routed 1.2 top: the faults as the
+new tests show them, the first layout's two faults and their fix, and the sign-off runs. The
+picture ``tiu_status/status_fix.png`` shows the top's west end with the seven taken spares in
+yellow, the eight registers whose nets changed in white, the free spares in red and the wires of
+the 19 nets routed again in cyan.
+
 Releases, DRC draws and CI
 ==========================
 
 ``release.rst`` records the release run of 1.0, ``release_1_1.rst`` the release run of 1.0.1
-and 1.1, and ``release_1_2.rst`` the sign-off runs of release 1.2. ``drc_windows.rst`` records the
+and 1.1, ``release_1_2.rst`` the sign-off runs of release 1.2 and ``release_1_3.rst`` those of
+release 1.3. ``drc_windows.rst`` records the
 further DRC draws of the 1.0 top, and ``ci.rst`` the CI times side by side and in the serial order
 that it keeps. ``released.sha256`` holds the checksums of the signed-off 1.0 and 1.1 builds.
 
@@ -60,4 +70,4 @@ keep the logs of the three release runs of 02683fc (releases 1.0.1 and 1.1): the
 each check's notes and the figures. The layout pictures are ``tiu_tile/tiu_tile.png`` and
 ``tiu/tiu.png``; the ECO top's layout differs from the 1.0 top's by three cells.
 ``tiu_tile_spares/signoff_excerpt.txt`` and ``tiu_spares/signoff_excerpt.txt`` keep the logs of the
-whole runs of the 1.2 levels.
+whole runs of the 1.2 levels, and ``tiu_status/signoff_excerpt.txt`` that of the 1.3 top.
