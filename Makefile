@@ -287,18 +287,20 @@ signoff-released: tile-gds tile-views top-gds top-finish
 	exit $$failed
 
 # Released layouts
-# The 1.0 and 1.1 layouts and the 1.0 tile's views must rebuild to the checksums of their
+# The 1.0, 1.1 and 1.2 layouts and their tiles' views must rebuild to the checksums of their
 # signed-off builds in runs/released.sha256. make released-sums writes that file from a build, to
 # be committed only for a build whose layouts were signed off.
 RELEASED_FILES := $(addprefix $(TILE)/,1_synth.v 6_final.def 6_final.gds 6_final.v tiu_tile.lef) \
   $(TILE_VIEW_LIBS) $(addprefix $(TOP)/,1_synth.v 6_final.def 6_final.gds 6_final.v) \
-  $(addprefix $(ECO)/,1_synth.v 2_patch.plan 6_final.def 6_final.gds 6_final.v)
+  $(addprefix $(ECO)/,1_synth.v 2_patch.plan 6_final.def 6_final.gds 6_final.v) \
+  $(addprefix $(SPARE_TILE)/,6_final.def 6_final.gds 6_final.v tiu_tile.lef) $(SPARE_TILE_VIEW_LIBS) \
+  $(addprefix $(SPARE_TOP)/,6_final.def 6_final.gds 6_final.v)
 RELEASED_SUMS := runs/released.sha256
 released_sums = python3 scripts/released_sums.py
 .PHONY: released-sums check-released check-released-fails
 released-sums: $(RELEASED_FILES)
 	$(released_sums) $(RELEASED_SUMS) $(RELEASED_FILES) \
-	  --header "Checksums of the signed-off 1.0 and 1.1 layouts, written by make released-sums (scripts/released_sums.py)"
+	  --header "Checksums of the signed-off 1.0, 1.1 and 1.2 layouts, written by make released-sums (scripts/released_sums.py)"
 
 check-released: $(RELEASED_FILES)
 	$(released_sums) $(RELEASED_SUMS)

@@ -511,6 +511,13 @@ them: ``u_strip_builder.pend_p[4]$_DFFE_PP_/CLK`` (``core_clk``, SS),
 ``u_csr.csr_rdata[7]$_DFFE_PP_/CLK`` and ``u_csr.read_address[8]$_DFF_P_/CLK``
 (``cfg_clk``, SS and FF, as in 1.0).
 
+The 1.3 top, with the parasitics of its whole run (SIGNOFF PASS, 2d7bee0),
+gives 356.2 ps for ``core_clk`` at SS, 0.1 ps later than 1.2, and the same
+means as 1.2 otherwise (239.4 ps at FF, 336.1 and 216.7 ps for ``cfg_clk``).
+Its ``core_clk`` registers are ``u_strip_head.u_shear_p.y_sum[2]$_DFF_P_/CLK``
+(SS) and ``u_strip_head.u_shear_p.z_sum[8]$_DFF_P_/CLK`` (FF), and its
+``cfg_clk`` registers those of 1.2.
+
 The registers are resolved in OpenROAD, the timer of the sign-off run. The
 router's timer, run once in its place on the functional SS view, measures
 the same mean arrivals to within 0.1 ps but names other registers

@@ -6,11 +6,10 @@ Release 1.2 adds spare cells to the routed 1.0 tile (level ``tiu_tile_spares``) 
 specification's section Release 1.2 spare cells, its review in the design review's rows 29 to
 35, and the spare stage's faults and fixes in ``tiu_spares/spares.rst``.
 
-The sign-off runs below judged the layouts of the working build, which a clean clone builds to
-the same final DEFs (``tiu_spares/spares.rst``). Each ran with the installed sign-off command
-1.6d and ``--record``, which wrote the levels' rows of ``signoff.csv``. The clean run of ``make
-signoff`` from a clone of a landed commit, which builds the whole chain and judges both levels in
-order, had not been run when this record was written, and its time is not known yet.
+The first sign-off runs below judged the layouts of the working build, which a clean clone builds
+to the same final DEFs (``tiu_spares/spares.rst``). Each ran with the installed sign-off command
+1.6d and ``--record``, which wrote the levels' rows of ``signoff.csv``. The release run is the
+clean run of ``make signoff`` from a clone of 8f9c137, under Clean run below.
 
 Order of the levels
 -------------------
@@ -95,10 +94,39 @@ top-finish eco-gds`` in 4 min 59 s, then the check), and so did a clean clone of
 the working build. ``make signoff-released`` keeps the sign-off of 1.0 and 1.1 as it was
 released.
 
+Clean run
+---------
+
+``make signoff`` in a fresh clone of 8f9c137 with an empty build folder, started 01:34 UTC on
+2026-12-22, ended with exit code 0 after 10,977 s (3 h 3 min). Other runs shared the machine
+(load average 6 to 10 on 15 cores), so the times are not idle figures:
+
+=======================================================  ========  ==========================
+Step                                                     Ended     Result
+=======================================================  ========  ==========================
+every layout of the chain, 1.0 to 1.2                    01:39     final DEFs tile 18637e80,
+                                                                   top a05ce46f, as before
+``make check-released`` and ``check-released-fails``     01:40     17 of 17 files as
+                                                                   released; fails as it must
+tile, ``-j 4``                                           02:57     SIGNOFF PASS
+                                                                   tiu_tile_spares: 29 passed
+top, ``-j 4``                                            04:32     SIGNOFF PASS tiu_spares:
+                                                                   31 passed
+own checks and their failure cases, ``tiu_spares``       04:33     every step PASS, the four
+                                                                   spare cases fail as they
+                                                                   must
+``make views`` and ``views-check-fails``                 04:37     15 views, both damaged
+                                                                   views fail as they must
+=======================================================  ========  ==========================
+
+Both levels' figures equal those of the recorded runs, so the record check passed at both
+(setup +29.18 and +33.34 ps, hold +9.46 and +4.01 ps, power 17.354 and 278.44 mW). The 1.2 files
+of this build are now in ``released.sha256`` with those of 1.0 and 1.1 (27 files), and the
+working build matches all 27.
+
 Listed and open
 ---------------
 
-- The clean run of ``make signoff`` and its time are open (see above).
 - The spare flip-flops have no reset and join no scan chain, so a fix that uses one must wire
   both, and no check measures a spare flip-flop's distance to a clock leaf. The mix has no clock
   gate, and every spare is a regular-threshold cell (design review row 35).
