@@ -128,3 +128,10 @@ order on this machine. Each function step is one sign-off run whose testbench, c
 builds compile the whole design in Verilator before a run of under two seconds, so most of the
 time is in the sign-off command's builds, which the project does not control. Dropping a distinct
 RTL's function step would bring the time down and is not done.
+
+Release 1.3 adds two steps, the function checks of ``tiu_status``, whose RTL and testbench differ
+from 1.1's by the STATUS patches, and its early checks, and runs the 1.3 STATUS tests on the 1.1
+RTL in the own-tests step, where they must fail. On this machine, while two sign-off runs shared
+it, the function checks of ``tiu_status`` at ``-j 6`` took 1,626 s, the early checks at ``-j 4``
+52 s and the STATUS failure runs 2 s. CI's time with its twelve steps has not been measured on an
+idle machine; by the step times above it will be about 3,700 to 3,900 s.
