@@ -287,20 +287,21 @@ signoff-released: tile-gds tile-views top-gds top-finish
 	exit $$failed
 
 # Released layouts
-# The 1.0, 1.1 and 1.2 layouts and their tiles' views must rebuild to the checksums of their
+# The layouts of releases 1.0 to 1.3 and their tiles' views must rebuild to the checksums of their
 # signed-off builds in runs/released.sha256. make released-sums writes that file from a build, to
 # be committed only for a build whose layouts were signed off.
 RELEASED_FILES := $(addprefix $(TILE)/,1_synth.v 6_final.def 6_final.gds 6_final.v tiu_tile.lef) \
   $(TILE_VIEW_LIBS) $(addprefix $(TOP)/,1_synth.v 6_final.def 6_final.gds 6_final.v) \
   $(addprefix $(ECO)/,1_synth.v 2_patch.plan 6_final.def 6_final.gds 6_final.v) \
   $(addprefix $(SPARE_TILE)/,6_final.def 6_final.gds 6_final.v tiu_tile.lef) $(SPARE_TILE_VIEW_LIBS) \
-  $(addprefix $(SPARE_TOP)/,6_final.def 6_final.gds 6_final.v)
+  $(addprefix $(SPARE_TOP)/,6_final.def 6_final.gds 6_final.v) \
+  $(addprefix $(STATUS)/,1_synth.v 6_final.def 6_final.gds 6_final.v)
 RELEASED_SUMS := runs/released.sha256
 released_sums = python3 scripts/released_sums.py
 .PHONY: released-sums check-released check-released-fails
 released-sums: $(RELEASED_FILES)
 	$(released_sums) $(RELEASED_SUMS) $(RELEASED_FILES) \
-	  --header "Checksums of the signed-off 1.0, 1.1 and 1.2 layouts, written by make released-sums (scripts/released_sums.py)"
+	  --header "Checksums of the signed-off layouts of releases 1.0 to 1.3, written by make released-sums (scripts/released_sums.py)"
 
 check-released: $(RELEASED_FILES)
 	$(released_sums) $(RELEASED_SUMS)

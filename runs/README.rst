@@ -60,7 +60,7 @@ Releases, DRC draws and CI
 and 1.1, ``release_1_2.rst`` the sign-off runs of release 1.2 and ``release_1_3.rst`` those of
 release 1.3. ``drc_windows.rst`` records the
 further DRC draws of the 1.0 top, and ``ci.rst`` the CI times side by side and in the serial order
-that it keeps. ``released.sha256`` holds the checksums of the signed-off 1.0 and 1.1 builds.
+that it keeps. ``released.sha256`` holds the checksums of the signed-off builds of 1.0 to 1.3.
 
 Sign-off excerpts
 =================

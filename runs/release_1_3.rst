@@ -102,10 +102,40 @@ registers' 384.7 ps), the floorplan targets (top hold buffers 4.10% of the cell 
 spares), scan chains and shift, four-state, error clears, and the spare check (7 spares taken,
 free-spare reach 34.9 um) with its five failure cases.
 
+Clean run
+---------
+
+``make signoff`` in a fresh clone of 2d7bee0 with an empty build folder, started 04:19 UTC on
+2026-12-22, ended with exit code 0 after 6,338 s (1 h 46 min), with its sign-off runs at eight
+jobs. The release run of 1.2 shared the machine until 04:37:
+
+=======================================================  ========  ==========================
+Step                                                     Ended     Result
+=======================================================  ========  ==========================
+every layout of the chain, 1.0 to 1.3                    04:23     final DEF of the 1.3 top
+                                                                   6221d2db, as in the
+                                                                   working build
+``make check-released`` and ``check-released-fails``     04:24     17 of 17 files as
+                                                                   released; fails as it must
+tile, ``-j 8``                                           05:06     SIGNOFF PASS
+                                                                   tiu_tile_spares: 29 passed
+top, ``-j 8``                                            06:01     SIGNOFF PASS tiu_status:
+                                                                   31 passed
+own checks and their failure cases, ``tiu_status``       06:02     every step PASS, the five
+                                                                   spare cases fail as they
+                                                                   must
+``make views`` and ``views-check-fails``                 06:05     15 views, both damaged
+                                                                   views fail as they must
+=======================================================  ========  ==========================
+
+The top's figures equal the recorded run's (setup +30.98 ps, hold +3.90 ps, power 278.44 mW,
+19 nets routed), so its record check passed. The four 1.3 files of this build (the top's
+synthesized netlist, DEF, GDS and netlist) are now in ``released.sha256`` with those of 1.0 to
+1.2 (31 files), and the working build matches all 31.
+
 Listed and open
 ---------------
 
-- The clean run of ``make signoff`` from a landed commit is recorded below once it has ended.
 - The fix adds a spare input and a leg of 23 to 24 um to each ``load_index`` QN net, whose drivers
   are x1 flip-flops, past the 21 um that the specification's Distance section gives x1 drivers
   within the detour budget. The paths through those nets pass with room, so the leg was kept.

@@ -9,9 +9,9 @@ hit of every ray leaves on the hit port in arrival order.
 
 ![Top layout: SRAMs and feeder logic at the west end, ten tiles in a row, clock spines along the north edge](runs/tiu/tiu.png)
 
-**Status: releases 1.0 to 1.2 are signed off. Release 1.3 gave SIGNOFF PASS
-for both its levels in whole runs of the working build; its clean run of
-`make signoff` is recorded in `runs/release_1_3.rst`.** Release 1.0 (6971d44)
+**Status: releases 1.0 to 1.3 are signed off. The clean run of `make
+signoff` from 2d7bee0 gave SIGNOFF PASS for both 1.3 levels, and the project's
+own checks and views passed (`runs/release_1_3.rst`).** Release 1.0 (6971d44)
 gave SIGNOFF PASS at both levels (`runs/release.rst`). Release 1.0.1 keeps its
 layout and adds the corrections below, and release 1.1 is a functional ECO on
 its routed top (`tiu_eco`). Both are judged in the release run of 02683fc
@@ -28,7 +28,7 @@ STATUS bit 3 in seven of the 1.2 top's spares, in metal and vias alone
 | 1.0.1 | the 1.0 layout, unchanged, with stand-alone constraint views, the tile's own sign-off record, tests for the two untested request meetings, complete lists of what sign-off left out and more DRC draws | 02683fc (release run) |
 | 1.1 | byte-lane write strobes on the register interface, a functional ECO on the routed 1.0 top (`tiu_eco`); the tile is that of 1.0 | 02683fc (release run) |
 | 1.2 | the function of 1.1 with spare cells in both levels: 12 groups in the tile and 27 in the top, each of 14 x2 spares and its tie cells, a spare of each kind within 35 um of every standard cell | 8f9c137 (clean run) |
-| 1.3 | STATUS.busy held across a record's hand-over to its bank, and STATUS bit 3 set only when both ray slots hold closed batches; a metal fix in seven spares of the routed 1.2 top (`tiu_status`), the tile that of 1.2 | 2d7bee0, judged in the working build; clean run in `runs/release_1_3.rst` |
+| 1.3 | STATUS.busy held across a record's hand-over to its bank, and STATUS bit 3 set only when both ray slots hold closed batches; a metal fix in seven spares of the routed 1.2 top (`tiu_status`), the tile that of 1.2 | 2d7bee0 (clean run) |
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ STATUS bit 3 in seven of the 1.2 top's spares, in metal and vias alone
 | 1.2 spares: cells added / removed / moved, nets routed (released) | tile 192 / 0 / 0 / 24 (0), top 454 / 0 / 0 / 76 (0) | the same | goals and frozen checks of both 1.2 runs |
 | 1.2 spares: groups, share of cell area, largest distance to a spare of each kind | 35 um, a few percent | tile 12, 0.81%, 23.1 um; top 27, 1.66%, 32.7 um | `make check-spares CHECK_LEVEL=tiu_spares`, b2cea93 |
 | 1.2 power, static IR drop (worst rail) | IR 1.5% | tile 17.35 mW, 0.42%; top 278.44 mW, 1.03% | both 1.2 runs |
-| 1.3 top setup / hold, SS and FF, extracted | 0 ps | +31.0 / +3.9 ps | `tiu_status` whole run (PASS), working build, 2d7bee0 |
+| 1.3 top setup / hold, SS and FF, extracted | 0 ps | +31.0 / +3.9 ps | `tiu_status` clean run (PASS), 2d7bee0 |
 | 1.3 fix: cells added / removed / moved / resized, nets routed (goals) | 0 / 0 / 0 / 0 / 19 | the same | `tiu_status` goals and frozen checks (base layers kept) |
 | 1.3 spares taken, largest distance to a free spare of each kind | 35 um | 7 taken, 34.9 um | `make check-spares CHECK_LEVEL=tiu_status`, 2d7bee0 |
 | flat hops, hold at FF: tile to tile, hit return, scan return, top to tile 0, scan hop in shift | 0 ps | +22.1, +31.4, +21.3, +17.2, +14.3 ps | `make check-flat-timing` on the sign-off parasitics, release run, 6971d44 |
@@ -83,16 +83,13 @@ middle-fed clock spines, the review of the ten-tile change (design review rows
 29 to 35) and of the 1.3 STATUS fix (rows 36 to 38), the spare stage with its
 exact goals and check, the 1.3 fix in spares with its exact goals, the STATUS
 tests at every edge and their failing runs on the 1.1 RTL, the rebuild of the
-1.0, 1.1 and 1.2 layouts to their released checksums, the ECO plan's cone proofs in
+layouts of 1.0 to 1.3 to their released checksums, the ECO plan's cone proofs in
 the team's equivalence tool, the hand-off views with
 constraint views that read without the sign-off command's helper, the tile's
 sign-off record of its ten-tile layout, every row of the interface's table of
 requests that meet, the 1.1 strobe cases, and every target above.
 
 Open or listed, without a pending row:
-- Release 1.3's clean run of `make signoff` from a landed commit is recorded
-  in `runs/release_1_3.rst`; both levels passed whole sign-off runs in the
-  working build.
 - The 1.3 fix adds a leg of 23 to 24 um to each `load_index` QN net, whose
   drivers are x1 flip-flops, past the 21 um that the specification gives x1
   drivers within the detour budget; those paths pass with room
