@@ -133,5 +133,27 @@ Release 1.3 adds two steps, the function checks of ``tiu_status``, whose RTL and
 from 1.1's by the STATUS patches, and its early checks, and runs the 1.3 STATUS tests on the 1.1
 RTL in the own-tests step, where they must fail. On this machine, while two sign-off runs shared
 it, the function checks of ``tiu_status`` at ``-j 6`` took 1,626 s, the early checks at ``-j 4``
-52 s and the STATUS failure runs 2 s. CI's time with its twelve steps has not been measured on an
-idle machine; by the step times above it will be about 3,700 to 3,900 s.
+52 s and the STATUS failure runs 2 s. ``.ci/run`` on a clean clone of 75c91e0, on this machine with nothing else running (started 06:07
+UTC on 2026-12-22), then passed 12 of 12 steps in 3,005 s (50 min 5 s):
+
+=====================================  ========
+Step                                   Time
+=====================================  ========
+function checks of the tile            572 s
+function checks of the 1.0 top         714 s
+function checks of the ECO top         728 s
+function checks of the 1.3 top         762 s
+tile flow, floorplan check,            17 s
+equivalence
+early checks of the tile               36 s
+early checks of the 1.0 top            34 s
+early checks of the ECO top            34 s
+early checks of the 1.3 top            37 s
+mutant proofs                          46 s
+own tests (strip fetches, STATUS       20 s
+failures, cone proof)
+validation of the configurations       4 s
+=====================================  ========
+
+The four function steps take 2,776 s of the 3,005, so CI still misses the 20-minute aim by a
+factor of 2.5.

@@ -118,11 +118,10 @@ Open or listed, without a pending row:
   is an x1 cell of the design reaches only 21 um within the detour budget, and
   the spares' dont-touch marks are in the layout databases only (design review
   rows 29 to 35, `runs/release_1_2.rst`).
-- CI took 2,918 s for its ten steps of 1.2 in the serial order on an idle
-  machine here (66ab4e9), against the requirements' aim of 20 minutes; the
-  time is in the sign-off command's testbench, coverage and mutant builds.
-  Release 1.3 adds two steps, and CI's time with all twelve has not been
-  measured on an idle machine (`runs/ci.rst`).
+- CI takes 3,005 s for its twelve steps in the serial order on an idle
+  machine here (75c91e0), against the requirements' aim of 20 minutes; 2,776 s
+  of it are the four function steps, whose time is in the sign-off command's
+  testbench, coverage and mutant builds (`runs/ci.rst`).
 
 ## Use
 
