@@ -5,15 +5,15 @@ The requirements aim CI at 20 minutes. ``.ci/run`` on a clean clone of 018c9ed (
 record) ran its five steps one after another, on a machine with nothing else running, in 1,703 s
 (28 min 23 s) and passed 5 of 5:
 
-=====================================  ========
-Step                                   Time
-=====================================  ========
-function checks of the top             733 s
-function checks of the tile            726 s
-tile flow, floorplan check, equivalence  41 s
-early checks of the tile               102 s
-top synthesis and its early checks      92 s
-=====================================  ========
+=========================================  ========
+Step                                       Time
+=========================================  ========
+function checks of the top                 733 s
+function checks of the tile                726 s
+tile flow, floorplan check, equivalence    41 s
+early checks of the tile                   102 s
+top synthesis and its early checks         92 s
+=========================================  ========
 
 Each function step spends most of its time building the testbench in Verilator, whose C++
 compile runs on one core, so the machine was mostly idle while a step ran. From bcea1c3 on,
