@@ -850,17 +850,15 @@ Risks
    * - The clock root is far from the top's SRAMs, so the forward chain
        loses setup to skew.
      - The clock reaches the top through the row strap and the branch buffer
-       west of tile 0, and the top's trees are balanced to the tiles, which
-       gives the SRAM paths the same clock as any other path. In the west
-       half of the row each tile's clock is later than its east neighbour's,
-       so the forward hops there lose setup by up to one neighbour step
-       (12.8 ps in the spine trial). A hop has no logic, only two port
-       buffers and a straight wire, so it has nearly the whole cycle. The
-       clock stage feeds each SRAM's clock buffer one tree level above the
-       leaf nearest to it. On the 1.3 layout the SRAM clock pins come 25.8 ps
-       ahead of the top's registers at SS, and the top's hold buffers take
-       4.10% of its cell area (``make check-clocks`` and
-       ``make check-targets``).
+       west of tile 0, and the top's trees are balanced to the tiles. In the
+       west half of the row each tile's clock is later than its east
+       neighbour's, so the forward hops there lose setup by up to one neighbour
+       step (12.8 ps in the spine trial). A hop has no logic, only two port
+       buffers and a straight wire, so it has nearly the whole cycle. The clock
+       stage feeds each SRAM's clock buffer one tree level above the leaf
+       nearest to it. On the 1.3 layout the SRAM clock pins come 25.8 ps ahead
+       of the top's registers at SS, and the top's hold buffers take 4.10% of
+       its cell area (``make check-clocks`` and ``make check-targets``).
    * - The hit return runs away from the root and fights hold on every
        channel hop.
      - In the west half of the row the hit and scan returns, which run west,
